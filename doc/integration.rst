@@ -1,0 +1,172 @@
+Beckum-WCB integration notes
+============================
+
+These notes are for the team that places Beckum-WCB in the controller and for
+the top level that places the partition. The top-level interface is in
+``doc/interface.rst``.
+
+Partition ports
+---------------
+
+All partition pins are on M5 on the north edge, in the order of this table
+from west to east, with ``clk`` at the centre. The order is the same in all
+eight placements. "Shared" signals are one bus along the spine that every
+partition taps. "Own" signals are wired to one partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - kind
+     - meaning
+   * - ``ing_desc_valid``
+     - in
+     - 1
+     - own
+     - a descriptor for this partition is on ``ing_desc``
+   * - ``ing_desc``
+     - in
+     - 43
+     - shared
+     - ``[24:0]`` tag ``lp[27:3]``, ``[26:25]`` sector, ``[42:27]`` host tag
+   * - ``ing_sel``
+     - in
+     - 1
+     - own
+     - the beat on ``ing_data`` is for this partition
+   * - ``ing_data_valid``
+     - in
+     - 1
+     - shared
+     - a beat is on ``ing_data``
+   * - ``ing_data``
+     - in
+     - 256
+     - shared
+     - beat data
+   * - ``ing_bad``
+     - in
+     - 1
+     - shared
+     - with the beat: the sector is marked bad
+   * - ``ing_credit``
+     - out
+     - 1
+     - own
+     - one-cycle pulse: a free slot is reserved for the next descriptor
+   * - ``cfg_flush``
+     - in
+     - 1
+     - shared
+     - one-cycle pulse on the descriptor path: flush
+   * - ``cfg_inject``
+     - in
+     - 10
+     - shared
+     - with the beat: ``[1:0]`` mode (1 single, 2 double), ``[9:2]`` bit
+   * - ``egr_grant``
+     - in
+     - 1
+     - own
+     - with ``egr_credit``: this credit is the first of a page
+   * - ``egr_credit``
+     - in
+     - 1
+     - own
+     - one beat credit
+   * - ``egr_page_ready``
+     - out
+     - 1
+     - own
+     - one-cycle pulse: a page has four beats in the read-ahead buffer
+   * - ``egr_page_sectors``
+     - out
+     - 2
+     - own
+     - with ``egr_page_ready``: the page's sector count less one
+   * - ``egr_page_buffered``
+     - out
+     - 1
+     - own
+     - one-cycle pulse: a page's last beat is in the read-ahead buffer
+   * - ``egr_valid``
+     - out
+     - 1
+     - merged
+     - a beat
+   * - ``egr_first``
+     - out
+     - 1
+     - merged
+     - first beat of the page
+   * - ``egr_last``
+     - out
+     - 1
+     - merged
+     - last beat of the page
+   * - ``egr_err``
+     - out
+     - 1
+     - merged
+     - uncorrectable error in this beat
+   * - ``egr_desc``
+     - out
+     - 46
+     - merged
+     - ``[24:0]`` tag, ``[26:25]`` sector, ``[42:27]`` host tag, ``[43]``
+       partial, ``[44]`` bad, ``[45]`` double error so far in the sector
+   * - ``egr_data``
+     - out
+     - 256
+     - merged
+     - beat data, single errors corrected
+   * - ``clk``
+     - in
+     - 1
+     - clock
+     - centre of the edge
+   * - ``rst_n``
+     - in
+     - 1
+     - shared
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - shared
+     - scan shift enable, a buffered net
+   * - ``scan_in``
+     - in
+     - 8
+     - chain
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain
+     - scan chain outputs
+
+"Merged" outputs are zero in every cycle without a beat, so the top ORs the
+eight partitions' outputs into one bus.
+
+Partition timing contract
+-------------------------
+
+* Every input except ``clk`` and ``scan_en`` goes straight into a flop next to
+  its pin, and every output comes straight from a flop next to its pin.
+* The partition uses at most 0.2 ns of the cycle on its side of each pin: an
+  input's setup plus its wire to the first flop, or an output's clock to
+  output plus its wire to the pin. The top has the rest for a spine hop.
+* The first data beat of a sector reaches ``ing_sel`` exactly ``D`` = 4
+  cycles after its descriptor's ``ing_desc_valid``, or later. Data beats of
+  one sector may have gaps. Sectors to one partition follow each other in
+  stream order, and the next descriptor can arrive while the last ``D - 1``
+  beats of the previous sector are still to come.
+* A partition sends ``ing_credit`` at most once for each descriptor it has
+  taken, plus one after reset.
+* A credit that reaches the credit input register in cycle ``c`` and finds a
+  beat in the read-ahead buffer puts that beat in the output registers in
+  cycle ``c + 1``.
+* ``cfg_flush``: the directory walk ends within 100 cycles.

@@ -1,0 +1,334 @@
+Beckum-WCB specification
+========================
+
+Beckum-WCB is the write-coalescing buffer of the PCIe 6.0 SSD controller. It
+collects 4 KiB host sectors into 16 KiB flash pages and hands finished pages
+to the flash back end. It is built in ASAP7 at 850 MHz as a top level
+(``beckum_wcb``) with its own logic and eight placements of one hardened
+partition (``wcb_partition``). The block sits in a 7:1 strip between the CPU
+cluster to the north and the DRAM PHY row to the south. Host DMA enters on the
+west edge and the flash back end is on the east edge.
+
+What is seen at the ports and registers, and every outcome where requests
+meet, is in the interface specification (``doc/interface.rst``). This document
+gives the structure, the pipelines and the sizes that follow from it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clock ``clk``
+     - 850 MHz (1.176 ns), one domain
+   * - beat
+     - 256 bits, 32 bytes
+   * - sector
+     - 128 beats, 4 KiB
+   * - page
+     - 4 sectors, 16 KiB
+   * - logical page number
+     - 28 bits
+   * - partitions
+     - 8, all placed R0
+   * - slot rows per partition (``ROWS``)
+     - 8 (range 6 to 10)
+   * - slots per partition
+     - 2 x ``ROWS`` = 16, one sector each
+   * - pages held per partition
+     - at most 16
+   * - directory
+     - 2 tables x 32 entries of 46 bits
+   * - macros per partition
+     - 3 x ``ROWS`` + 2 = 26
+   * - macros in the block
+     - 208
+
+One beat per cycle is 32 B x 850 MHz = 27.2 GB/s. The goal of 27.0 GB/s each
+way leaves 0.7% for bubbles, which is less than one idle cycle per 128-beat
+sector. Every stream pipeline is therefore built to run without a bubble at
+sector and page boundaries.
+
+Page to partition mapping
+-------------------------
+
+A page ``lp`` goes to partition ``p = lp[2:0] ^ fold(lp[27:3])``, and the
+partition stores only the tag ``lp[27:3]``. ``fold`` XORs the tag's 3-bit
+groups::
+
+   fold(t) = t[2:0] ^ t[5:3] ^ t[8:6] ^ t[11:9] ^ t[14:12]
+           ^ t[17:15] ^ t[20:18] ^ t[23:21] ^ {2'b00, t[24]}
+
+The drain arbiter restores ``lp[2:0] = p ^ fold(tag)`` with the same
+``wcb_page_fold`` module as the router.
+
+Directory
+---------
+
+Each partition has two tables of 32 entries, one per ``fakeregfile_32x46``.
+Table 0 is indexed by ``h0(tag)`` and table 1 by ``h1(tag)``. With
+``g_k = tag[5k+4:5k]`` for k = 0 to 4 and ``rotl`` a left rotation of a 5-bit
+value::
+
+   h0(tag) = g0 ^ g1 ^ g2 ^ g3 ^ g4
+   h1(tag) = g0 ^ rotl(g1,1) ^ rotl(g2,2) ^ rotl(g3,3) ^ rotl(g4,4)
+
+Both hashes are linear, so the testbench can build tags that collide in both
+tables.
+
+.. list-table:: Directory entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 45
+     - valid
+   * - 44:20
+     - tag
+   * - 19:15
+     - slot pointer of sector 3
+   * - 14:10
+     - slot pointer of sector 2
+   * - 9:5
+     - slot pointer of sector 1
+   * - 4:0
+     - slot pointer of sector 0
+
+A slot pointer of 31 means the sector is absent. Every page in the directory
+is partial, because a page is removed from it when its fourth sector arrives.
+At most 16 of the 64 entries are valid (25%).
+
+Probe
+~~~~~
+
+A descriptor reads both tables in one cycle and resolves hit, table and slot
+pointers in the cycle in which the macros' read data arrives. The next probe
+or displacement move reads the tables one cycle later and must see the write
+of the previous one, so writes still in flight are bypassed onto the read
+data. The outcomes are:
+
+* hit, sector present: the sector is overwritten in place, the slot reserved
+  for the credit is kept for the next credit, and the slot's host tag is
+  replaced.
+* hit, sector absent, fewer than three other sectors present: the reserved
+  slot is taken and its pointer written into the entry.
+* hit, sector absent, the other three present: the page is complete. The
+  entry is invalidated and the page joins the drain queue.
+* miss: a new entry with this one sector goes into an empty candidate (table 0
+  first). If both candidates are valid, cuckoo displacement starts.
+
+Displacement
+~~~~~~~~~~~~
+
+The new entry goes into its table 0 place and the entry found there is
+taken in hand. Each move writes the entry in hand into its place in the other
+table and takes the entry found there, one move per cycle. The chain ends
+when a move finds an empty place. After 32 moves the entry in hand is removed
+from the directory and its page joins the drain queue as a partial page.
+
+The partition gives its next credit only when the chain has ended. The router
+needs that credit at the next sector for the partition, at least 128 cycles
+after the current one, so chains of up to 8 moves never show at ``in_ready``.
+Longer chains can hold ``in_ready`` low at that sector.
+
+The loop from the macro's read data through the tag compare, the hash of the
+displaced tag and the read-address mux to the macro's address pins must close
+in one cycle. It is the first path to read after each synthesis.
+
+Flush walk
+~~~~~~~~~~
+
+A flush reaches every partition on the descriptor path, in stream order. The
+partition finishes any displacement chain, then reads every entry of both
+tables. Each valid entry is invalidated and its page joins the drain queue as
+a partial page. The walk ends within ``FLUSH_WALK_CYCLES`` = 100 cycles of the
+flush reaching the partition pins, chain included (32 moves, 64 entries and
+the pipeline). The router sends no descriptor for ``FLUSH_HOLD_CYCLES`` = 128
+cycles after it sends a flush, so no later sector can reach a directory before
+its walk has ended.
+
+Reset clear
+~~~~~~~~~~~
+
+The directory macros have no reset. After reset every partition writes zeros
+into all 32 entries of both tables (32 cycles) and only then gives its first
+credit.
+
+Slots and the allocator
+-----------------------
+
+A slot row is one 256-word address space: slot ``2r`` uses addresses 0 to 127
+and slot ``2r+1`` addresses 128 to 255 of row ``r``. Each row holds two
+``wcb_sram_256x128`` macros (beat bits 127:0 and 255:128) and one
+``wcb_sram_256x32`` macro (the 32 check bits), written and read at the same
+address.
+
+Each slot has a state (free, reserved, written, queued), a fill count, a
+pending-write flag, the host tag of its sector, the bad flag and the page's
+tag and sector number. The allocator gives at most one credit at a time. A
+credit reserves one free slot, chosen lowest first among free slots whose
+row holds no queued sector, else lowest first among all free slots. A slot
+reserved by an outstanding credit counts as free for the eviction rule.
+
+Fill counts follow stream order, not probe order. The probe that writes a
+slot sets its pending-write flag. The first beat of that sector clears the
+flag and sets the count to 1, and each later beat adds one. A slot is full
+when its count is 128 and its pending-write flag is clear. Beats of an
+earlier sector into the same slot, which can still arrive after the probe
+because descriptors run ahead of data, therefore never make the slot look
+full.
+
+When the partition has no free slot and its drain queue is empty, it queues
+its oldest partial page, the one whose first sector was probed earliest. The
+page is found by its tag, which the allocator keeps for each slot, with a
+probe that invalidates the entry.
+
+Drain queue and egress
+----------------------
+
+The drain queue holds up to 16 page records (tag, four slot pointers) in the
+order in which pages were queued. The head page is drainable once every
+present sector's slot is full. The read engine reads the present sectors in
+ascending order, 128 beats each, into a 16-beat read-ahead buffer, and goes
+on into the next page without a break.
+
+The read path is three stages after the address register: the macro with its
+row-local output register, the row mux with the syndrome, and the correction.
+Single errors are corrected. On a double error the beat is passed as read and
+marked with ``egr_err``.
+
+The read engine never reads a row while an ingress sector is being written
+into it. A started sector always keeps its row. While a read waits on a row
+the partition gives no new credit, so the wait is at most one sector.
+
+The partition reports each page to the arbiter twice:
+
+* ``egr_page_ready`` with ``egr_page_sectors`` (sectors less one) once the
+  first four beats of the page are in the read-ahead buffer;
+* ``egr_page_buffered`` once the page's last beat is in the buffer.
+
+Each ``egr_credit`` releases one beat. A credit that finds a beat in the
+buffer sends it in the next cycle. A credit that finds the buffer empty (a
+read that waited on a row) is kept and served in order as beats arrive. A
+partition drives zeros on every ``egr_`` output in a cycle without a beat,
+so the merge slices can OR the eight outputs into one bus.
+
+A slot is freed when its last beat has been read from the macros.
+
+Drain arbiter
+-------------
+
+The arbiter counts accepted drain requests (up to 15) and, per partition,
+the ready pages with their lengths and the buffered page tails. It picks a
+partition round-robin among those with a ready page while a request is
+outstanding, and then sends that partition one beat credit per cycle, 128 for
+each sector of the page, each against a reserved entry of the egress FIFO.
+``egr_grant`` marks the first credit of each page.
+
+The credit-to-east latency is the same for every partition: the credit lines
+of the nearer partitions are delayed to match partition 0's. The next page's
+credits can then follow the last credit of the current page in the next cycle.
+Before the arbiter sends a credit to a different partition from the last one,
+the last partition's ``egr_page_buffered`` must have arrived for every page it
+was credited. Its remaining beats then leave at the fixed latency, and the two
+pages never meet on the merged bus. With a 16-beat read-ahead buffer the tail
+report arrives several cycles before the last credit is due, so switching
+partitions costs no cycle unless a read waited on a row.
+
+Ingress router
+--------------
+
+The router takes the first beat of a packet with its descriptor, decodes it,
+folds the page to a partition and waits for that partition's credit flag. It
+then sends the descriptor down the spine and the data ``D`` = 4 cycles behind
+it through a delay line, so that the probe has resolved the slot before the
+first beat reaches the partition's write pipeline. Configuration effects
+travel in stream order: an injection rides the delay line with the beat it
+applies to, and a flush rides the descriptor path.
+
+Configuration registers
+-----------------------
+
+The registers are write-only, written by configuration packets, and act in
+stream order. The map is in the interface specification.
+
+Clocking
+--------
+
+There is one clock, ``clk``, and no asynchronous domain. The modes are
+``func`` (850 MHz, ``scan_en`` at 0) and ``shift`` (100 MHz, ``scan_en`` at 1).
+Setup uncertainty is 35 ps and hold uncertainty 10 ps. Each slot row has one
+``wcb_clock_gate`` (ICGx1_ASAP7_75t_R, SE on ``scan_en``), enabled while the
+row is written or read.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is registered at its port and
+carried to the partitions through the spine stages. Every register that
+holds control state has a synchronous reset. Data and macro contents are not
+reset.
+
+The minimum reset length is 16 cycles. It covers the longest in-flight
+transfer that a reset must clear: the drain loop from an arbiter credit to the
+output register (8 cycles) plus the reset's own distribution to the last
+partition register (the port register, two spine stages and the partition's
+input register, 4 cycles), with 4 cycles of margin.
+
+Timing budgets
+--------------
+
+At SS a stage is 1.176 ns less 35 ps of uncertainty, about 126 ps of RVT scan
+flop clock-to-output and setup, and about 50 ps of clock OCV, which leaves
+about 0.92 ns of logic and wire with the 5% derate. A repeated M6 wire costs
+about 0.55 ps/um with RVT repeaters (an estimate from the platform's RC), so
+the buses are registered about every three partitions. Every partition input
+except ``clk`` and ``scan_en`` is registered next to its pin and every output
+comes from a flop next to its pin. The partition keeps 0.2 ns of the cycle on
+its side of each pin.
+
+Drain latency from partition 0, the farthest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register reached
+   * - 1
+     - drain handshake at the east pins
+   * - 2
+     - arbiter's first beat credit
+   * - 3
+     - mid-strip control stage
+   * - 4
+     - partition 0 credit input register
+   * - 5
+     - partition 0 egress output register (beat 0 from the read-ahead buffer)
+   * - 6
+     - spine stage between partitions 2 and 3
+   * - 7
+     - spine stage between partitions 5 and 6
+   * - 8
+     - east egress stage
+   * - 9
+     - output register, ``out_valid``
+
+That is 9 of the 12 cycles allowed.
+
+Floorplan
+---------
+
+Partition macros are 25,485 um2 (16 x 1,404.5 + 8 x 351.1 + 2 x 102.1). At
+54% utilization with about 4,300 um2 of cells the core is about 55,200 um2, or
+about 212 x 260 um. Eight macro columns, one per slot row (two data macros and
+a check macro stacked, 210 um tall), stand in four facing pairs, the west
+column MY and the east column R0, around a 17 um logic channel. A 50 um band
+along the north edge holds the pins, both directory macros, the allocator,
+the page assembler and the ECC. Partition pins are on M5 on the north edge in
+one order, with ``clk`` at its centre.
+
+At the top the eight partitions sit in a row under a 15 um spine band along
+the north edge of the strip, with plain 8 um channels between them, for a
+strip of about 1,925 x 275 um with about 85 um for each end zone.
