@@ -170,3 +170,10 @@ Partition timing contract
   beat in the read-ahead buffer puts that beat in the output registers in
   cycle ``c + 1``.
 * ``cfg_flush``: the directory walk ends within 100 cycles.
+* ``ing_bad`` is high on the beat at which the fault shows and on every pad
+  beat, so the 128th beat of a bad sector always carries it. The partition ORs
+  it over the sector.
+* ``cfg_inject`` has a non-zero mode only on the beat that it applies to.
+* The reset reaches each partition through a copy of the registered
+  ``rst_n`` per zone (west, between partitions 2 and 3, between 5 and 6,
+  east). The copies are equal in logic, and synthesis must keep them apart.

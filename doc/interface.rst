@@ -264,11 +264,17 @@ Reset
 packets, queued pages and buffered data are lost, and outstanding drain
 requests are cleared.
 
-* During reset ``in_ready``, ``drain_ready`` and ``out_valid`` are low.
+* ``rst_n`` is registered at its port and reaches the units through the spine
+  stages, so the reset acts from the fourth edge at which ``rst_n`` is sampled
+  low. From then until the end of reset ``in_ready``, ``drain_ready`` and
+  ``out_valid`` are low, and no port accepts a transfer.
 * In the first cycle after ``rst_n`` rises they are still low. ``drain_ready``
-  rises once the reset has left every partition. ``in_ready`` rises for a
-  packet once its partition has cleared its directory and given its credit,
-  about 40 cycles after reset.
+  rises once the reset has left every partition (the fifth edge after
+  ``rst_n`` is sampled high).
+* ``in_ready`` reflects the router's two-entry input register, so the first
+  one or two beats of a packet can be taken before its partition has given a
+  credit. Further beats wait until the partition has cleared its directory
+  and given its first credit, about 40 cycles after reset.
 * A transfer offered in the first cycle after reset waits for ready and is
   then taken normally.
 

@@ -1,0 +1,319 @@
+// Drain arbiter: drain requests, ready pages, beat credits, the egress FIFO and the output registers.
+module wcb_drain_arbiter
+  import wcb_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // DRAIN REQUESTS
+  input  logic                              drain_valid,
+  output logic                              drain_ready,
+
+  // PAGE REPORTS FROM THE PARTITIONS
+  input  logic [PARTITIONS-1:0]             page_ready,
+  input  logic [PARTITIONS-1:0][1:0]        page_sectors,
+  input  logic [PARTITIONS-1:0]             page_buffered,
+
+  // BEAT CREDITS
+  output logic [PARTITIONS-1:0]             credit,
+  output logic [PARTITIONS-1:0]             grant,
+
+  // EAST EGRESS STAGE
+  input  logic                              egress_valid,
+  input  logic                              egress_first,
+  input  logic                              egress_last,
+  input  logic                              egress_err,
+  input  logic [EGR_DESC_BITS-1:0]          egress_desc,
+  input  logic [BEAT_BITS-1:0]              egress_data,
+
+  // FLASH STREAM
+  output logic                              out_valid,
+  input  logic                              out_ready,
+  output logic                              out_first,
+  output logic                              out_last,
+  output logic                              out_err,
+  output logic [BEAT_BITS-1:0]              out_data,
+  output logic [63:0]                       out_desc
+);
+
+  // A credit comes back nine cycles after it is issued: six to the east egress
+  // stage, one to the output register, one to the transfer and one to the next
+  // credit decision. Nine places (eight FIFO entries and the output register)
+  // therefore keep one beat per cycle going while out_ready is high.
+  localparam int PLACES       = 9;
+  localparam int FIFO_ENTRIES = PLACES - 1;
+  localparam int QUEUE_DEPTH  = 2;
+  localparam int DESC_BITS    = 3 + EGR_DESC_BITS + 3;
+  localparam int ENTRY_BITS   = 3 + DESC_BITS + BEAT_BITS;
+
+  // PAGE REPORT REGISTERS
+  logic [PARTITIONS-1:0]      ready_seen;
+  logic [PARTITIONS-1:0][1:0] sectors_seen;
+  logic [PARTITIONS-1:0]      buffered_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen    <= '0;
+      buffered_seen <= '0;
+    end else begin
+      ready_seen    <= page_ready;
+      buffered_seen <= page_buffered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sectors_seen <= page_sectors;
+  end
+
+  // CREDIT DECISION
+  logic                       handshake;
+  logic [3:0]                 requests;
+  logic                       request_pending;
+  logic [PARTITIONS-1:0]      page_waiting;
+  logic [2:0]                 round_robin;
+  logic [2:0]                 winner;
+  logic                       winner_found;
+  logic [2:0]                 current;
+  logic [8:0]                 remaining;
+  logic [3:0]                 free_places;
+  logic [PARTITIONS-1:0][1:0] queue_count;
+  logic [1:0]                 queue_sectors [PARTITIONS][QUEUE_DEPTH];
+  logic [PARTITIONS-1:0][1:0] tails_owed;
+  logic                       page_active;
+  logic                       switch_allowed;
+  logic                       start;
+  logic [PARTITIONS-1:0]      page_pop;
+  logic                       issue;
+  logic [2:0]                 target;
+
+  assign request_pending = (requests != 4'd0) | handshake;
+  assign page_active     = (remaining != 9'd0);
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++)
+      page_waiting[p] = (queue_count[p] != 2'd0);
+  end
+
+  always_comb begin
+    winner       = round_robin;
+    winner_found = 1'b0;
+    for (int step = PARTITIONS - 1; step >= 0; step--) begin
+      if (page_waiting[round_robin + 3'(step)]) begin
+        winner       = round_robin + 3'(step);
+        winner_found = 1'b1;
+      end
+    end
+  end
+
+  // Every page credited to the last partition must have reported its tail
+  // before another partition is credited, so that the two never meet on the
+  // merged bus.
+  assign switch_allowed = (winner == current) | (tails_owed[current] == 2'd0);
+
+  assign start  = !page_active & request_pending & winner_found & switch_allowed & (free_places != 4'd0);
+  assign issue  = start | (page_active & (free_places != 4'd0));
+  assign target = start ? winner : current;
+  assign page_pop = PARTITIONS'(start) << winner;
+
+  // DRAIN REQUEST COUNT
+  // drain_ready falls when the count after this edge, the new handshake
+  // included, reaches 15. The compares are made before start is known, which
+  // keeps the late decision and the late drain_valid at the end of the path.
+  logic [4:0] requests_held;
+  logic       at_limit;
+  logic       below_limit;
+  logic       started;
+
+  assign requests_held = {1'b0, requests} + 5'(handshake);
+  assign at_limit      = !start & (requests_held == 5'd15);
+  assign below_limit   = start ? (requests_held == 5'd15) : (requests_held == 5'd14);
+
+  // The partitions register their reset once more than this unit, so
+  // drain_ready waits one further cycle after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started     <= 1'b0;
+      handshake   <= 1'b0;
+      requests    <= 4'd0;
+      drain_ready <= 1'b0;
+    end else begin
+      started     <= 1'b1;
+      handshake   <= drain_valid & drain_ready;
+      requests    <= 4'(requests_held - 5'(start));
+      drain_ready <= started & !(at_limit | (below_limit & drain_valid & drain_ready));
+    end
+  end
+
+  // READY PAGE QUEUES AND TAILS
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!rst_n) begin
+        queue_count[p] <= 2'd0;
+        tails_owed[p]  <= 2'd0;
+      end else begin
+        queue_count[p] <= queue_count[p] + 2'(ready_seen[p]) - 2'(page_pop[p]);
+        tails_owed[p]  <= tails_owed[p] + 2'(page_pop[p]) - 2'(buffered_seen[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (page_pop[p])
+        queue_sectors[p][0] <= queue_sectors[p][1];
+      if (ready_seen[p])
+        queue_sectors[p][1'(queue_count[p] - 2'(page_pop[p]))] <= sectors_seen[p];
+    end
+  end
+
+  // PAGE CREDITING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin <= 3'd0;
+      current     <= 3'd0;
+      remaining   <= 9'd0;
+      credit      <= '0;
+      grant       <= '0;
+    end else begin
+      if (start) begin
+        round_robin <= winner + 3'd1;
+        current     <= winner;
+        remaining   <= {queue_sectors[winner][0], 7'h7f};
+      end else if (issue) begin
+        remaining   <= remaining - 9'd1;
+      end
+      credit <= PARTITIONS'(issue) << target;
+      grant  <= PARTITIONS'(start) << target;
+    end
+  end
+
+  // PLACE RESERVATIONS
+  logic out_transfer;
+
+  assign out_transfer = out_valid & out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_places <= 4'(PLACES);
+    else
+      free_places <= free_places - 4'(issue) + 4'(out_transfer);
+  end
+
+  // The partition of each credited beat waits here, in credit order, until the
+  // beat reaches the east egress stage.
+  logic [2:0] reserved_partition [PLACES];
+  logic [3:0] reserved_count;
+  logic [3:0] reserved_base;
+
+  assign reserved_base = reserved_count - 4'(egress_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserved_count <= 4'd0;
+    else
+      reserved_count <= reserved_base + 4'(issue);
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_valid) begin
+      for (int place = 0; place < PLACES - 1; place++)
+        reserved_partition[place] <= reserved_partition[place+1];
+    end
+    if (issue)
+      reserved_partition[reserved_base] <= target;
+  end
+
+  // PAGE NUMBER RESTORE
+  logic [2:0]            beat_partition;
+  logic [2:0]            tag_fold;
+  logic [ENTRY_BITS-1:0] egress_entry;
+
+  assign beat_partition = reserved_partition[0];
+
+  wcb_page_fold u_tag_fold (
+    .tag  (egress_desc[TAG_BITS-1:0]),
+    .fold (tag_fold)
+  );
+
+  assign egress_entry = {egress_first, egress_last, egress_err,
+                         beat_partition, egress_desc, beat_partition ^ tag_fold,
+                         egress_data};
+
+  // EGRESS FIFO
+  logic [ENTRY_BITS-1:0] fifo_entry [FIFO_ENTRIES];
+  logic [2:0]            write_pointer;
+  logic [2:0]            read_pointer;
+  logic [3:0]            fifo_count;
+  logic                  fifo_empty;
+  logic                  out_free;
+  logic                  fifo_push;
+  logic                  fifo_pop;
+
+  assign fifo_empty = (fifo_count == 4'd0);
+  assign out_free   = !out_valid | out_ready;
+  assign fifo_push  = egress_valid & !(fifo_empty & out_free);
+  assign fifo_pop   = !fifo_empty & out_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      fifo_count    <= 4'd0;
+    end else begin
+      if (fifo_push)
+        write_pointer <= write_pointer + 3'd1;
+      if (fifo_pop)
+        read_pointer <= read_pointer + 3'd1;
+      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+    end
+  end
+
+  // A beat that goes straight to the output register is also written here and
+  // then overwritten, because its pointer does not advance.
+  always_ff @(posedge clk) begin
+    if (egress_valid)
+      fifo_entry[write_pointer] <= egress_entry;
+  end
+
+  // OUTPUT REGISTERS
+  localparam int PAYLOAD_BITS = ENTRY_BITS - 3;
+
+  logic [ENTRY_BITS-1:0]   out_source;
+  logic [PAYLOAD_BITS-1:0] out_payload;
+
+  assign out_source = fifo_empty ? egress_entry : fifo_entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last  <= 1'b0;
+      out_err   <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= !fifo_empty | egress_valid;
+      {out_first, out_last, out_err} <= out_source[ENTRY_BITS-1 -: 3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free)
+      out_payload <= out_source[PAYLOAD_BITS-1:0];
+  end
+
+  assign out_desc = {{(64 - DESC_BITS){1'b0}}, out_payload[BEAT_BITS +: DESC_BITS]};
+  assign out_data = out_payload[BEAT_BITS-1:0];
+
+  // INVARIANTS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      no_place_overrun: assert (free_places <= 4'(PLACES));
+      no_fifo_overflow: assert (!(fifo_push && !fifo_pop && fifo_count == 4'(FIFO_ENTRIES)));
+      beat_was_credited: assert (!(egress_valid && reserved_count == 4'd0));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        assert (!(ready_seen[p] && !page_pop[p] && queue_count[p] == 2'(QUEUE_DEPTH)));
+        assert (!(buffered_seen[p] && !page_pop[p] && tails_owed[p] == 2'd0));
+      end
+    end
+  end
+
+endmodule
