@@ -141,9 +141,12 @@ Flush walk
 ~~~~~~~~~~
 
 A flush reaches every partition on the descriptor path, in stream order. The
-partition finishes any displacement chain, then reads every entry of both
-tables. Each valid entry is invalidated and its page joins the drain queue as
-a partial page. The walk ends within ``FLUSH_WALK_CYCLES`` = 100 cycles of the
+partition finishes any displacement chain and any eviction that an earlier
+sector has already made due, then reads every entry of both tables. The walk
+reads both tables at each index, from index 0 up, and queues table 0's page
+before table 1's. Each valid entry is invalidated and its page joins the drain
+queue as a partial page. The order of pages within one flush is fixed here, but
+the interface leaves it free. The walk ends within ``FLUSH_WALK_CYCLES`` = 100 cycles of the
 flush reaching the partition pins, chain included (32 moves, 64 entries and
 the pipeline). The router sends no descriptor for ``FLUSH_HOLD_CYCLES`` = 128
 cycles after it sends a flush, so no later sector can reach a directory before
@@ -188,8 +191,9 @@ probe that invalidates the entry.
 Drain queue and egress
 ----------------------
 
-The drain queue holds up to 16 page records (tag, four slot pointers) in the
-order in which pages were queued. The head page is drainable once every
+The drain queue holds page records (tag, four slot pointers) in the order in
+which pages were queued. Its depth is the larger of 16 and 2 x ``ROWS``, since
+every slot can hold a one-sector page. The head page is drainable once every
 present sector's slot is full. The read engine reads the present sectors in
 ascending order, 128 beats each, into a 16-beat read-ahead buffer, and goes
 on into the next page without a break.
