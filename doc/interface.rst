@@ -230,19 +230,25 @@ Where requests meet
    * - a flush with no partial page
      - no effect
    * - ingress and drain on one slot row
-     - the started sector keeps the row; the drain waits, at most one sector;
-       the pages stay whole and in order
+     - the started sector keeps the row; the drain waits for it and for the
+       one sector already credited, at most two sectors (256 cycles), and the
+       partition gives no new credit until the waiting read has finished that
+       sector; the pages stay whole and in order
+   * - an overwrite in a partition with no free slot
+     - waits for the eviction of the oldest partial page; if that is the page
+       being overwritten, the old sector drains with it and the overwrite
+       starts a new page
    * - a partition with no free slot
-     - ``in_ready`` stays low at a sector for that partition until a drain
-       frees a slot; if the partition has nothing queued, its oldest partial
-       page is queued first
+     - after the input register's two beats, ``in_ready`` stays low at a
+       sector for that partition until a drain frees a slot; if the partition
+       has nothing queued, its oldest partial page is queued first
    * - a displacement chain longer than 32 moves
      - the page left in hand is queued as a partial page
    * - a displacement chain longer than 8 moves
      - may hold ``in_ready`` low at the next sector for that partition
    * - ``in_last`` before the 128th beat
-     - the sector is padded with zero beats to 128 (``in_ready`` low meanwhile)
-       and marked bad
+     - the sector is padded with zero beats to 128 and marked bad; the input
+       register can take the next packet's first two beats meanwhile
    * - no ``in_last`` on the 128th beat
      - beats after the 128th are consumed and dropped up to ``in_last``; the
        sector is marked bad

@@ -258,6 +258,39 @@ Configuration registers
 The registers are write-only, written by configuration packets, and act in
 stream order. The map is in the interface specification.
 
+Protocol rules settled by the models
+------------------------------------
+
+The message model and the directory pipeline model (``doc/models.rst``) left
+these rules to be decided, and the RTL follows them:
+
+* The router's hold after a flush covers every packet on the descriptor path,
+  flushes included, so a second flush never reaches a partition in the middle
+  of its walk.
+* The pending-write rule needs ``D`` shorter than a sector: a descriptor never
+  reaches a partition before the first beat of the previous sector to that
+  partition.
+* A credit kept for a missing beat is served in the cycle after the beat
+  arrives. ``egr_page_buffered`` is sent when the page's last beat is in the
+  buffer.
+* An overwrite needs a credit too. In a partition with no free slot it waits
+  for the eviction of the oldest partial page, which can be the page being
+  overwritten. The old sector then drains in the evicted page and the
+  overwrite starts a new page.
+* The eviction probe uses the directory read ports only in a cycle that no
+  move, walk read or descriptor probe uses. A miss of that probe is not an
+  error, because the page may have been queued in the cycle before.
+* The one-deep bypass of writes issued in the previous cycle applies to every
+  directory read: probe, move, walk read and eviction probe.
+* The credit goes back in the cycle the probe resolves, or in the cycle the
+  chain ends if the probe started one.
+* The walk reads one index of both tables per cycle. It takes at most the
+  rest of a chain, one cycle per index and one more, or 65 cycles at full size
+  plus the partition's input and address registers.
+* Placing the new entry into table 0 is not a move. A move writes the entry in
+  hand into the other table, and the entry in hand is evicted after the 32nd
+  move.
+
 Clocking
 --------
 

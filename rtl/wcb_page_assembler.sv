@@ -154,6 +154,7 @@ module wcb_page_assembler
   logic [1:0]       page_sectors_q;
   logic             page_first_q;         // next read is the page's first beat
   logic             first_sector_q;
+  logic             continuing_q;         // page loaded behind a streaming page
   logic [4:0]       read_slot_q;
   logic [1:0]       read_sector_q;
   logic [6:0]       read_beat_q;
@@ -205,6 +206,7 @@ module wcb_page_assembler
       page_remaining_q <= '0;
       page_first_q     <= 1'b0;
       first_sector_q   <= 1'b0;
+      continuing_q     <= 1'b0;
       read_beat_q      <= '0;
       toggle_q         <= 1'b0;
     end else begin
@@ -213,6 +215,7 @@ module wcb_page_assembler
         page_remaining_q <= next_present & ~(4'b0001 << next_first);
         page_first_q     <= 1'b1;
         first_sector_q   <= 1'b1;
+        continuing_q     <= page_active_q;
       end else if (issue && page_last) begin
         page_active_q <= 1'b0;
       end else if (issue && sector_last) begin
@@ -241,11 +244,18 @@ module wcb_page_assembler
     end
   end
 
+  // A read that has waited on a row keeps ingress credits back until it has
+  // finished that sector, so that a stream of overwrites into the row cannot
+  // hold it again after the sector already credited.
+  logic read_hold;
+
+  assign read_hold = page_active_q && (row_busy || read_waiting) && !(issue && sector_last);
+
   always_ff @(posedge clk) begin
     if (reset)
       read_waiting <= 1'b0;
     else
-      read_waiting <= page_active_q && row_busy;
+      read_waiting <= read_hold;
   end
 
   // Sector descriptors, written at the sector's first read
@@ -296,7 +306,7 @@ module wcb_page_assembler
     stage_tag_q[0].sector_last <= sector_last;
     stage_tag_q[0].page_first  <= page_first_q;
     stage_tag_q[0].page_last   <= page_last;
-    stage_tag_q[0].ready_mark  <= first_sector_q && read_beat_q == 7'd3;
+    stage_tag_q[0].ready_mark  <= first_sector_q && read_beat_q == (continuing_q ? 7'd0 : 7'd3);
     stage_tag_q[0].sectors     <= page_sectors_q;
     stage_tag_q[0].toggle      <= toggle_q;
     stage_tag_q[4:1]  <= stage_tag_q[3:0];
