@@ -86,7 +86,7 @@ begin
 end;
 
 
--- HELPERS
+-- FUNCTIONS
 
 function Full(m : Mask) : boolean;
 begin

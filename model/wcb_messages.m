@@ -117,7 +117,7 @@ var
   order_count : 0..FIFO_ENTRIES;
 
 
--- HELPERS
+-- FUNCTIONS
 
 function PartitionOf(page : Page) : Partition;
 begin

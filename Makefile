@@ -1,0 +1,58 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+# TOOLS
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS := 6
+
+export FLOW_HOME
+
+.PHONY: help ci FORCE
+FORCE:
+
+help:
+	@echo "partition-synth partition-floorplan partition-pdn partition-gpl partition-place"
+	@echo "partition-check partition-check-bad partition-early ci-partition partition-clean"
+
+# STAGE MACROS
+# RTL file list of a design description
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# A stamp holds the checksums of a stage's inputs and the settings that make
+# passes to it. It is rewritten only when they change, so a stage reruns when
+# an input changes by content, not by date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call openroad_stage,script,log name): run one stage, keep its log and time
+define openroad_stage
+	@mkdir -p $(@D)/logs
+	@rm -f $@
+	@echo "== $(2)"
+	@start=$$(date +%s); \
+	if ! $(OPENROAD) -no_init -threads $(THREADS) -exit $(1) > $(@D)/logs/$(2).log 2>&1; then \
+	  tail -n 40 $(@D)/logs/$(2).log; echo "$(2) failed, log in $(@D)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+endef
+
+# LEVELS
+include $(sort $(wildcard flow/*/rules.mk)) $(wildcard model/rules.mk tests/rules.mk)
+
+# FUNCTION CHECKS
+# Each signoff run gets its own folder, because a run empties its folder first.
+.PHONY: bench-partition bench-top
+bench-partition:
+	$(SIGNOFF) run signoff/wcb_partition.toml --only lock,design,bench --out build/signoff/bench_partition
+
+bench-top:
+	$(SIGNOFF) run signoff/beckum_wcb.toml --only lock,design,bench --out build/signoff/bench_top
+
+ci: bench-partition bench-top

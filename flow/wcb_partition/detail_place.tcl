@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+source flow/lib/design.tcl
+source flow/lib/report.tcl
+
+open_stage 4_gpl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+
+# Timing moves can leave a few slew misses behind.
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# GATES
+estimate_parasitics -placement
+global_connect
+check_constrained
+check_macro_placement
+check_supplies
+
+report_stage 5_dpl
+save_stage 5_dpl

@@ -1,0 +1,90 @@
+PARTITION := build/wcb_partition
+PARTITION_FLOW := flow/wcb_partition
+PARTITION_RTL := $(call design_files,designs/wcb_partition.json)
+PARTITION_COMMON := $(PARTITION_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/design.tcl \
+	flow/lib/report.tcl constraints/wcb_partition.sdc
+PARTITION_DB ?= $(PARTITION)/5_dpl.odb
+
+.PHONY: partition-synth partition-floorplan partition-pdn partition-gpl partition-place \
+	partition-check partition-check-bad partition-early ci-partition partition-clean
+
+partition-synth: $(PARTITION)/1_synth.v
+partition-floorplan: $(PARTITION)/2_floorplan.odb
+partition-pdn: $(PARTITION)/3_pdn.odb
+partition-gpl: $(PARTITION)/4_gpl.odb
+partition-place: $(PARTITION)/5_dpl.odb
+
+# SYNTHESIS
+$(PARTITION)/stamps/1_synth: designs/wcb_partition.json $(PARTITION_RTL) flow/synth/synth.tcl \
+		$(PARTITION_FLOW)/setup.tcl flow/lib/platform.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/1_synth.v: $(PARTITION)/stamps/1_synth
+	@mkdir -p $(@D)/logs
+	@rm -f $@
+	@echo "== 1_synth"
+	@start=$$(date +%s); \
+	if ! FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl RTL_FILES="$(PARTITION_RTL)" \
+	    $(YOSYS) -c flow/synth/synth.tcl > $(@D)/logs/1_synth.log 2>&1; then \
+	  tail -n 40 $(@D)/logs/1_synth.log; echo "1_synth failed, log in $(@D)/logs/1_synth.log"; exit 1; \
+	fi; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+	@cat $(@D)/reports/synth_cells.txt
+
+# PHYSICAL STAGES
+$(PARTITION)/stamps/2_floorplan: $(PARTITION)/1_synth.v $(PARTITION_COMMON) \
+		$(PARTITION_FLOW)/floorplan.tcl flow/scan/insert.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/2_floorplan.odb: $(PARTITION)/stamps/2_floorplan
+	$(call openroad_stage,$(PARTITION_FLOW)/floorplan.tcl,2_floorplan)
+
+$(PARTITION)/stamps/3_pdn: $(PARTITION)/2_floorplan.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/pdn.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/3_pdn.odb: $(PARTITION)/stamps/3_pdn
+	$(call openroad_stage,$(PARTITION_FLOW)/pdn.tcl,3_pdn)
+
+$(PARTITION)/stamps/4_gpl: $(PARTITION)/3_pdn.odb $(PARTITION_COMMON) \
+		$(PARTITION_FLOW)/global_place.tcl flow/scan/stitch.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/4_gpl.odb: $(PARTITION)/stamps/4_gpl
+	$(call openroad_stage,$(PARTITION_FLOW)/global_place.tcl,4_gpl)
+
+$(PARTITION)/stamps/5_dpl: $(PARTITION)/4_gpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_place.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/5_dpl.odb: $(PARTITION)/stamps/5_dpl
+	$(call openroad_stage,$(PARTITION_FLOW)/detail_place.tcl,5_dpl)
+	@cat $(@D)/reports/5_dpl.summary
+
+# CHECKS
+partition-check: $(PARTITION_DB)
+	PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_partition_floorplan.tcl
+
+# The damaged copy must fail the floorplan check.
+partition-check-bad: $(PARTITION)/5_dpl.odb
+	@mkdir -p $(PARTITION)/tests
+	PARTITION_DB=$(PARTITION)/5_dpl.odb BAD_DB=$(PARTITION)/tests/bad_floorplan.odb \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit tests/cases/partition_floorplan_bad.tcl \
+	  > $(PARTITION)/tests/bad_floorplan_make.log 2>&1
+	@if PARTITION_DB=$(PARTITION)/tests/bad_floorplan.odb $(OPENROAD) -no_init -threads $(THREADS) \
+	    -exit scripts/check_partition_floorplan.tcl > $(PARTITION)/tests/bad_floorplan_check.log 2>&1; then \
+	  echo "the floorplan check passed a damaged floorplan"; exit 1; \
+	fi
+	@grep "^FAIL" $(PARTITION)/tests/bad_floorplan_check.log
+	@for item in macro_orientation keep_out pin_order scan_chains; do \
+	  grep -q "^FAIL $$item" $(PARTITION)/tests/bad_floorplan_check.log || \
+	    { echo "the floorplan check missed the damaged $$item"; exit 1; }; \
+	done
+	@echo "the floorplan check failed the damaged floorplan, as it must"
+
+partition-early: $(PARTITION_DB)
+	$(SIGNOFF) run signoff/wcb_partition.toml --early $(PARTITION_DB)
+
+ci-partition: partition-place partition-check partition-check-bad partition-early
+ci: ci-partition
+
+partition-clean:
+	rm -rf $(PARTITION)
