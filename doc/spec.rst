@@ -357,15 +357,56 @@ That is 9 of the 12 cycles allowed.
 Floorplan
 ---------
 
-Partition macros are 25,485 um2 (16 x 1,404.5 + 8 x 351.1 + 2 x 102.1). At
-54% utilization with about 4,300 um2 of cells the core is about 55,200 um2, or
-about 212 x 260 um. Eight macro columns, one per slot row (two data macros and
-a check macro stacked, 210 um tall), stand in four facing pairs, the west
-column MY and the east column R0, around a 17 um logic channel. A 50 um band
+Partition macros are 25,485 um2 (16 x 1,404.5 + 8 x 351.1 + 2 x 102.1). The
+plan counted about 4,300 um2 of cells. The first synthesis gave 7,271 um2
+(counted as scan flops), mostly because the 16-beat read-ahead buffer (4,176
+flops) and the row-local output registers (2,304 flops) were not in that
+estimate. At 54% utilization the core is then 234.6 x 260.6 um (die 236.7 x
+262.7 um). Eight macro columns, one per slot row (two data macros and a check
+macro stacked, 210 um tall), stand in four facing pairs, the west column MY
+and the east column R0, around a logic channel. The columns are flush with
+the core edges and back to back, so the spare width goes into the channels,
+which are 25.2 um wide. A 50 um band
 along the north edge holds the pins, both directory macros, the allocator,
 the page assembler and the ECC. Partition pins are on M5 on the north edge in
 one order, with ``clk`` at its centre.
 
 At the top the eight partitions sit in a row under a 15 um spine band along
-the north edge of the strip, with plain 8 um channels between them, for a
-strip of about 1,925 x 275 um with about 85 um for each end zone.
+the north edge of the strip, with plain 8 um channels between them. With the
+wider partition the partitions and channels take 8 x 236.7 + 7 x 8 = 1,950 um
+of the strip's length, against the plan's 1,752 um. The top floorplan is in
+``doc/floorplan_top.rst``.
+
+Cell counts and ROWS
+--------------------
+
+The first synthesis at the SS corner (RVT) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - plan
+   * - ``wcb_partition``
+     - 43,768
+     - 11,974
+     - 25,000
+   * - ``beckum_wcb``, own logic
+     - 24,655
+     - 6,662
+     - 16,000
+   * - block, eight partitions and the top
+     - 374,799
+     - 102,454
+     - 216,000
+
+``ROWS`` stays at 8. It is the only value that gives the block's 208 macros
+(3 x ``ROWS`` + 2 per partition), and the floorplan of four facing column
+pairs holds at most 8 rows. ``ROWS`` = 6 would save about 1,300 flops and
+1,600 cells per partition, which leaves the block near 360,000 cells, still far
+above 216,000, and it would drop the macro count to 160. The cell count is over
+the plan because of the read-ahead buffer, the row-local registers on both
+sides of the macros, and the spine and delay-line registers at the top. We
+added no cells to reach a size and removed none that serve the function.

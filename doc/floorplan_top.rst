@@ -1,0 +1,318 @@
+Top floorplan
+=============
+
+The top level is a strip of eight partitions in a row, all placed R0, with
+partition 0 at the west end. A 15 um spine band runs along the north edge over
+the whole row and carries the spine stages, the merge slices and the mid-strip
+control registers. Plain channels separate the partitions. The west end zone
+holds the ingress router and the configuration registers next to the host
+DMA pins, and the east end zone holds the drain arbiter and the egress FIFO
+next to the flash back end's pins. The clock, the reset and scan enable enter
+at the north centre.
+
+The scripts find every object by query: the partitions by their master, the
+stage registers by the partition pins that they drive or are driven by, and
+the router and arbiter registers by their RTL names.
+
+Outline
+-------
+
+The outline follows from the partition outline, which we take from the
+partition's floorplan database, not from the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - partition outline
+     - 236.952 x 262.710 um
+     - partition floorplan (the plan assumed 212 x 260 um)
+   * - offset grid
+     - 0.432 um
+     - common multiple of the M5 pitch (0.048 um) and the site width
+       (0.054 um), so all eight placements see the same tracks
+   * - partition pitch
+     - 245.376 um
+     - 236.952 um plus the 8 um channel, rounded up to the offset grid
+   * - channel
+     - 8.424 um
+     - pitch less partition width, under the 12 um limit
+   * - west zone
+     - 85.104 um
+     - 85 um rounded up to the offset grid
+   * - partition row
+     - 1,954.584 um
+     - 8 x 236.952 + 7 x 8.424
+   * - east zone
+     - 85.320 um
+     - 85 um, strip width rounded up to the offset grid
+   * - core height
+     - 277.830 um
+     - partition height plus the 15 um band, rounded up to whole rows
+       (0.27 um)
+   * - spine band
+     - 15.120 um
+     - core top less partition top
+   * - core margin
+     - 0.54 um north and south
+     - two rows, so the outermost rails keep their vias
+   * - strip
+     - 2,125.008 x 278.910 um
+     - 7.6:1
+
+The strip is 200 um longer than the plan's 1,925 um because the partition came
+out 25 um wider than planned. The channels are at their planned width, so the
+extra length comes from the partitions alone.
+
+Rows exist only in the end zones and in the band. ``cut_rows`` removes them
+under the partitions with a 1.08 um halo, and the row pieces left in the
+channels are deleted. Each channel also carries a hard placement blockage
+over its full height below the band.
+
+End zones
+---------
+
+The first synthesis of the top gives 24,541 cells of its own (the plan
+estimated 16,000) and 3,457 um2 of cell area with plain flops, about 3,940 um2
+once the 6,662 flops become scan flops. Of the registers, the west zone takes
+2,031 (router and configuration registers) and the east zone 3,270 (arbiter
+with its 2,488-bit egress FIFO, the east egress stage and the output
+registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - cells placed
+     - cell area
+     - area
+     - utilization
+   * - west
+     - WEST_CELLS
+     - WEST_AREA um2
+     - 23,377 um2
+     - WEST_UTIL
+   * - east
+     - EAST_CELLS
+     - EAST_AREA um2
+     - 23,436 um2
+     - EAST_UTIL
+   * - spine band
+     - BAND_CELLS
+     - BAND_AREA um2
+     - 29,553 um2
+     - BAND_UTIL
+
+ZONE_CONCLUSION
+
+Spine band and stage regions
+----------------------------
+
+The band holds every top cell that is not in an end zone. Three fenced
+regions in the band keep the pipeline registers where the plan puts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - registers
+     - found from
+   * - ``spine_23``
+     - 60 um of band centred on the channel between partitions 2 and 3
+     - 620
+     - registers behind partition 3's ``ing_``/``cfg_`` pins and after
+       partition 2's merged ``egr_`` pins
+   * - ``spine_56``
+     - 60 um of band centred on the channel between partitions 5 and 6
+     - 620
+     - the same for partitions 6 and 5
+   * - ``mid_strip``
+     - 60 um of band centred on the channel between partitions 3 and 4
+     - 26
+     - page reports of partitions 0 to 3, credits of partitions 4 to 7, and
+       the beat credit and grant registers of partitions 0 to 2
+   * - ``west_zone``
+     - the whole west zone
+     - 2,031
+     - ``u_router`` and ``u_config`` by name, and the router output
+       registers behind partitions 0 to 2 and the first spine stage
+   * - ``east_zone``
+     - the whole east zone
+     - 3,270
+     - ``u_arbiter`` by name, the registers after partition 7's merged
+       ``egr_`` pins, and the registers behind the east edge's outputs
+
+The zone fences also take the logic in front of their registers, up to the
+cells wired to a partition pin. Those cells (merge slices and drop buffers)
+stay free, so the placer puts them at their partition's drop. The placer
+keeps every other cell out of a fence, so a repair buffer whose neighbours
+all lie in one fence is added to that fence's group before each
+legalization.
+
+We use fences because the global placer ignores inclusive regions. A first
+run with inclusive regions left 612 of the 620 registers of ``spine_23``
+outside their box.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - ports
+   * - west
+     - M4
+     - ``in_valid``, ``in_ready``, ``in_last``, ``in_data``, ``in_desc``,
+       ``scan_in``
+   * - east
+     - M4
+     - ``drain_valid``, ``drain_ready``, ``out_valid``, ``out_ready``,
+       ``out_first``, ``out_last``, ``out_err``, ``out_data``, ``out_desc``,
+       ``scan_out``
+   * - north, 20 um at the centre
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``
+
+The buses keep their bit order. Pins stand at least two tracks apart and
+20 um from the corners.
+
+Spine tracks
+------------
+
+The spine runs east to west on M6 over the band and over the partitions' own
+50 um north band, where the partitions route nothing above M5, and on M4
+inside the band. ``scripts/count_spine_tracks.tcl`` counts the tracks on the
+first floorplan with its power grid (``make top-tracks``). A track counts as
+lost along the whole spine when a supply shape comes within spacing of it
+anywhere between partition 0 and partition 7. M2 in the band is left to cell
+pins and rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer and span
+     - tracks
+     - lost to supply
+     - free
+   * - M6, band and north band (65.1 um)
+     - 1,018
+     - 102
+     - 916
+   * - M4, band (15.1 um)
+     - 315
+     - 105
+     - 210
+   * - spine
+     -
+     -
+     - 1,126
+
+The wires are counted from the synthesized netlist. A signal through buffers
+and inverters counts as one wire. Stage registers sit at their region's
+centre, a cell wired only to one partition's pins sits at that partition's
+drop, and every other cell takes the mean position of the wires it touches.
+A wire crosses a cut down the middle of a channel when it has pins on both
+sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut (partitions)
+     - wires
+     - use of free tracks
+   * - 0 | 1
+     - 649
+     - 57.6%
+   * - 1 | 2
+     - 971
+     - 86.2%
+   * - 2 | 3
+     - 663
+     - 58.9%
+   * - 3 | 4
+     - 971
+     - 86.2%
+   * - 4 | 5
+     - 982
+     - 87.2%
+   * - 5 | 6
+     - 701
+     - 62.3%
+   * - 6 | 7
+     - 972
+     - 86.3%
+
+The plan expected about 680 wires at every cut, and the cuts at the spine
+stages and next to the west zone agree with it. At the other cuts about 300
+more wires cross, because flattened synthesis rebuilds each segment's merge
+slices into three-input OR gates that take the egress outputs of three
+partitions at once. One of those partitions' 306 egress wires then runs past
+its neighbour's drop to reach the gate. The count fails its own limit of 80%
+of the free tracks at those cuts. Keeping ``wcb_egress_mux`` as its own
+module in synthesis restores one two-input slice per partition and the
+plan's count.
+
+Each partition has 646 signal pins spread over 225.5 um of its north edge,
+which has 3,523 M7 tracks for the drops.
+
+Power grid
+----------
+
+The top's own rows have M1 and M2 rails and M5 straps (0.12 um wide, in pairs
+every 5.4 um), as the platform grid has. M6 and M7 carry no straps, since they
+belong to the spine and the drops. Above them an M8 and M9 mesh carries both
+supplies over the whole strip. Its M9 stripes are the block's supply pins,
+where the chip's bumps land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - VSS centres
+     - VDD centres
+   * - M8
+     - east-west
+     - 1.6 um
+     - 50 um
+     - y = 14.54 + 50 k um
+     - y = 18.54 + 50 k um
+   * - M9
+     - north-south
+     - 1.6 um
+     - 50 um
+     - x = 20.0 + 50 k um
+     - x = 24.0 + 50 k um
+
+VDD and VSS stripes run in pairs 4 um apart, so that one pair (y = 264.54 and
+268.54 um) lies inside the band and feeds its rows through the band's M5
+straps. Stacked vias join M5 to M8 wherever an M8 stripe crosses an M5 strap,
+both over the end zones and band and over the partitions, whose supply pins
+are their M5 straps. Every via array above M5 uses a cut pitch of 0.114 um,
+which meets the V6 and V7 spacing (45 nm) and the V8 spacing (57 nm).
+
+The M8 stripes land on each partition's straps at the same heights in all
+eight placements, measured from the partition's origin:
+
+* VSS at y = 14.0, 64.0, 114.0, 164.0 and 214.0 um
+* VDD at y = 18.0, 68.0, 118.0, 168.0 and 218.0 um
+
+These are the feed points of the partition's own IR-drop run.
+
+The via stacks under the two stripe pairs over the spine cost 102 M6 tracks,
+which is in the count above.
+
+Known limits
+------------
+
+* The partition views are an abstract of a placed, unrouted partition: the
+  Liberty files rest on placement parasitics and typical-only SRAM views, so
+  every top timing figure is an estimate.
+* Routing, clock tree and IR drop of the top have not been run yet.
