@@ -204,9 +204,13 @@ module wcb_directory
     assign updated[t][45:20] = entry[t][45:20];
   end
 
+  // Constant slices only: Yosys writes a variable slice on the left as a
+  // shifted mask, which Verilator then sizes to five bits.
   always_comb begin
     new_entry = {1'b1, tag_q, {4{ABSENT}}};
-    new_entry[5 * sector_q +: 5] = reserved_slot;
+    for (int sector = 0; sector < 4; sector++)
+      if (sector_q == 2'(sector))
+        new_entry[5 * sector +: 5] = reserved_slot;
   end
 
   assign miss      = !hit[0] && !hit[1];

@@ -121,12 +121,12 @@ module wcb_page_assembler
 
   assign inject_bit = beat_inject[9:2];
 
+  // A compare per bit, not a variable index: Yosys writes a variable index
+  // on the left as a shifted mask, which Verilator sizes to the shifted value.
   always_comb begin
-    inject_mask = '0;
-    if (beat_inject[1:0] == 2'd1 || beat_inject[1:0] == 2'd2)
-      inject_mask[inject_bit] = 1'b1;
-    if (beat_inject[1:0] == 2'd2)
-      inject_mask[inject_bit ^ 8'd1] = 1'b1;
+    for (int position = 0; position < BEAT_BITS; position++)
+      inject_mask[position] = (beat_inject[1:0] == 2'd1 || beat_inject[1:0] == 2'd2) && inject_bit == 8'(position)
+                           || beat_inject[1:0] == 2'd2 && (inject_bit ^ 8'd1) == 8'(position);
   end
 
   // Write stage registers, fanned out to every row
@@ -265,7 +265,10 @@ module wcb_page_assembler
 
   always_ff @(posedge clk) begin
     if (issue && read_beat_q == 7'd0)
-      sector_desc_q[toggle_q] <= {info_bad, page_partial_q, info_host_tag, read_sector_q, info_tag};
+      if (toggle_q)
+        sector_desc_q[1] <= {info_bad, page_partial_q, info_host_tag, read_sector_q, info_tag};
+      else
+        sector_desc_q[0] <= {info_bad, page_partial_q, info_host_tag, read_sector_q, info_tag};
   end
 
   // READ PIPELINE
