@@ -56,3 +56,12 @@ bench-top:
 	$(SIGNOFF) run signoff/beckum_wcb.toml --only lock,design,bench --out build/signoff/bench_top
 
 ci: bench-partition bench-top
+
+# The top's early run reads the partition's views, written from the placed
+# partition that ci-partition has just built.
+.PHONY: ci-top
+ci-top: ci-partition
+	$(MAKE) top-views
+	$(MAKE) top-early
+
+ci: ci-top

@@ -23,7 +23,7 @@ model = ["macros/fakeregfile_32x46.v"]
 name = "wcb_partition"
 lef = "build/wcb_partition/views/wcb_partition.lef"
 gds = "build/wcb_partition/6_final.gds"
-lib = { slow = "build/wcb_partition/views/wcb_partition_SS.lib", fast = "build/wcb_partition/views/wcb_partition_FF.lib" }
+lib = { slow = "build/wcb_partition/views/wcb_partition_SS.lib", typical = "build/wcb_partition/views/wcb_partition_TT.lib", fast = "build/wcb_partition/views/wcb_partition_FF.lib" }
 
 # MODES
 [[mode]]

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is setup at the SS corner
+with placement parasitics, 5% derates (10% on the macros) and 35 ps of
+uncertainty. Hold is not timed before the clock tree, and there is no global
+route yet, so the overflow and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - partition-place-1
+     - ``wcb_partition``
+     - global placement, chains stitched, before repair
+     - -0.134
+     - -0.978
+     - not timed
+     - not run
+     - not run
+     - core 234.6 x 260.6 um, 54.0%
+     - ``partition_place.rst``
+   * - partition-place-1
+     - ``wcb_partition``
+     - detailed placement
+     - -0.003
+     - -0.004
+     - not timed
+     - not run
+     - not run
+     - 7,271 um2 cells, 54.3%
+     - ``partition_place.rst``
+   * - bench-1
+     - ``beckum_wcb``
+     - RTL bench, twelve runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_first_pass.rst``
+   * - mutants-1
+     - ``beckum_wcb``
+     - mutants on the RTL as Yosys reads it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants_yosys_slices.rst``
+   * - top-place-1
+     - ``beckum_wcb``
+     - detailed placement
+     - -3.464
+     - -5,489.9
+     - not timed
+     - not run
+     - not run
+     - 85.2% of the end zones and band
+     - ``top_place.rst``
+
+The picture ``img/partition_placed.png`` is the partition after detailed
+placement (partition-place-1), drawn by ``scripts/layout_image.py``: macros
+dark blue, standard cells shaded by density, signal pins red along the north
+edge.
