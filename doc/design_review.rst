@@ -6,7 +6,8 @@ Each finding below comes with a case that fails on the plan as it stood, and
 the plan was fixed for each. Rows 16 to 19 come from a second reading of the
 plan, and the specification already fixes them in the sections named.
 
-A run or script marked "planned" does not exist yet. The testbench runs are
+A run or script marked "planned" does not exist yet, and one marked "open"
+runs but misses its target. The testbench runs are
 workload, latency, overwrite, displacement, flush, ecc, malformed,
 backpressure, reset and random seeds. "Message model" and "directory model"
 are the two protocol models that ``make model`` runs.
@@ -26,8 +27,9 @@ are the two protocol models that ``make model`` runs.
      - high
      - A single egress bus along the spine. Each partition drives zeros
        unless it holds a credit, and a merge slice at its drop ORs it in.
-     - top floorplan track count; top global route without overflow
-       (planned)
+     - top floorplan track count (``scripts/count_spine_tracks.tcl``, 87%
+       of the free tracks at the worst cut, open); top global route without
+       overflow (planned)
    * - 2
      - The arbiter grants the next page only after the last beat reaches the
        east zone: about 7 idle cycles per 512-beat page, 26.8 GB/s.
@@ -36,34 +38,34 @@ are the two protocol models that ``make model`` runs.
        against reserved egress FIFO entries, and the same credit-to-east
        latency for every partition.
      - workload run, back-to-back drains from partitions 0 and 7 with
-       one-sector pages, ``drain_gbyte_s`` at least 27.0 (planned)
+       one-sector pages, ``drain_gbyte_s`` 27.200
    * - 3
      - The kit's fakeram models OR a write into the old word: a reused slot
        reads the old sector ORed with the new one.
      - high
      - The project's own models of all three macros write plainly and return
        the old word on a same-address read.
-     - overwrite run, slot reuse and complement overwrite (planned)
+     - overwrite run, slot reuse and complement overwrite
    * - 4
      - The arbiter restores the page number from the partition alone: page
        0xF comes back as 0xE.
      - high
      - ``lp[2:0] = p ^ fold(tag)``, with one fold module in router and
        arbiter.
-     - random seeds run, page number of every drained page (planned)
+     - random seeds run, page number of every drained page
    * - 5
      - One 64-bit descriptor per page cannot hold four host tags, and a
        double error in beat 300 is found after it left.
      - medium
      - ``out_desc`` per sector, held on each of its beats, with a sticky
        double-error bit valid on the last beat, and ``out_err`` per beat.
-     - ecc run, single and double errors in several beats (planned)
+     - ecc run, single and double errors in several beats
    * - 6
      - An error injection written after sector N rides the descriptor path
        and lands on N's last beats.
      - low
      - Injections ride the data delay line with the beat they apply to.
-     - ecc run, injection between back-to-back sectors (planned)
+     - ecc run, injection between back-to-back sectors
    * - 7
      - A packet with ``in_last`` at beat 64 leaves a fill count at 64 and
        blocks the partition. ``in_last`` at beat 200 writes into the
@@ -72,14 +74,14 @@ are the two protocol models that ``make model`` runs.
      - The router delivers exactly 128 beats: it pads a short sector and
        marks it bad, drops beats after the 128th and drops reserved kinds.
      - malformed run, early and late ``in_last``, reserved kind, long
-       configuration packet (planned)
+       configuration packet
    * - 8
      - Overwrites of a sector whose row holds the draining page keep the row
        busy, so the drain stops and every partition behind it waits.
      - high
      - A started sector keeps its row. While a read waits on a row the
        partition gives no credit, so the wait is at most one sector.
-     - backpressure run, repeated overwrites during a drain (planned);
+     - backpressure run, repeated overwrites during a drain;
        message model, deadlock and liveness
    * - 9
      - An overwrite paused at beat 40 and then evicted drains 41 new and 87
@@ -87,7 +89,7 @@ are the two protocol models that ``make model`` runs.
      - high
      - Fill counts follow the stream: the probe sets a pending flag and the
        first beat of the new sector restarts the count.
-     - overwrite run, paused overwrite with eviction (planned); message
+     - overwrite run, paused overwrite with eviction; message
        model, fill count rule switched off
    * - 10
      - With every slot behind a credit counted as used, the first page is
@@ -96,14 +98,15 @@ are the two protocol models that ``make model`` runs.
      - At most one credit out per partition, and a slot behind a credit
        counts as free for the eviction rule.
      - workload run, full pages drain as four-sector pages; displacement run
-       fills every slot (planned); message model, eviction rule switched off
+       fills every slot; message model, eviction rule switched off
    * - 11
      - ``scan_en`` registered at the partition pin is a scan flop, so the
        partitions' SE pins switch with the shifted data.
      - medium
      - ``clk`` and ``scan_en`` are exempt from the registered-input rule, and
        ``scan_en`` is a buffered net.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through every chain of the placed partition
+       (``make scan-sim``); the top's chains are not stitched yet (planned)
    * - 12
      - Wire and flop delays were optimistic: 0.49 to 0.59 ps/um with RVT
        repeaters rather than 0.35, and 126 ps of flop overhead rather than 50.
@@ -111,15 +114,16 @@ are the two protocol models that ``make model`` runs.
      - A 0.92 ns stage, 0.2 ns for the partition side of each pin, the buses
        registered every three partitions, drain latency 9 of 12 cycles, and
        SLVT repeaters counted against the 28% limit.
-     - placed timing at SS of both levels; flat timing; SLVT count
-       (planned)
+     - placed timing at SS (partition -0.003 ns; top open at -3.464 ns);
+       SLVT count (0% at synthesis); flat timing (planned)
    * - 13
      - From the north centre ``rst_n`` has 0.356 ns for about 810 um of wire
        to the far partitions.
      - medium
      - ``rst_n`` is registered at its port and carried through the spine
        stages, and the minimum reset length covers the added cycles.
-     - reset run at the minimum length; placed timing at SS (planned)
+     - reset run at the minimum length; placed timing at SS of the top
+       (open)
    * - 14
      - The partition's IR run feeds its M5 straps along their whole length,
        so the 5 to 7 mV dropped between the top's feed points is in neither
@@ -135,8 +139,9 @@ are the two protocol models that ``make model`` runs.
      - Partition about 212 x 260 um, 8 um plain channels, strip about
        1,925 x 275 um with about 85 um per end zone. More than 8 rows needs a
        new column arrangement.
-     - top floorplan; utilization and channel scripts at RTL freeze
-       (planned)
+     - partition floorplan (234.6 x 260.6 um, 54.3% placed); top floorplan
+       with 8 um channels; utilization and channel scripts at RTL freeze (planned)
+      
    * - 16
      - A row conflict at the end of a page delays its last beats, and the
        next partition's page, credited at the fixed latency, mixes with them
@@ -147,7 +152,7 @@ are the two protocol models that ``make model`` runs.
        and a switch of partitions only after the tail report of every page
        credited to the last one.
      - message model, tail rule switched off; backpressure run, row
-       conflicts at a page end (planned)
+       conflicts at a page end
    * - 17
      - A sector sent just after a flush reaches the directory before the
        walk has queued its page and joins the page from before the flush.
@@ -157,7 +162,7 @@ are the two protocol models that ``make model`` runs.
        descriptors for 128 cycles, and every partition ends its walk within
        100.
      - message model, router hold switched off; directory model, walk bound;
-       flush run (planned)
+       flush run
    * - 18
      - The arbiter cannot tell how many beat credits a partial page needs.
      - high
@@ -165,7 +170,7 @@ are the two protocol models that ``make model`` runs.
        ``egr_page_sectors`` comes with ``egr_page_ready``, and the arbiter
        sends 128 credits per sector.
      - message model, page length check on the merged bus; workload run with
-       one-sector pages; flush run (planned)
+       one-sector pages; flush run
    * - 19
      - Consecutive pages from one partition leave a gap while the next page
        is prefetched, below 27 GB/s.
@@ -173,5 +178,5 @@ are the two protocol models that ``make model`` runs.
      - Fixed in the specification (Drain queue and egress): the read-ahead
        buffer runs across page boundaries, so ``egr_page_ready`` for the next
        page comes while the current page streams.
-     - workload run, back-to-back drains from one partition (planned);
+     - workload run, back-to-back drains from one partition;
        message model, order across page boundaries
