@@ -39,6 +39,16 @@ route yet, so the overflow and DRC columns are empty.
      - not run
      - 7,271 um2 cells, 54.3%
      - ``partition_place.rst``
+   * - partition-place-2
+     - ``wcb_partition``
+     - detailed placement, RTL of 7a33745
+     - 0.000
+     - 0.000
+     - not timed
+     - not run
+     - not run
+     - 7,752 um2 cells and taps, 54.3%
+     - ``partition_place.rst``
    * - bench-1
      - ``beckum_wcb``
      - RTL bench, twelve runs
@@ -71,6 +81,6 @@ route yet, so the overflow and DRC columns are empty.
      - ``top_place.rst``
 
 The picture ``img/partition_placed.png`` is the partition after detailed
-placement (partition-place-1), drawn by ``scripts/layout_image.py``: macros
+placement (partition-place-2), drawn by ``scripts/layout_image.py``: macros
 dark blue, standard cells shaded by density, signal pins red along the north
 edge.

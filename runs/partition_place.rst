@@ -43,3 +43,16 @@ M5), and the early sign-off run passes lock, placement, sdc, constrained and
 exceptions. Not done in this run: the clock tree, hold, global routing and
 congestion. The 627 pins west of ``clk`` stand about 0.18 um apart on M5, and
 their routability is untested.
+
+Second run
+----------
+
+After the drain and mutant-flow changes to the page assembler and the
+directory (commit 7a33745) the flow was run again from synthesis. The
+``egr_data`` ports now meet their budget and the stage report reads::
+
+   5_dpl  wns_ns 0.000  tns_ns 0.000  instances 53241  utilization_pct 54.3
+   worst slack max 0.413 (at the ss corner, reg to reg)
+
+The 53,241 instances hold 11,974 scan flops, 4,106 repair buffers and
+7,986 tap cells.

@@ -11,7 +11,7 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 
 ![The partition after detailed placement](runs/img/partition_placed.png)
 
-The partition after detailed placement (run partition-place-1): macros dark
+The partition after detailed placement (run partition-place-2): macros dark
 blue, standard cells shaded by density, signal pins red on the north edge.
 
 The design is **not signed off**. The RTL, the testbench, the protocol
@@ -25,9 +25,9 @@ trees, routing, GDS and the whole sign-off run are still to come.
 | ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | bench-1, signoff bench check, 7a33745 |
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | bench-1, 7a33745 |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | bench-1, 7a33745 |
-| partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.003 | partition-place-1, 4be2104 |
+| partition setup WNS at SS, placed (trial bound) | -0.059 ns | 0.000 | partition-place-2, 7a33745 |
 | top setup WNS at SS, placed (trial bound) | -0.059 ns | -3.464 (open) | top-place-1, see runs/ |
-| partition utilization at RTL freeze | 54% | 54.3% placed | partition-place-1, 4be2104 |
+| partition utilization at RTL freeze | 54% | 54.3% placed | partition-place-2, 7a33745 |
 | plain channels between partitions | at most 12 um | 8 um (floorplan) | top-place-1 |
 | SLVT share of cells | at most 28% | 0% (RVT only) | partition synthesis, 4be2104 |
 | partition cells (size bound 1.5 x 50,000) | 75,000 | 43,768 | partition synthesis, 4be2104 |
