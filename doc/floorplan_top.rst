@@ -107,16 +107,16 @@ registers).
 
 ZONE_CONCLUSION
 
-Spine band and stage regions
-----------------------------
+Spine band and stage registers
+------------------------------
 
-The band holds every top cell that is not in an end zone. Three fenced
-regions in the band keep the pipeline registers where the plan puts them:
+The band holds every top cell that is not in an end zone. The floorplan
+finds the pipeline registers that the plan places and holds them there:
 
 .. list-table::
    :header-rows: 1
 
-   * - region
+   * - group
      - place
      - registers
      - found from
@@ -145,16 +145,20 @@ regions in the band keep the pipeline registers where the plan puts them:
      - ``u_arbiter`` by name, the registers after partition 7's merged
        ``egr_`` pins, and the registers behind the east edge's outputs
 
-The zone fences also take the logic in front of their registers, up to the
-cells wired to a partition pin. Those cells (merge slices and drop buffers)
-stay free, so the placer puts them at their partition's drop. The placer
-keeps every other cell out of a fence, so a repair buffer whose neighbours
-all lie in one fence is added to that fence's group before each
-legalization.
+The three band groups are set out in their boxes in name order, every other
+slot along each row, and stay fixed through global placement. The two zone
+groups are fences during global placement, and each also takes the logic in
+front of its registers up to the cells wired to a partition pin. Those cells
+(merge slices and drop buffers) stay free, so the placer puts them at their
+partition's drop.
 
-We use fences because the global placer ignores inclusive regions. A first
-run with inclusive regions left 612 of the 620 registers of ``spine_23``
-outside their box.
+We arrived at this after two failures. The global placer ignores inclusive
+regions (612 of the 620 ``spine_23`` registers ended outside their box), and
+it diverges on fences as small as the band boxes, because it counts the
+channel blockages as fixed area inside every fence (15,491 um2 against
+842 um2). The detailed placer then stopped inside the zone fences
+(DPL-0017), so the fences are dropped once global placement has put the
+zones' cells in place, and detailed placement legalizes without them.
 
 Pins
 ----

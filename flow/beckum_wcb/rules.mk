@@ -1,0 +1,147 @@
+TOP := build/beckum_wcb
+TOP_FLOW := flow/beckum_wcb
+TOP_RTL := $(call design_files,designs/beckum_wcb.json)
+TOP_THREADS := 4
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/design.tcl \
+	flow/lib/report.tcl constraints/beckum_wcb.sdc
+TOP_DB ?= $(TOP)/5_dpl.odb
+
+PARTITION_VIEWS := build/wcb_partition/views
+TOP_VIEWS := $(PARTITION_VIEWS)/wcb_partition.lef $(PARTITION_VIEWS)/wcb_partition_SS.lib \
+	$(PARTITION_VIEWS)/wcb_partition_FF.lib $(PARTITION_VIEWS)/wcb_partition_TT.lib
+
+# The partition's views come from its most advanced database that exists,
+# or from the one named on the command line (PARTITION_VIEW_SOURCE=...).
+# That database is hashed into the stamp but is no prerequisite, so building
+# the partition is left to its own targets.
+PARTITION_VIEW_SOURCE ?= $(firstword $(wildcard build/wcb_partition/5_dpl.odb \
+	build/wcb_partition/4_gpl.odb build/wcb_partition/3_pdn.odb build/wcb_partition/2_floorplan.odb))
+
+.PHONY: top-synth top-views top-floorplan top-pdn top-gpl top-place top-tracks top-tracks-bad \
+	top-early top-clean
+
+top-synth: $(TOP)/1_synth.v
+top-views: $(TOP_VIEWS)
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-gpl: $(TOP)/4_gpl.odb
+top-place: $(TOP)/5_dpl.odb
+
+# STAGE HELPERS
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(TOP_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call top_stage,script,log name)
+define top_stage
+	@mkdir -p $(TOP)/logs
+	@rm -f $@
+	@echo "== top $(2)"
+	@start=$$(date +%s); \
+	if ! $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(1) > $(TOP)/logs/$(2).log 2>&1; then \
+	  tail -n 40 $(TOP)/logs/$(2).log; echo "$(2) failed, log in $(TOP)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP)/logs/times.txt
+endef
+
+# SYNTHESIS
+# The partition is a black box here, so the netlist needs nothing from the
+# partition's flow.
+$(TOP)/stamps/1_synth: designs/beckum_wcb.json $(TOP_RTL) flow/synth/synth.tcl \
+		$(TOP_FLOW)/synth.tcl $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth
+	@mkdir -p $(@D)/logs
+	@rm -f $@
+	@echo "== top 1_synth"
+	@start=$$(date +%s); \
+	if ! FLOW_SETUP=$(TOP_FLOW)/setup.tcl RTL_FILES="$(TOP_RTL)" \
+	    $(YOSYS) -c $(TOP_FLOW)/synth.tcl > $(@D)/logs/1_synth.log 2>&1; then \
+	  tail -n 40 $(@D)/logs/1_synth.log; echo "1_synth failed, log in $(@D)/logs/1_synth.log"; exit 1; \
+	fi; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+	@cat $(@D)/reports/synth_cells.txt
+
+# PARTITION VIEWS
+# The source database is copied first, so that a partition run that rewrites
+# it meanwhile cannot be read half written.
+$(TOP)/stamps/views: $(TOP_FLOW)/partition_views.tcl flow/wcb_partition/setup.tcl flow/lib/platform.tcl \
+		flow/lib/design.tcl constraints/wcb_partition.sdc FORCE
+	@if [ -z "$(PARTITION_VIEW_SOURCE)" ]; then echo "no partition database yet: run make partition-floorplan"; exit 1; fi
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(PARTITION_VIEW_SOURCE); echo "threads $(TOP_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PARTITION_VIEWS)/wcb_partition.lef: $(TOP)/stamps/views
+	@mkdir -p $(TOP)/partition_snapshot $(TOP)/logs
+	@if [ "$(abspath $(PARTITION_VIEW_SOURCE))" != "$(abspath $(TOP)/partition_snapshot/$(notdir $(PARTITION_VIEW_SOURCE)))" ]; then \
+	  cp $(PARTITION_VIEW_SOURCE) $(TOP)/partition_snapshot/; fi
+	@for view in lef ss ff tt; do \
+	  echo "== partition view $$view from $(notdir $(PARTITION_VIEW_SOURCE))"; \
+	  if ! PARTITION_VIEW=$$view PARTITION_VIEW_SOURCE=$(basename $(notdir $(PARTITION_VIEW_SOURCE))) \
+	      PARTITION_SNAPSHOT=$(TOP)/partition_snapshot \
+	      $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/partition_views.tcl \
+	      > $(TOP)/logs/views_$$view.log 2>&1; then \
+	    tail -n 20 $(TOP)/logs/views_$$view.log; exit 1; \
+	  fi; \
+	done
+	@touch $@
+
+$(PARTITION_VIEWS)/wcb_partition_SS.lib $(PARTITION_VIEWS)/wcb_partition_FF.lib \
+		$(PARTITION_VIEWS)/wcb_partition_TT.lib: $(PARTITION_VIEWS)/wcb_partition.lef
+	@test -f $@
+
+# PHYSICAL STAGES
+$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_VIEWS) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl \
+		flow/scan/insert.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/2_floorplan
+	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,2_floorplan)
+
+$(TOP)/stamps/3_pdn: $(TOP)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/3_pdn.odb: $(TOP)/stamps/3_pdn
+	$(call top_stage,$(TOP_FLOW)/pdn.tcl,3_pdn)
+
+$(TOP)/stamps/4_gpl: $(TOP)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/4_gpl.odb: $(TOP)/stamps/4_gpl
+	$(call top_stage,$(TOP_FLOW)/global_place.tcl,4_gpl)
+	@cat $(TOP)/reports/4_gpl.summary
+
+$(TOP)/stamps/5_dpl: $(TOP)/4_gpl.odb $(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/5_dpl.odb: $(TOP)/stamps/5_dpl
+	$(call top_stage,$(TOP_FLOW)/detail_place.tcl,5_dpl)
+	@cat $(TOP)/reports/5_dpl.summary $(TOP)/reports/5_dpl_func.summary
+
+# SPINE TRACKS
+top-tracks: $(TOP)/3_pdn.odb
+	SPINE_DB=$(TOP)/3_pdn.odb SPINE_REPORT=$(TOP)/reports/spine_tracks.rpt \
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit scripts/count_spine_tracks.tcl
+
+# With the spine held to the band alone, its tracks cannot carry the buses,
+# and the count must fail.
+top-tracks-bad: $(TOP)/3_pdn.odb
+	@mkdir -p $(TOP)/tests
+	@if SPINE_DB=$(TOP)/3_pdn.odb SPINE_NORTH_BAND=0 SPINE_REPORT=$(TOP)/tests/spine_tracks_bad.rpt \
+	    $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit scripts/count_spine_tracks.tcl \
+	    > $(TOP)/tests/spine_tracks_bad.log 2>&1; then \
+	  echo "the track count passed a spine without the partitions' north band"; exit 1; \
+	fi
+	@grep "^FAIL" $(TOP)/tests/spine_tracks_bad.log
+	@echo "the track count failed the band-only spine, as it must"
+
+# EARLY SIGN-OFF
+top-early: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/beckum_wcb.toml --early $(TOP)/1_synth.v
+
+top-clean:
+	rm -rf $(TOP) $(PARTITION_VIEWS)
