@@ -60,7 +60,7 @@ Checks in every run
   the model then fails the run.
 
 A watchdog ends a run that makes no transfer for 6,000 cycles or runs past
-50,000 cycles.
+100,000 cycles.
 
 Runs
 ----
@@ -82,7 +82,11 @@ Runs
        ``drain_gbyte_s``.
      - 2, 10, 18, 19
    * - ``latency``
-     - One page drained alone from each partition, full and one-sector.
+     - Right after reset, in every partition, a page is queued in slots 3, 5,
+       0 and 1 and a new sector is written while it reads slot 5. By the
+       allocator's rule the sector lands in a row without a queued sector, so
+       the page must drain with no idle cycle. Then one page drained alone
+       from each partition, full and one-sector.
        Latency is counted from the edge of the drain transfer to the edge at
        which ``out_valid`` is first sampled high, and must be at most 12.
        Prints ``drain_latency_cycles`` (the worst).
@@ -99,18 +103,24 @@ Runs
    * - ``displacement``
      - Tags that collide in both hashes (two live together, the next three
        run 32 moves), chains of 7, 9, 11 and 13 moves that end in a free place
-       followed by hits on chain members, completion of the oldest page by
+       followed by hits on chain members (at least one chain in every
+       partition), completion of the oldest page by
        the sector that takes the last slot (no eviction), and a partition
        filled so that the oldest page is evicted. A sector for the full
-       partition may have at most two beats taken before a drain.
+       partition may have at most two beats taken before a drain. First after
+       reset, a capacity eviction in every partition whose oldest page sits in
+       slot 1, 2 or 3 between younger pages. The partitions then stay full
+       with one page queued for 400 cycles, and a spare drain request must
+       not be served before the final flush.
      - 10; cases 8, 10
    * - ``flush``
      - A flush with no partial page, two flushes back to back, a new page
        right behind a flush, partial pages of one to three sectors in every
        partition flushed and written again at once, configuration writes to
        unused addresses, a one-sector page followed by full pages of the same
-       partition, a flush right behind a 9-move chain, and fifteen partial
-       pages in one partition.
+       partition, a flush right behind a 9-move chain, both tables valid at
+       index 31 in every partition (and at index 12 in four) before a flush,
+       and fifteen partial pages in one partition.
      - 17, 18; cases 1, 2, 7
    * - ``ecc``
      - Single and double injections in one page, an injection between
@@ -118,7 +128,10 @@ Runs
        (modes 0 and 3) and replacement, an injection that stays pending
        across a reserved packet, a long configuration packet, another
        register and a flush, and injections on a double error that is
-       overwritten, a short sector and a long sector.
+       overwritten, a short sector and a long sector. Then two rounds of
+       sixteen one-sector pages per partition, each with a single flip, so
+       that every row of every partition takes a flip in each of its four
+       64-bit lanes. All must come out corrected with no ``out_err``.
      - 5, 6
    * - ``malformed``
      - ``in_last`` after 1, 2, 33, 64, 70, 100 and 127 beats, and sectors of
@@ -158,7 +171,8 @@ Runs
 Results
 -------
 
-Verilator 5.046, the RTL as of this writing, ``+period_ns=1.176``, one thread:
+Verilator 5.046, the RTL as of this writing, ``+period_ns=1.176``, one thread
+per run, four runs at a time:
 
 .. list-table::
    :header-rows: 1
@@ -171,57 +185,57 @@ Verilator 5.046, the RTL as of this writing, ``+period_ns=1.176``, one thread:
    * - workload
      - pass
      - 22,929
-     - 1.6
+     - 1.3
      - ``ingress_gbyte_s`` 27.127, ``drain_gbyte_s`` 27.200
    * - latency
      - pass
-     - 11,333
-     - 0.6
+     - 31,796
+     - 2.2
      - ``drain_latency_cycles`` 9 (every partition)
    * - overwrite
      - pass
      - 20,636
-     - 1.4
+     - 1.2
      -
    * - displacement
      - pass
-     - 27,222
-     - 2.0
+     - 87,800
+     - 6.3
      -
    * - flush
      - pass
-     - 23,757
-     - 1.6
+     - 33,164
+     - 2.2
      -
    * - ecc
      - pass
-     - 9,304
-     - 0.6
+     - 72,443
+     - 4.9
      -
    * - malformed
      - pass
      - 4,703
-     - 0.3
+     - 0.4
      -
    * - backpressure
      - pass
      - 23,998
-     - 1.8
+     - 1.7
      - row waits of 146 (full page) and 247 cycles (one-sector page)
    * - reset
      - pass
      - 16,771
-     - 1.1
+     - 1.2
      -
    * - random, seeds 1, 2, 3
      - pass
      - 17,511, 14,418, 15,907
-     - 1.1, 1.2, 1.1
+     - 1.3, 1.1, 1.2
      -
 
-All twelve runs take about 15 s. The bench also compiles and runs in Icarus
-Verilog 13 (``-g2012``), where the malformed run passes in 20 s. The other
-runs were not repeated there.
+All twelve runs take about 25 s. An earlier version of the bench compiled and
+ran in Icarus Verilog 13 (``-g2012``), where the malformed run passed in 20 s.
+The present version has not been tried there.
 
 Most checks were seen to fail, either on the first RTL that compiled (a
 one-cycle gap between pages of one partition, a 256-cycle row wait against
@@ -242,4 +256,16 @@ Limits
   of the specification. If the allocator chose other slots the runs would
   still check the pages, but no row wait would occur. The notes that each run
   prints show the wait.
+* The eviction, row preference and every-row injection cases start right
+  after reset, because only then is the slot held by each partition's credit
+  known (slot 0). Later cases cannot tell which slot a sector takes.
+* Row preference is checked only for a free slot in row 2 beside a queued
+  one. A wrong choice in another row only delays a drain, and no run checks
+  that.
+* Some faults cannot show at the ports and are not tested: the low bit of
+  the injected bit index (a single flip is corrected either way, and a double
+  flip of ``b`` and ``b ^ 1`` is the same pair), a row's clock enabled for
+  one more cycle after its last write, and a row's macros enabled while idle.
+  A flush walk that reads the tables a second time after its last index only
+  delays the partition's next credit, and no run checks that delay.
 * ``scan_en`` is held at 0 and ``scan_out`` is not checked.

@@ -233,14 +233,6 @@ module wcb_ref_model;
     return count;
   endfunction
 
-  function automatic int dir_pages(input int partition);
-    int count;
-    count = 0;
-    for (int i = 0; i < 2*TABLE_SIZE; i++)
-      count += dir_valid[partition*2*TABLE_SIZE+i];
-    return count;
-  endfunction
-
   function automatic int held(input int partition);
     return held_sectors[partition];
   endfunction
@@ -252,10 +244,6 @@ module wcb_ref_model;
     if (index < 0)
       return 1;
     return !sector_present[dir_page[index]*4+sector];
-  endfunction
-
-  function automatic bit in_directory(input bit [27:0] lp);
-    return find_entry(partition_of(lp), lp[27:3]) >= 0;
   endfunction
 
   function automatic int pages_pending();

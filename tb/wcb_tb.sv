@@ -812,6 +812,7 @@ module wcb_tb;
     ahead_limit = 4;
     drain_auto = 0;
     drain_target = 0;
+    worst_page_idle = 0;
     ingress_window_open = 1;
     for (int k = 0; k < 24; k++) begin
       partition = k < 16 ? partition_order[k % 8] : (k % 2 == 0 ? 0 : 7);
@@ -827,6 +828,7 @@ module wcb_tb;
     ingress_window_open = 0;
     wait_drained();
     egress_window_open = 0;
+    note($sformatf("sustained phase: worst idle inside a page %0d cycles (lp=%07h)", worst_page_idle, worst_page_lp));
     ingress_rate = ingress_window_beats * 32.0 * 0.85 / (ingress_window_last - ingress_window_first + 1);
     note($sformatf("sustained phase: ingress %0d beats in %0d cycles, drain %0d beats in %0d cycles",
                    ingress_window_beats, ingress_window_last - ingress_window_first + 1,
@@ -888,11 +890,55 @@ module wcb_tb;
       worst = latency_value;
   endtask
 
+  // Right after reset, page Y (slots 0, 1, 2, 4) drains and leaves slot 5 reserved, so page P takes slots 3, 5, 0
+  // and 1. Sector N1 takes the reserved slot 2, and the slot reserved after it must be in a row without a
+  // queued sector. N2 is written there while P reads slot 5, and P must drain with no idle cycle.
+  task automatic row_preference();
+    bit [27:0] y;
+    bit [27:0] p;
+    int drained;
+    drain_auto = 0;
+    drain_target = drain_accepted;
+    for (int a = 0; a < 8; a++) begin
+      y = fresh_lp(a);
+      p = fresh_lp(a);
+      put_sector(y, 0, fresh_seed());
+      put_sector(y, 1, fresh_seed());
+      put_sector(y, 2, fresh_seed());
+      put_sector(p, 0, fresh_seed());
+      put_sector(y, 3, fresh_seed());
+      request_pages(1);
+      wait_drained();
+      put_sector(p, 1, fresh_seed());
+      put_sector(p, 2, fresh_seed());
+      put_sector(p, 3, fresh_seed());
+      put_sector(fresh_lp(a), pick(0, 3), fresh_seed());
+      wait_sent();
+      wait_cycles(40);
+      drained = model.pages_drained;
+      worst_page_idle = 0;
+      request_pages(1);
+      wait_cycles(100);
+      put_sector(fresh_lp(a), pick(0, 3), fresh_seed());
+      while (model.pages_drained == drained)
+        @(negedge clk);
+      if (worst_page_idle != 0)
+        model.report_error($sformatf("partition %0d: page lp=%07h waited %0d cycles on a row beside new sectors",
+                                     a, worst_page_lp, worst_page_idle));
+      put_flush();
+      request_pages(2);
+      wait_drained();
+    end
+  endtask
+
   task automatic test_latency();
     int worst;
     worst = 0;
+
+    // First after reset, while every partition's first credit holds slot 0
+    row_preference();
     drain_auto = 0;
-    drain_target = 0;
+    drain_target = drain_accepted;
     for (int p = 0; p < 8; p++)
       put_page(fresh_lp(p));
     wait_sent();
@@ -1072,12 +1118,64 @@ module wcb_tb;
     put_sector(model.page_number(newcomer, partition), 3, fresh_seed());
   endtask
 
+  // Capacity eviction in every partition. Right after reset the oldest page B goes behind the first sectors of
+  // a page A, which completes and drains, so B sits in slot 1, 2 or 3 with younger pages on both sides.
+  task automatic evict_everywhere();
+    bit [27:0] first_pages [8];
+    bit [27:0] oldest [8];
+    int lead;
+    int accepted;
+    drain_auto = 0;
+    drain_target = drain_accepted;
+    for (int p = 0; p < 8; p++) begin
+      first_pages[p] = fresh_lp(p);
+      oldest[p] = fresh_lp(p);
+      lead = 1 + p % 3;
+      for (int s = 0; s < lead; s++)
+        put_sector(first_pages[p], s[1:0], fresh_seed());
+      put_sector(oldest[p], pick(0, 3), fresh_seed());
+      for (int s = lead; s < 4; s++)
+        put_sector(first_pages[p], s[1:0], fresh_seed());
+    end
+    request_pages(8);
+    wait_drained();
+
+    // Fifteen younger one-sector pages per partition; the last of them evicts B
+    for (int k = 0; k < 15; k++)
+      for (int p = 0; p < 8; p++) begin
+        put_sector(fresh_lp(p), pick(0, 3), fresh_seed());
+        if (k == 14 && model.last_evicted_lp != oldest[p])
+          model.report_error($sformatf("bench: the capacity eviction in partition %0d did not pick the oldest page", p));
+      end
+    wait_sent();
+
+    // No free slot and one page queued, so nothing more may be evicted. A ninth request then waits for the flush.
+    wait_cycles(400);
+    accepted = model.pages_drained;
+    request_pages(9);
+    while (model.pages_drained < accepted + 8)
+      @(negedge clk);
+    wait_cycles(400);
+    if (pages_started != drain_accepted - 1)
+      model.report_error("a page drained before the flush with only the evicted pages queued");
+    put_flush();
+    drain_auto = 1;
+    wait_drained();
+  endtask
+
   task automatic test_displacement();
     bit [24:0] base;
     bit [27:0] lp;
     bit [27:0] oldest;
     bit [27:0] members [8];
     int accepted;
+    int chain_partition [9];
+    int chain_length [9];
+    chain_partition = '{5, 5, 1, 6, 0, 2, 3, 4, 7};
+    chain_length = '{9, 11, 13, 7, 11, 9, 11, 13, 9};
+
+    // First after reset, while every partition's first credit holds slot 0
+    evict_everywhere();
     drain_auto = 1;
 
     // Two tags that collide in both tables live side by side
@@ -1101,9 +1199,9 @@ module wcb_tb;
     put_flush();
     wait_drained();
 
-    // Chains past eight moves that end in a free place
-    for (int c = 0; c < 4; c++) begin
-      build_chain(c == 2 ? 1 : (c == 3 ? 6 : 5), 9 + 2 * c - (c == 3 ? 8 : 0), 3 * c);
+    // Chains past eight moves that end in a free place, at least one in every partition
+    for (int c = 0; c < 9; c++) begin
+      build_chain(chain_partition[c], chain_length[c], 3 * c);
       put_flush();
       wait_drained();
     end
@@ -1211,6 +1309,21 @@ module wcb_tb;
     put_sector(pages[6], 0, fresh_seed());
     wait_drained();
 
+    // Both tables valid at the last index in every partition, and at index 12 in half of them
+    for (int p = 0; p < 8; p++) begin
+      put_sector(model.page_number(tag_for(5'd31, 5'd1), p), pick(0, 3), fresh_seed());
+      put_sector(model.page_number(tag_for(5'd31, 5'd31), p), pick(0, 3), fresh_seed());
+      if (p % 2 == 1) begin
+        put_sector(model.page_number(tag_for(5'd12, 5'd6), p), pick(0, 3), fresh_seed());
+        put_sector(model.page_number(tag_for(5'd12, 5'd12), p), pick(0, 3), fresh_seed());
+      end
+    end
+    put_flush();
+    for (int p = 7; p >= 0; p--)
+      put_sector(fresh_lp(p), pick(0, 3), fresh_seed());
+    put_flush();
+    wait_drained();
+
     // Fifteen partial pages in one partition
     out_mode = 1;
     out_percent = 70;
@@ -1222,6 +1335,24 @@ module wcb_tb;
   endtask
 
   // RUN: ECC
+  // Single flips into every row of every partition, in all four lanes of each row over two rounds. In an empty
+  // partition the first sector takes the slot held by the credit and the rest fill the others lowest first, so
+  // the two sectors of every row differ in parity whatever that slot is. The lane is the sector's number, plus
+  // two in the second round.
+  task automatic inject_every_row();
+    int lane;
+    for (int round = 0; round < 2; round++) begin
+      for (int sector = 0; sector < 16; sector++)
+        for (int p = 0; p < 8; p++) begin
+          lane = (sector + 2 * round) % 4;
+          put_inject(1, 64 * lane + pick(0, 63));
+          put_sector(fresh_lp(p), pick(0, 3), fresh_seed());
+        end
+      put_flush();
+      wait_drained();
+    end
+  endtask
+
   task automatic test_ecc();
     bit [27:0] lp;
     bit [27:0] other;
@@ -1290,6 +1421,8 @@ module wcb_tb;
     put_inject(2, 0);
     put_sector(fresh_lp(1), 3, 32'h0000_0000);
     wait_drained();
+
+    inject_every_row();
   endtask
 
   // RUN: MALFORMED
@@ -1681,7 +1814,7 @@ module wcb_tb;
     host_counter = stimulus_random();
     model.clear_counts();
     model.reset_model();
-    cycle_limit = 50000;
+    cycle_limit = 100000;
     note($sformatf("run %0s, seed %0d, period %0.3f ns", test_name, run_seed, period_ns));
 
     // Power-on reset
