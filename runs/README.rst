@@ -51,7 +51,7 @@ route yet, so the overflow and DRC columns are empty.
      - ``partition_place.rst``
    * - bench-1
      - ``beckum_wcb``
-     - RTL bench, twelve runs
+     - RTL bench, twelve runs pass; 27.127 and 27.200 GB/s, 9 cycles
      - 
      - 
      - 
@@ -61,7 +61,7 @@ route yet, so the overflow and DRC columns are empty.
      - ``bench_first_pass.rst``
    * - mutants-1
      - ``beckum_wcb``
-     - mutants on the RTL as Yosys reads it
+     - mutants, 23 of 30 and 14 of 20 caught (bars 26 and 14)
      - 
      - 
      - 
@@ -69,6 +69,27 @@ route yet, so the overflow and DRC columns are empty.
      - 
      - 
      - ``mutants_yosys_slices.rst``
+   * - mutants-2
+     - ``beckum_wcb``
+     - mutants, 26 of 30 and 17 of 20 caught, after the bench ran its cases in
+       every partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``doc/testbench.rst``
+   * - mutants-1
+     - ``wcb_partition``
+     - mutants, both bars passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - top-place-1
      - ``beckum_wcb``
      - detailed placement

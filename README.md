@@ -51,7 +51,8 @@ Closed:
   error it prevents (`doc/models.rst`).
 - RTL of both levels, a reference model and a self-checking testbench of
   twelve runs (`doc/testbench.rst`), passing signoff's bench check at both
-  levels.
+  levels, and its mutant check at both levels (the top's draw catches 26 of
+  30 mutants and 17 of 20 in control logic).
 - Partition flow through detailed placement, with scan stitched into eight
   chains, and its floorplan check, seen to fail on a damaged copy.
 - A four-state Icarus check of the top and a scan shift simulation of the
@@ -61,7 +62,6 @@ Open, each listed in `signoff/pending` with its figure where the check runs:
 
 - Top-level placement timing (WNS -3.464 ns at SS) and the spine track count
   (87% of the free M6/M4 tracks at the worst cut).
-- Mutants: see `signoff/pending`.
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run at both
   levels; flat timing, IR and the other own scripts of the full pass.
 
