@@ -92,13 +92,33 @@ route yet, so the overflow and DRC columns are empty.
      - 
    * - top-place-1
      - ``beckum_wcb``
-     - detailed placement
+     - global placement
      - -3.464
      - -5,489.9
      - not timed
      - not run
      - not run
      - 85.2% of the end zones and band
+     - ``top_place.rst``
+   * - top-place-2
+     - ``beckum_wcb``
+     - detailed placement, ``func``
+     - -1.705
+     - 
+     - not timed
+     - not run
+     - not run
+     - 
+     - ``top_place.rst``
+   * - top-place-3
+     - ``beckum_wcb``
+     - detailed placement, ``scan_en`` free
+     - -4.882
+     - -16,073.8
+     - not timed
+     - not run
+     - not run
+     - 85.4%
      - ``top_place.rst``
 
 The picture ``img/partition_placed.png`` is the partition after detailed

@@ -26,9 +26,9 @@ trees, routing, GDS and the whole sign-off run are still to come.
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | bench-1, 7a33745 |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | bench-1, 7a33745 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | 0.000 | partition-place-2, 7a33745 |
-| top setup WNS at SS, placed (trial bound) | -0.059 ns | -3.464 (open) | top-place-1, see runs/ |
+| top setup WNS at SS, placed (trial bound) | -0.059 ns | -1.705 in `func` (open) | top-place-2, see runs/ |
 | partition utilization at RTL freeze | 54% | 54.3% placed | partition-place-2, 7a33745 |
-| plain channels between partitions | at most 12 um | 8 um (floorplan) | top-place-1 |
+| plain channels between partitions | at most 12 um | 8.208 um (floorplan) | top-place-1 |
 | SLVT share of cells | at most 28% | 0% (RVT only) | partition synthesis, 4be2104 |
 | partition cells (size bound 1.5 x 50,000) | 75,000 | 43,768 | partition synthesis, 4be2104 |
 | top's own cells (size bound 1.5 x 32,000) | 48,000 | 24,655 | top synthesis |
@@ -60,8 +60,9 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where the check runs:
 
-- Top-level placement timing (WNS -3.464 ns at SS) and the spine track count
-  (87% of the free M6/M4 tracks at the worst cut).
+- Top-level placement timing (WNS -1.705 ns at SS in `func`) and the spine
+  track count (87% of the free M6/M4 tracks at the worst cut). Synthesis
+  merges the four zone copies of the reset register into one.
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run at both
   levels; flat timing, IR and the other own scripts of the full pass.
 
