@@ -77,7 +77,8 @@ partition's flow through detailed placement with its gates (an unconstrained
 endpoint, an SDC name that matches nothing, an illegal macro or an unconnected
 supply stops it), the floorplan check and its damaged case, and
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. It takes about 20 minutes on 6 threads.
+netlist. It took 30 minutes on a fresh checkout (1,791 s), half of it in the
+top's mutant run.
 
 Other targets:
 
