@@ -27,7 +27,7 @@ partition's floorplan database, not from the plan.
      - value
      - derivation
    * - partition outline
-     - 236.952 x 262.710 um
+     - 237.168 x 262.710 um
      - partition floorplan (the plan assumed 212 x 260 um)
    * - offset grid
      - 0.432 um
@@ -35,18 +35,18 @@ partition's floorplan database, not from the plan.
        (0.054 um), so all eight placements see the same tracks
    * - partition pitch
      - 245.376 um
-     - 236.952 um plus the 8 um channel, rounded up to the offset grid
+     - 237.168 um plus the 8 um channel, rounded up to the offset grid
    * - channel
-     - 8.424 um
+     - 8.208 um
      - pitch less partition width, under the 12 um limit
    * - west zone
      - 85.104 um
      - 85 um rounded up to the offset grid
    * - partition row
-     - 1,954.584 um
-     - 8 x 236.952 + 7 x 8.424
+     - 1,954.800 um
+     - 8 x 237.168 + 7 x 8.208
    * - east zone
-     - 85.320 um
+     - 85.104 um
      - 85 um, strip width rounded up to the offset grid
    * - core height
      - 277.830 um
@@ -64,7 +64,9 @@ partition's floorplan database, not from the plan.
 
 The strip is 200 um longer than the plan's 1,925 um because the partition came
 out 25 um wider than planned. The channels are at their planned width, so the
-extra length comes from the partitions alone.
+extra length comes from the partitions alone. The partition's outline still
+moves by a few tenths of a micron between its runs, and the floorplan follows
+it: the figures here are those of the run recorded below.
 
 Rows exist only in the end zones and in the band. ``cut_rows`` removes them
 under the partitions with a 1.08 um halo, and the row pieces left in the
@@ -230,26 +232,26 @@ sides.
      - wires
      - use of free tracks
    * - 0 | 1
-     - 649
-     - 57.6%
+     - 660
+     - 58.6%
    * - 1 | 2
-     - 971
-     - 86.2%
+     - 972
+     - 86.3%
    * - 2 | 3
-     - 663
-     - 58.9%
+     - 664
+     - 59.0%
    * - 3 | 4
      - 971
      - 86.2%
    * - 4 | 5
-     - 982
-     - 87.2%
+     - 978
+     - 86.9%
    * - 5 | 6
-     - 701
-     - 62.3%
+     - 671
+     - 59.6%
    * - 6 | 7
-     - 972
-     - 86.3%
+     - 980
+     - 87.0%
 
 The plan expected about 680 wires at every cut, and the cuts at the spine
 stages and next to the west zone agree with it. At the other cuts about 300
@@ -261,8 +263,8 @@ of the free tracks at those cuts. Keeping ``wcb_egress_mux`` as its own
 module in synthesis restores one two-input slice per partition and the
 plan's count.
 
-Each partition has 646 signal pins spread over 225.5 um of its north edge,
-which has 3,523 M7 tracks for the drops.
+Each partition has 646 signal pins spread over 225.8 um of its north edge,
+which has 3,527 M7 tracks for the drops.
 
 Power grid
 ----------

@@ -34,12 +34,9 @@ save_stage 5_dpl
 
 # FUNCTIONAL TIMING
 set_case_analysis 0 [get_ports scan_en]
-tee -file $build_dir/reports/5_dpl_func.rpt -quiet {
-  report_worst_slack -max -digits 3
-  report_tns -digits 3
-  report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
-  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 3
-}
+set report $build_dir/reports/5_dpl_func.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 3 > $report
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
 set handle [open $build_dir/reports/5_dpl_func.summary w]
 puts $handle [format "func_wns_ns %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $handle [format "func_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]

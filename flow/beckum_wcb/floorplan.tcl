@@ -204,12 +204,33 @@ set egress_pins {egr_valid egr_first egr_last egr_err egr_desc* egr_data*}
 set report_pins {egr_page_ready egr_page_sectors* egr_page_buffered}
 set trace_depth 8
 
-set ingress_23 [registers_before [partition_pins [lindex $partitions 3] $ingress_pins] $trace_depth]
-set stage_23 [concat $ingress_23 \
-  [registers_after [partition_pins [lindex $partitions 2] $egress_pins] $trace_depth]]
-set stage_56 [concat \
-  [registers_before [partition_pins [lindex $partitions 6] $ingress_pins] $trace_depth] \
-  [registers_after [partition_pins [lindex $partitions 5] $egress_pins] $trace_depth]]
+# Each stage drives the ingress pins of the partitions after it and takes
+# the merged egress outputs of the partitions before it.
+proc stage_registers {before after} {
+  global partitions ingress_pins egress_pins trace_depth
+  set ingress {}
+  foreach index $after {
+    lappend ingress {*}[registers_before [partition_pins [lindex $partitions $index] $ingress_pins] $trace_depth]
+  }
+  set egress {}
+  foreach index $before {
+    lappend egress {*}[registers_after [partition_pins [lindex $partitions $index] $egress_pins] $trace_depth]
+  }
+  return [list [lsort -unique $ingress] [lsort -unique $egress]]
+}
+
+lassign [stage_registers {3 4 5} {6 7}] ingress_56 egress_56
+lassign [stage_registers {0 1 2} {3 4 5}] ingress_23 egress_23
+lassign [stage_registers {6 7} {0 1 2}] west_stage east_stage
+
+# A stage also carries the own lines of the partitions beyond the next stage.
+proc data_pins {registers} {
+  return [lmap inst $registers { $inst findITerm D }]
+}
+set ingress_23 [lsort -unique [concat $ingress_23 [registers_before [data_pins $ingress_56] $trace_depth]]]
+set stage_23 [concat $ingress_23 $egress_23]
+set stage_56 [concat $ingress_56 $egress_56]
+
 # The end zones hold the units whole: the router and the configuration
 # registers by name, with the router's output registers that feed partitions
 # 0 to 2 and the first spine stage, and the arbiter by name with its credit
@@ -230,23 +251,17 @@ proc registers_named {patterns} {
   return $found
 }
 
-proc data_pins {registers} {
-  return [lmap inst $registers { $inst findITerm D }]
-}
-
 set east_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && [string match {out_*} [$bterm getName]] || [$bterm getName] eq "drain_ready"} {
     lappend east_ports $bterm
   }
 }
-set west_stage [lsort -unique [concat \
+set west_stage [lsort -unique [concat $west_stage \
   [registers_named {u_router.* u_config.*}] \
-  [registers_before [partition_pins [lindex $partitions 0] $ingress_pins] $trace_depth] \
   [registers_before [data_pins $ingress_23] $trace_depth]]]
-set east_stage [lsort -unique [concat \
+set east_stage [lsort -unique [concat $east_stage \
   [registers_named {u_arbiter.* arbiter_credit* arbiter_grant*}] \
-  [registers_after [partition_pins [lindex $partitions 7] $egress_pins] $trace_depth] \
   [registers_before $east_ports $trace_depth]]]
 set mid_strip {}
 foreach index {0 1 2 3} {

@@ -41,7 +41,7 @@ define top_stage
 	@echo "== top $(2)"
 	@start=$$(date +%s); \
 	if ! $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(1) > $(TOP)/logs/$(2).log 2>&1; then \
-	  tail -n 40 $(TOP)/logs/$(2).log; echo "$(2) failed, log in $(TOP)/logs/$(2).log"; exit 1; \
+	  rm -f $@; tail -n 40 $(TOP)/logs/$(2).log; echo "$(2) failed, log in $(TOP)/logs/$(2).log"; exit 1; \
 	fi; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP)/logs/times.txt
 endef

@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs signoff's `lock`, `design` and `bench` checks at both levels, the
+It runs signoff's `lock`, `design`, `bench` and `mutants` checks at both levels, the
 partition's flow through detailed placement with its gates (an unconstrained
 endpoint, an SDC name that matches nothing, an illegal macro or an unconnected
 supply stops it), the floorplan check and its damaged case, and
