@@ -461,7 +461,7 @@ module wcb_tb;
     end
   endtask
 
-  // PROGRAM HELPERS
+  // PROGRAM STEPS
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -696,7 +696,7 @@ module wcb_tb;
     drain_target = drain_target + count;
   endtask
 
-  // Window helpers for the figures
+  // Measurement windows for the figures
   task automatic open_egress_window();
     egress_window_beats = 0;
     egress_window_first = 0;

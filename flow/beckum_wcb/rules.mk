@@ -27,7 +27,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-gpl: $(TOP)/4_gpl.odb
 top-place: $(TOP)/5_dpl.odb
 
-# STAGE HELPERS
+# STAGE MACROS
 define top_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(TOP_THREADS)"; } > $@.new
