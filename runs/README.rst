@@ -120,6 +120,16 @@ route yet, so the overflow and DRC columns are empty.
      - not run
      - 85.4%
      - ``top_place.rst``
+   * - top-place-4
+     - ``beckum_wcb``
+     - detailed placement, ``func``, stage registers of every partition
+     - -2.595
+     - -280.5
+     - not timed
+     - not run
+     - not run
+     - 
+     - ``top_place.rst``
 
 The picture ``img/partition_placed.png`` is the partition after detailed
 placement (partition-place-2), drawn by ``scripts/layout_image.py``: macros

@@ -13,7 +13,8 @@ The spine track count at the first floorplan fails our own bound of 80%::
    partitions 6 | 7 at 1798.6 um      980     1126    87.0%
    FAIL the worst cut carries 980 wires on 1126 free tracks (87.0%, limit 80%)
 
-Placement has not met timing. The end zones and the band hold the top's
+Placement has not met timing, and the last change made it worse (-2.595 ns
+against -1.705 ns), so the best figure stays that of top-place-2. The end zones and the band hold the top's
 cells at about 85% utilization, and the worst paths are the arbiter's reset
 and credit lines, which cross the strip through long buffer chains, and
 ``scan_en``, which the flow leaves free and so times at the functional
@@ -42,6 +43,12 @@ period.
      - -4.882
      - -16,073.8
      - the ``func`` report of this run stopped on an STA error
+   * - top-place-4
+     - detailed placement, ``func`` report
+     - -2.595
+     - -280.5
+     - stage registers collected for every partition (commit 5c12a35);
+       worst endpoint ``segment_desc_valid[6]_reg/D``, 3.66 ns of arrival
 
 Two faults were found on the way. Synthesis merges the duplicated reset
 registers of the four zones (``rst_half``, ``rst_zone``) into one flop, which
