@@ -1,5 +1,3 @@
-# Times in ps, capacitance in fF (ASAP7 Liberty units).
-
 # MODE
 # Sign-off sets SIGNOFF_MODE. The flow runs without it, as func with scan_en free.
 set mode func
@@ -11,6 +9,7 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCK
+# Times are in ps and loads in fF, the units of the kit's Liberty.
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {

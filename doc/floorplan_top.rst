@@ -66,7 +66,7 @@ The strip is 200 um longer than the plan's 1,925 um because the partition came
 out 25 um wider than planned. The channels are at their planned width, so the
 extra length comes from the partitions alone. The partition's outline still
 moves by a few tenths of a micron between its runs, and the floorplan follows
-it: the figures here are those of the run recorded below.
+it: the figures here are those of the latest top run.
 
 Rows exist only in the end zones and in the band. ``cut_rows`` removes them
 under the partitions with a 1.08 um halo, and the row pieces left in the
@@ -76,38 +76,46 @@ over its full height below the band.
 End zones
 ---------
 
-The first synthesis of the top gives 24,541 cells of its own (the plan
-estimated 16,000) and 3,457 um2 of cell area with plain flops, about 3,940 um2
-once the 6,662 flops become scan flops. Of the registers, the west zone takes
-2,031 (router and configuration registers) and the east zone 3,270 (arbiter
-with its 2,488-bit egress FIFO, the east egress stage and the output
+The first synthesis of the top gave 24,655 cells of its own, and the current
+RTL gives 24,541 (the plan estimated 16,000), with 3,457 um2 of cell area
+with plain flops and about 3,940 um2 once the 6,662 flops become scan flops.
+The zone groups (below) take 5,270 cells into the west zone (router and
+configuration registers) and 14,967 into the east zone (arbiter with its
+egress FIFO of 8 x 306 bits, the east egress stage and the output
 registers).
+
+After detailed placement the cells (taps left out) fill the zones and the
+band as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - zone
-     - cells placed
+   * - area
+     - cells
      - cell area
-     - area
+     - row area
      - utilization
-   * - west
-     - WEST_CELLS
-     - WEST_AREA um2
-     - 23,377 um2
-     - WEST_UTIL
-   * - east
-     - EAST_CELLS
-     - EAST_AREA um2
-     - 23,436 um2
-     - EAST_UTIL
+   * - west zone
+     - 5,521
+     - 1,007 um2
+     - 23,340 um2
+     - 4.3%
+   * - east zone
+     - 15,612
+     - 2,341 um2
+     - 23,340 um2
+     - 10.0%
    * - spine band
-     - BAND_CELLS
-     - BAND_AREA um2
-     - 29,553 um2
-     - BAND_UTIL
+     - 14,304
+     - 2,193 um2
+     - 27,445 um2
+     - 8.0%
 
-ZONE_CONCLUSION
+The zones keep the plan's 85 um. Their cell area alone would fit in 9 um
+(west) and 21 um (east) at 40% utilization. We have not narrowed them yet,
+because the first routed run has to show how much room the 331 west-edge
+and 330 east-edge pins and the two 300-bit buses need to turn into the band.
+Narrowing both zones to 30 um would shorten the strip by 110 um.
 
 Spine band and stage registers
 ------------------------------
@@ -120,17 +128,18 @@ finds the pipeline registers that the plan places and holds them there:
 
    * - group
      - place
-     - registers
+     - cells
      - found from
    * - ``spine_23``
      - 60 um of band centred on the channel between partitions 2 and 3
-     - 620
-     - registers behind partition 3's ``ing_``/``cfg_`` pins and after
-       partition 2's merged ``egr_`` pins
+     - 629
+     - registers behind the ``ing_``/``cfg_`` pins of partitions 3 to 5 and
+       behind the next stage, and after the merged ``egr_`` pins of
+       partitions 0 to 2
    * - ``spine_56``
      - 60 um of band centred on the channel between partitions 5 and 6
-     - 620
-     - the same for partitions 6 and 5
+     - 622
+     - the same for partitions 6 and 7, and 3 to 5
    * - ``mid_strip``
      - 60 um of band centred on the channel between partitions 3 and 4
      - 26
@@ -138,19 +147,23 @@ finds the pipeline registers that the plan places and holds them there:
        the beat credit and grant registers of partitions 0 to 2
    * - ``west_zone``
      - the whole west zone
-     - 2,031
+     - 5,270
      - ``u_router`` and ``u_config`` by name, and the router output
-       registers behind partitions 0 to 2 and the first spine stage
+       registers behind partitions 0 to 2 and behind the first spine stage,
+       with the logic in front of them
    * - ``east_zone``
      - the whole east zone
-     - 3,270
-     - ``u_arbiter`` by name, the registers after partition 7's merged
-       ``egr_`` pins, and the registers behind the east edge's outputs
+     - 14,967
+     - ``u_arbiter``, ``arbiter_credit`` and ``arbiter_grant`` by name, the
+       registers after the merged ``egr_`` pins of partitions 6 and 7, and
+       the registers behind the east edge's outputs, with the logic in
+       front of them
 
-The three band groups are set out in their boxes in name order, every other
-slot along each row, and stay fixed through global placement. The two zone
-groups are fences during global placement, and each also takes the logic in
-front of its registers up to the cells wired to a partition pin. Those cells
+The three band groups are registers only. They are set out in their boxes in
+name order, every other slot along each row, and stay fixed through global
+placement. The two zone groups are fences during global placement. The
+logic that they take in front of their registers stops at the cells wired to
+a partition pin. Those cells
 (merge slices and drop buffers) stay free, so the placer puts them at their
 partition's drop.
 
@@ -219,9 +232,10 @@ pins and rails.
      - 1,126
 
 The wires are counted from the synthesized netlist. A signal through buffers
-and inverters counts as one wire. Stage registers sit at their region's
-centre, a cell wired only to one partition's pins sits at that partition's
-drop, and every other cell takes the mean position of the wires it touches.
+and inverters counts as one wire. Stage registers sit where the floorplan
+set them out, the zone groups at their zone's centre, a cell wired only to
+one partition's pins at that partition's drop, and every other cell takes
+the mean position of the wires it touches.
 A wire crosses a cut down the middle of a channel when it has pins on both
 sides.
 
@@ -318,7 +332,10 @@ which is in the count above.
 Known limits
 ------------
 
-* The partition views are an abstract of a placed, unrouted partition: the
-  Liberty files rest on placement parasitics and typical-only SRAM views, so
-  every top timing figure is an estimate.
-* Routing, clock tree and IR drop of the top have not been run yet.
+* The partition views are abstracts of the placed partition before its
+  clock tree exists, written without their clock tree path arcs. With the
+  typical-only SRAM views inside, every top timing figure that crosses a
+  partition pin is an estimate.
+* The track count fails its 80% limit at four cuts until the merge slices
+  stay one per partition.
+* Clock tree, routing and IR drop of the top have not been run.

@@ -120,6 +120,16 @@ route yet, so the overflow and DRC columns are empty.
      - not run
      - 85.4%
      - ``top_place.rst``
+   * - top-place-5
+     - ``beckum_wcb``
+     - detailed placement, ``func``, views without untimed gate arcs
+     - -3.270
+     - -395.5
+     - +0.016 at FF
+     - not run
+     - not run
+     - 
+     - ``top_place.rst``
    * - top-place-4
      - ``beckum_wcb``
      - detailed placement, ``func``, stage registers of every partition

@@ -49,6 +49,12 @@ period.
      - -280.5
      - stage registers collected for every partition (commit 5c12a35);
        worst endpoint ``segment_desc_valid[6]_reg/D``, 3.66 ns of arrival
+   * - top-place-5
+     - detailed placement, ``func`` report
+     - -3.270
+     - -395.5
+     - views without the partition's untimed row clock gate arcs; partition
+       snapshot of 21:45
 
 Two faults were found on the way. Synthesis merges the duplicated reset
 registers of the four zones (``rst_half``, ``rst_zone``) into one flop, which
@@ -57,3 +63,27 @@ regions meant to keep each spine stage above its channel. The region fault
 was worked round with fences during global placement; the merged reset
 registers are not fixed yet. Not run: the clock tree, global routing and
 congestion.
+
+Diagnosis after top-place-5
+---------------------------
+
+* Every worst path starts at one register. Synthesis merges the four zone
+  copies and the two mid copies of the reset register, so one flop resets the
+  whole 2,100 um strip, and the partitions' ``rst_n`` pins miss by up to
+  1.65 ns. A ``(* keep *)`` on a separate procedure per copy stops the merge
+  in a trial; the RTL is not changed yet.
+* With that reset tree cut in an analysis-only session, WNS is -0.298 ns and
+  TNS -73 ns. The worst paths are in the arbiter (``free_places``,
+  ``queue_sectors``, the credit output), about 17 logic levels from the
+  round-robin choice, which needs a pipeline stage.
+* The spine hops meet: partitions 0 to 2 into stage 2|3 +293 ps, stage 2|3 to
+  stage 5|6 +185 ps, stage 5|6 to the east stage +351 ps. Worst hold at FF
+  is +15.6 ps.
+* With ``scan_en`` free the flow reads -4.868 ns: the partition's view gives
+  its ``scan_en`` pin a 3.46 ns setup and the top's ``scan_en`` takes 2.5 ns
+  to reach partition 7, which already exceeds the 4.0 ns shift budget. The
+  partition's ``scan_en`` needs a buffer tree.
+* The track count is high because flattened synthesis merges three
+  partitions' merge slices into one OR3 gate, so four cuts carry about 300
+  wires more than the plan's 680. Keeping ``wcb_egress_mux`` as a module
+  should restore a two-input slice per partition.

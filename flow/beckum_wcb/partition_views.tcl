@@ -46,6 +46,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$placed} {
   estimate_parasitics -placement
 }
-utl::info FLW 420 "timing view of $source_stage at $view, placement parasitics: [expr {$placed ? "yes" : "no"}]"
-write_timing_model -library_name ${design_name}_$corner_tag($view) \
-  $views_dir/${design_name}_$corner_tag($view).lib
+
+# Before the partition's clock tree is built, each row clock gate drives its
+# registers directly, and the view would carry that unbuffered net as a clock
+# tree path of about 2 ns, which the top then applies against ideal clocks.
+# Such a view is written without its clock tree path arcs.
+set clock_sinks [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
+set tree_built [expr {$clock_sinks < 100}]
+utl::info FLW 420 "timing view of $source_stage at $view, placement parasitics: [expr {$placed ? "yes" : "no"}], clock tree: [expr {$tree_built ? "built" : "not built"}]"
+set view_file $views_dir/${design_name}_$corner_tag($view).lib
+write_timing_model -library_name ${design_name}_$corner_tag($view) $view_file
+
+if {!$tree_built} {
+  set handle [open $view_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {!$depth && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {!$depth && ![string match *clock_tree_path* [join $group]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set handle [open $view_file w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+}

@@ -2,13 +2,15 @@ TOP := build/beckum_wcb
 TOP_FLOW := flow/beckum_wcb
 TOP_RTL := $(call design_files,designs/beckum_wcb.json)
 TOP_THREADS := 4
-TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/design.tcl \
-	flow/lib/report.tcl constraints/beckum_wcb.sdc
-TOP_DB ?= $(TOP)/5_dpl.odb
-
 PARTITION_VIEWS := build/wcb_partition/views
 TOP_VIEWS := $(PARTITION_VIEWS)/wcb_partition.lef $(PARTITION_VIEWS)/wcb_partition_SS.lib \
 	$(PARTITION_VIEWS)/wcb_partition_FF.lib $(PARTITION_VIEWS)/wcb_partition_TT.lib
+
+# Every physical stage reads the partition's views, so their content is an
+# input of each stage.
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/design.tcl \
+	flow/lib/report.tcl constraints/beckum_wcb.sdc $(TOP_VIEWS)
+TOP_DB ?= $(TOP)/5_dpl.odb
 
 # The partition's views come from its most advanced database that exists,
 # or from the one named on the command line (PARTITION_VIEW_SOURCE=...).
@@ -95,7 +97,7 @@ $(PARTITION_VIEWS)/wcb_partition_SS.lib $(PARTITION_VIEWS)/wcb_partition_FF.lib 
 	@test -f $@
 
 # PHYSICAL STAGES
-$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_VIEWS) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl \
+$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl \
 		flow/scan/insert.tcl FORCE
 	$(top_stamp)
 

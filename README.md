@@ -26,7 +26,7 @@ trees, routing, GDS and the whole sign-off run are still to come.
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | bench-1, 7a33745 |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | bench-1, 7a33745 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | 0.000 | partition-place-2, 7a33745 |
-| top setup WNS at SS, placed (trial bound) | -0.059 ns | -1.705 in `func` (open) | top-place-2, see runs/ |
+| top setup WNS at SS, placed (trial bound) | -0.059 ns | -3.270 in `func`, best -1.705 (open) | top-place-5 and top-place-2, see runs/ |
 | partition utilization at RTL freeze | 54% | 54.3% placed | partition-place-2, 7a33745 |
 | plain channels between partitions | at most 12 um | 8.208 um (floorplan) | top-place-1 |
 | SLVT share of cells | at most 28% | 0% (RVT only) | partition synthesis, 4be2104 |
