@@ -7,9 +7,18 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
 SIGNOFF ?= signoff
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 THREADS := 6
 
 export FLOW_HOME
+
+# KIT FILES
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEF_DIR := $(ASAP7_DIR)/lef
+ASAP7_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+ASAP7_RVT_LEF := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+ASAP7_RVT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+ASAP7_KLAYOUT_TECH := $(ASAP7_DIR)/KLayout/asap7.lyt
 
 .PHONY: help ci FORCE
 FORCE:
@@ -65,3 +74,22 @@ ci-top: ci-partition
 	$(MAKE) top-early
 
 ci: ci-top
+
+# FULL SIGN-OFF
+# Both levels are rebuilt to GDS, the partition is signed off before the top
+# reads its views, and the project's own checks follow. A failing level does
+# not stop the rest, so every check gets its figure; the target fails at the
+# end if anything failed.
+.PHONY: signoff signoff-partition signoff-top signoff-checks
+signoff-partition: $(PARTITION)/9_final.gds
+	$(SIGNOFF) run signoff/wcb_partition.toml
+
+signoff-top:
+	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb top-views
+	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb $(TOP)/9_final.gds
+	$(SIGNOFF) run signoff/beckum_wcb.toml
+
+signoff-checks: xcheck scan-sim
+
+signoff:
+	$(MAKE) -k signoff-partition signoff-top signoff-checks

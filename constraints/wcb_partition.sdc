@@ -70,10 +70,13 @@ set_input_delay -min 0.0 {*}$outside [all_inputs -no_clocks]
 set_output_delay -max $output_budget {*}$outside [all_outputs]
 set_output_delay -min 0.0 {*}$outside [all_outputs]
 
-# The flow gives scan_en the slack that it has in shift mode, where it
-# arrives 4.0 ns into the 10 ns period: at the functional period that is an
-# input delay of 4000 - (10000 - 1176) = -4824 ps. Repair then builds its tree
-# for shift and leaves the functional paths in front.
+# The flow gives the scan ports the slack that they have in shift mode, where
+# they arrive or leave 4.0 ns into the 10 ns period: at the functional period
+# that is a delay of 4000 - (10000 - 1176) = -4824 ps. Repair then builds the
+# enable tree for shift, and the hold buffers that the chain ends need at FF
+# are not held back by the functional budget.
 if {$mode eq "flow"} {
-  set_input_delay -max [expr {4000.0 - (10000.0 - $period)}] {*}$outside [get_ports scan_en]
+  set shift_budget [expr {4000.0 - (10000.0 - $period)}]
+  set_input_delay -max $shift_budget {*}$outside [get_ports {scan_en scan_in[*]}]
+  set_output_delay -max $shift_budget {*}$outside [get_ports {scan_out[*]}]
 }

@@ -4,6 +4,7 @@ source flow/lib/report.tcl
 add_partition_views
 
 open_stage 4_gpl
+source flow/scan/enable_tree.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -31,13 +32,4 @@ check_supplies
 
 report_stage 5_dpl
 save_stage 5_dpl
-
-# FUNCTIONAL TIMING
-set_case_analysis 0 [get_ports scan_en]
-set report $build_dir/reports/5_dpl_func.rpt
-report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 3 > $report
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
-set handle [open $build_dir/reports/5_dpl_func.summary w]
-puts $handle [format "func_wns_ns %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
-puts $handle [format "func_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-close $handle
+report_functional_timing 5_dpl

@@ -43,7 +43,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
+
+# PARASITICS
+# A routed partition is extracted with the kit's rules. The kit has one rule
+# set, so one SPEF serves every corner.
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef_file $views_dir/${design_name}.spef
+  write_spef $spef_file
+  read_spef $spef_file
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 
@@ -53,7 +64,10 @@ if {$placed} {
 # Such a view is written without its clock tree path arcs.
 set clock_sinks [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
 set tree_built [expr {$clock_sinks < 100}]
-utl::info FLW 420 "timing view of $source_stage at $view, placement parasitics: [expr {$placed ? "yes" : "no"}], clock tree: [expr {$tree_built ? "built" : "not built"}]"
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+utl::info FLW 420 "timing view of $source_stage at $view, parasitics: [expr {$routed ? "extracted" : ($placed ? "placement estimate" : "none")}], clock tree: [expr {$tree_built ? "built" : "not built"}]"
 set view_file $views_dir/${design_name}_$corner_tag($view).lib
 write_timing_model -library_name ${design_name}_$corner_tag($view) $view_file
 

@@ -16,10 +16,11 @@ TOP_DB ?= $(TOP)/5_dpl.odb
 # or from the one named on the command line (PARTITION_VIEW_SOURCE=...).
 # That database is hashed into the stamp but is no prerequisite, so building
 # the partition is left to its own targets.
-PARTITION_VIEW_SOURCE ?= $(firstword $(wildcard build/wcb_partition/5_dpl.odb \
+PARTITION_VIEW_SOURCE ?= $(firstword $(wildcard build/wcb_partition/9_final.odb build/wcb_partition/5_dpl.odb \
 	build/wcb_partition/4_gpl.odb build/wcb_partition/3_pdn.odb build/wcb_partition/2_floorplan.odb))
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-gpl top-place top-tracks top-tracks-bad \
+	top-cts top-grt top-route top-final top-gds \
 	top-early top-clean
 
 top-synth: $(TOP)/1_synth.v
@@ -28,6 +29,11 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-gpl: $(TOP)/4_gpl.odb
 top-place: $(TOP)/5_dpl.odb
+top-cts: $(TOP)/6_cts.odb
+top-grt: $(TOP)/7_grt.odb
+top-route: $(TOP)/8_drt.odb
+top-final: $(TOP)/9_final.odb
+top-gds: $(TOP)/9_final.gds
 
 # STAGE MACROS
 define top_stamp
@@ -90,6 +96,10 @@ $(PARTITION_VIEWS)/wcb_partition.lef: $(TOP)/stamps/views
 	    tail -n 20 $(TOP)/logs/views_$$view.log; exit 1; \
 	  fi; \
 	done
+	@if [ "$(basename $(notdir $(PARTITION_VIEW_SOURCE)))" = 9_final ]; then \
+	  cp build/wcb_partition/9_final.v $(PARTITION_VIEWS)/wcb_partition.v; \
+	  cp constraints/wcb_partition.sdc $(PARTITION_VIEWS)/wcb_partition.sdc; \
+	fi
 	@touch $@
 
 $(PARTITION_VIEWS)/wcb_partition_SS.lib $(PARTITION_VIEWS)/wcb_partition_FF.lib \
@@ -117,12 +127,50 @@ $(TOP)/4_gpl.odb: $(TOP)/stamps/4_gpl
 	$(call top_stage,$(TOP_FLOW)/global_place.tcl,4_gpl)
 	@cat $(TOP)/reports/4_gpl.summary
 
-$(TOP)/stamps/5_dpl: $(TOP)/4_gpl.odb $(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl FORCE
+$(TOP)/stamps/5_dpl: $(TOP)/4_gpl.odb $(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl flow/scan/enable_tree.tcl FORCE
 	$(top_stamp)
 
 $(TOP)/5_dpl.odb: $(TOP)/stamps/5_dpl
 	$(call top_stage,$(TOP_FLOW)/detail_place.tcl,5_dpl)
 	@cat $(TOP)/reports/5_dpl.summary $(TOP)/reports/5_dpl_func.summary
+
+$(TOP)/stamps/6_cts: $(TOP)/5_dpl.odb $(TOP_COMMON) $(TOP_FLOW)/cts.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/6_cts.odb: $(TOP)/stamps/6_cts
+	$(call top_stage,$(TOP_FLOW)/cts.tcl,6_cts)
+	@cat $(TOP)/reports/6_cts.summary $(TOP)/reports/6_cts_func.summary
+
+$(TOP)/stamps/7_grt: $(TOP)/6_cts.odb $(TOP_COMMON) $(TOP_FLOW)/global_route.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/7_grt.odb: $(TOP)/stamps/7_grt
+	$(call top_stage,$(TOP_FLOW)/global_route.tcl,7_grt)
+	@cat $(TOP)/reports/7_grt.summary $(TOP)/reports/7_grt_func.summary
+
+$(TOP)/stamps/8_drt: $(TOP)/7_grt.odb $(TOP_COMMON) $(TOP_FLOW)/detail_route.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/8_drt.odb: $(TOP)/stamps/8_drt
+	$(call top_stage,$(TOP_FLOW)/detail_route.tcl,8_drt)
+	@cat $(TOP)/reports/8_drt.summary
+
+$(TOP)/stamps/9_final: $(TOP)/8_drt.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/9_final.odb: $(TOP)/stamps/9_final
+	$(call top_stage,$(TOP_FLOW)/final.tcl,9_final)
+	@cat $(TOP)/reports/9_final.summary
+
+# GDS
+# The partitions' layout comes from their own GDS.
+$(TOP)/9_final.gds: $(TOP)/9_final.odb build/wcb_partition/9_final.gds flow/lib/stream_gds.py
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --tech $(ASAP7_KLAYOUT_TECH) --def $(TOP)/9_final.def \
+	  --top beckum_wcb --lef $(ASAP7_TECH_LEF) $(ASAP7_RVT_LEF) $(PARTITION_VIEWS)/wcb_partition.lef \
+	  --gds $(ASAP7_RVT_GDS) build/wcb_partition/9_final.gds --allow-empty 'fakeram.*|fakeregfile.*' \
+	  --out $@ > $(TOP)/logs/9_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/9_gds.log; exit 1; }
+	@tail -n 1 $(TOP)/logs/9_gds.log
 
 # SPINE TRACKS
 top-tracks: $(TOP)/3_pdn.odb

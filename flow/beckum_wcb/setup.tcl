@@ -83,3 +83,20 @@ proc add_partition_views {} {
     read_lef $partition_views/$partition_master.lef
   }
 }
+
+# FUNCTIONAL TIMING
+# The stage report times scan_en free. This one holds it at 0, as func does.
+proc report_functional_timing {name} {
+  global build_dir
+  set_case_analysis 0 [get_ports scan_en]
+  set report $build_dir/reports/${name}_func.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 3 > $report
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 3 >> $report
+  set handle [open $build_dir/reports/${name}_func.summary w]
+  puts $handle [format "func_wns_ns %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  puts $handle [format "func_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  puts $handle [format "func_hold_wns_ns %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  close $handle
+  unset_case_analysis [get_ports scan_en]
+}

@@ -4,8 +4,10 @@ PARTITION_RTL := $(call design_files,designs/wcb_partition.json)
 PARTITION_COMMON := $(PARTITION_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/design.tcl \
 	flow/lib/report.tcl constraints/wcb_partition.sdc
 PARTITION_DB ?= $(PARTITION)/5_dpl.odb
+PARTITION_MACRO_LEFS := $(addprefix $(ASAP7_LEF_DIR)/,fakeram_256x128.lef fakeram7_256x32.lef fakeregfile_32x46.lef)
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-gpl partition-place \
+	partition-cts partition-grt partition-route partition-final partition-gds \
 	partition-check partition-check-bad partition-early ci-partition partition-clean
 
 partition-synth: $(PARTITION)/1_synth.v
@@ -13,6 +15,11 @@ partition-floorplan: $(PARTITION)/2_floorplan.odb
 partition-pdn: $(PARTITION)/3_pdn.odb
 partition-gpl: $(PARTITION)/4_gpl.odb
 partition-place: $(PARTITION)/5_dpl.odb
+partition-cts: $(PARTITION)/6_cts.odb
+partition-grt: $(PARTITION)/7_grt.odb
+partition-route: $(PARTITION)/8_drt.odb
+partition-final: $(PARTITION)/9_final.odb
+partition-gds: $(PARTITION)/9_final.gds
 
 # SYNTHESIS
 $(PARTITION)/stamps/1_synth: designs/wcb_partition.json $(PARTITION_RTL) flow/synth/synth.tcl \
@@ -52,12 +59,52 @@ $(PARTITION)/stamps/4_gpl: $(PARTITION)/3_pdn.odb $(PARTITION_COMMON) \
 $(PARTITION)/4_gpl.odb: $(PARTITION)/stamps/4_gpl
 	$(call openroad_stage,$(PARTITION_FLOW)/global_place.tcl,4_gpl)
 
-$(PARTITION)/stamps/5_dpl: $(PARTITION)/4_gpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_place.tcl FORCE
+$(PARTITION)/stamps/5_dpl: $(PARTITION)/4_gpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_place.tcl \
+		flow/scan/enable_tree.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/5_dpl.odb: $(PARTITION)/stamps/5_dpl
 	$(call openroad_stage,$(PARTITION_FLOW)/detail_place.tcl,5_dpl)
 	@cat $(@D)/reports/5_dpl.summary
+
+$(PARTITION)/stamps/6_cts: $(PARTITION)/5_dpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/cts.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/6_cts.odb: $(PARTITION)/stamps/6_cts
+	$(call openroad_stage,$(PARTITION_FLOW)/cts.tcl,6_cts)
+	@cat $(@D)/reports/6_cts.summary
+
+$(PARTITION)/stamps/7_grt: $(PARTITION)/6_cts.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/global_route.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/7_grt.odb: $(PARTITION)/stamps/7_grt
+	$(call openroad_stage,$(PARTITION_FLOW)/global_route.tcl,7_grt)
+	@cat $(@D)/reports/7_grt.summary
+
+$(PARTITION)/stamps/8_drt: $(PARTITION)/7_grt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_route.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/8_drt.odb: $(PARTITION)/stamps/8_drt
+	$(call openroad_stage,$(PARTITION_FLOW)/detail_route.tcl,8_drt)
+	@cat $(@D)/reports/8_drt.summary
+
+$(PARTITION)/stamps/9_final: $(PARTITION)/8_drt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/final.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/9_final.odb: $(PARTITION)/stamps/9_final
+	$(call openroad_stage,$(PARTITION_FLOW)/final.tcl,9_final)
+	@cat $(@D)/reports/9_final.summary
+
+# GDS
+# The partition uses RVT cells only. The fakeram and fakeregfile macros have
+# abstracts and no layout in the kit, so their cells stay empty.
+$(PARTITION)/9_final.gds: $(PARTITION)/9_final.odb flow/lib/stream_gds.py
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --tech $(ASAP7_KLAYOUT_TECH) --def $(PARTITION)/9_final.def \
+	  --top wcb_partition --lef $(ASAP7_TECH_LEF) $(ASAP7_RVT_LEF) $(PARTITION_MACRO_LEFS) \
+	  --gds $(ASAP7_RVT_GDS) --allow-empty 'fakeram.*|fakeregfile.*' --out $@ > $(@D)/logs/9_gds.log 2>&1 || \
+	  { tail -n 20 $(@D)/logs/9_gds.log; exit 1; }
+	@tail -n 1 $(@D)/logs/9_gds.log
 
 # CHECKS
 partition-check: $(PARTITION_DB)

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] setup.tcl]
+source flow/lib/design.tcl
+source flow/lib/report.tcl
+
+open_stage 6_cts
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# A quarter of every layer's capacity is held back for the detailed router's
+# pin access and the strap vias.
+set layer_adjustment 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
+
+# REPAIR
+# Wires now have their routed lengths. Repair re-routes what it changes.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10.0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_incremental_congestion.rpt
+
+# GATES
+estimate_parasitics -global_routing
+global_connect
+check_constrained
+check_supplies
+
+report_stage 7_grt
+save_stage 7_grt
