@@ -241,6 +241,18 @@ pages never meet on the merged bus. With a 16-beat read-ahead buffer the tail
 report arrives several cycles before the last credit is due, so switching
 partitions costs no cycle unless a read waited on a row.
 
+The round-robin pick is made a cycle ahead. Every cycle the arbiter registers
+the partition that it would pick, from its registered queue counts and
+pointer, and a page starts on that registered choice. This keeps the pick out
+of the paths from the start decision to the credit, the queues and the place
+count, which are about ten gate levels deep. A registered choice can be late
+but never wrong, because a queue shrinks and the pointer moves only when a
+page starts, and a started page holds the arbiter for at least 128 credits. A
+page that becomes ready while a request waits is therefore credited one cycle
+later than with a pick in the start cycle. The drain latency table below
+assumes a page that is already ready. The tail check before a switch uses the
+current tail counts.
+
 Ingress router
 --------------
 
@@ -307,6 +319,36 @@ Reset
 carried to the partitions through the spine stages. Every register that
 holds control state has a synchronous reset. Data and macro contents are not
 reset.
+
+The port register feeds two half copies (``rst_half``), and each half copy
+feeds the two zone copies (``rst_zone``) of its half of the strip. The zone
+copies are equal in logic, but each is a flop of its own with only its zone's
+loads, because a single flop cannot reset the whole strip within a cycle.
+Synthesis merges equal flops, so every copy is written as a procedure of its
+own with a ``keep`` attribute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - place
+     - resets
+   * - ``rst_zone[0]``
+     - west zone
+     - router, configuration registers, partitions 0 and 1
+   * - ``rst_zone[1]``
+     - spine stage between partitions 2 and 3
+     - both spine stages there, the mid-strip report registers of partitions
+       0 to 3, the mid-strip credit registers of partitions 0 to 2,
+       partitions 2 and 3
+   * - ``rst_zone[2]``
+     - spine stage between partitions 5 and 6
+     - both spine stages there, the mid-strip ingress credit registers of
+       partitions 4 to 7, partitions 4 and 5
+   * - ``rst_zone[3]``
+     - east zone
+     - arbiter, credit delay lines of partitions 3 to 7, east egress stage,
+       partitions 6 and 7
 
 The minimum reset length is 16 cycles. It covers the longest in-flight
 transfer that a reset must clear: the drain loop from an arbiter credit to the

@@ -37,8 +37,27 @@ module beckum_wcb
 
   always_ff @(posedge clk) begin
     rst_port <= rst_n;
-    rst_half <= {2{rst_port}};
-    rst_zone <= {{2{rst_half[1]}}, {2{rst_half[0]}}};
+  end
+
+  // Each copy has a procedure of its own with keep, because synthesis merges
+  // equal flops and one flop would then reset the whole strip. A zone copy is
+  // a scalar so that its flop keeps the copy's name in the netlist.
+  for (genvar half = 0; half < 2; half++) begin : g_reset_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_half[half] <= rst_port;
+    end
+  end
+
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_reset_zone
+    logic rst_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_copy <= rst_half[zone / 2];
+    end
+
+    assign rst_zone[zone] = rst_copy;
   end
 
   // INGRESS ROUTER AND CONFIGURATION REGISTERS
@@ -191,10 +210,9 @@ module beckum_wcb
 
   // EGRESS SPINE
   // Entry i of merged_in is the bus as it reaches partition i's merge slice.
-  logic [EGRESS_BITS-1:0] merged_in  [PARTITIONS];
+  logic [EGRESS_BITS-1:0] merged_in  [1:PARTITIONS-1];
   logic [EGRESS_BITS-1:0] merged_out [PARTITIONS];
 
-  assign merged_in[0] = '0;
   assign merged_in[1] = merged_out[0];
   assign merged_in[2] = merged_out[1];
   assign merged_in[4] = merged_out[3];
@@ -237,6 +255,24 @@ module beckum_wcb
     .data_out    (east_bus[EGRESS_BITS-5:0])
   );
 
+  // BUS CHECK ENABLE
+  // The single-driver assertion waits until every zone copy has been high for
+  // two cycles, because a partition's egress registers keep their power-up
+  // values until its pin register has passed the reset on. The count restarts
+  // while any copy is low and stops at two, so a start with every flop at one
+  // leaves the check off until a reset.
+  logic [1:0] release_count;
+  logic       bus_checked;
+
+  always_ff @(posedge clk) begin
+    if (rst_zone != '1)
+      release_count <= 2'd0;
+    else if (release_count < 2'd2)
+      release_count <= release_count + 2'd1;
+  end
+
+  assign bus_checked = (release_count == 2'd2);
+
   // PARTITIONS
   logic [PARTITIONS:0][7:0] scan_chain;
 
@@ -249,6 +285,7 @@ module beckum_wcb
     // east egress stage.
     localparam int SEGMENT      = (i < 3) ? 0 : (i < 6) ? 1 : 2;
     localparam int CREDIT_DELAY = SEGMENT + 1;
+    localparam int CREDIT_ZONE  = (i < 3) ? 1 : 3;
 
     logic                     ing_credit;
     logic                     egr_grant;
@@ -265,9 +302,10 @@ module beckum_wcb
     logic [CREDIT_DELAY-1:0]  credit_line;
     logic [CREDIT_DELAY-1:0]  grant_line;
 
-    // Credit delay line. For partitions 0 to 2 its one flop sits at mid-strip.
+    // Credit delay line. For partitions 0 to 2 its one flop sits at mid-strip
+    // and takes the reset of the zone at partitions 2 and 3.
     always_ff @(posedge clk) begin
-      if (!rst_zone[3]) begin
+      if (!rst_zone[CREDIT_ZONE]) begin
         credit_line <= '0;
         grant_line  <= '0;
       end else begin
@@ -348,16 +386,21 @@ module beckum_wcb
       .scan_out          (scan_chain[i+1])
     );
 
-    wcb_egress_mux u_merge (
-      .bus_in       (merged_in[i]),
-      .partition_in ({egr_valid, egr_first, egr_last, egr_err, egr_desc, egr_data}),
-      .bus_out      (merged_out[i])
-    );
+    // Partition 0 starts the bus, so it needs no merge slice
+    if (i == 0) begin : g_bus_start
+      assign merged_out[i] = {egr_valid, egr_first, egr_last, egr_err, egr_desc, egr_data};
+    end else begin : g_bus_merge
+      wcb_egress_mux u_merge (
+        .bus_in       (merged_in[i]),
+        .partition_in ({egr_valid, egr_first, egr_last, egr_err, egr_desc, egr_data}),
+        .bus_out      (merged_out[i])
+      );
 
-    // One partition at a time on the merged bus
-    always @(posedge clk) begin
-      if (rst_zone[3])
-        single_driver: assert (!(merged_in[i][EGRESS_BITS-1] && egr_valid));
+      // One partition at a time on the merged bus
+      always @(posedge clk) begin
+        if (bus_checked)
+          single_driver: assert (!(merged_in[i][EGRESS_BITS-1] && egr_valid));
+      end
     end
   end
 

@@ -70,21 +70,24 @@ module wcb_drain_arbiter
   logic [3:0]                 requests;
   logic                       request_pending;
   logic [PARTITIONS-1:0]      page_waiting;
-  logic [2:0]                 round_robin;
-  logic [2:0]                 winner;
-  logic                       winner_found;
-  logic [2:0]                 current;
+  logic [PARTITIONS-1:0]      round_robin;      // partitions at or after the pointer
+  logic [PARTITIONS-1:0]      choice;
+  logic                       choice_found;
+  logic [PARTITIONS-1:0]      current;
   logic [8:0]                 remaining;
   logic [3:0]                 free_places;
   logic [PARTITIONS-1:0][1:0] queue_count;
   logic [1:0]                 queue_sectors [PARTITIONS][QUEUE_DEPTH];
   logic [PARTITIONS-1:0][1:0] tails_owed;
   logic                       page_active;
+  logic                       tails_clear;
   logic                       switch_allowed;
   logic                       start;
   logic [PARTITIONS-1:0]      page_pop;
   logic                       issue;
-  logic [2:0]                 target;
+  logic [PARTITIONS-1:0]      target;
+  logic [2:0]                 target_index;
+  logic [1:0]                 choice_sectors;
 
   assign request_pending = (requests != 4'd0) | handshake;
   assign page_active     = (remaining != 9'd0);
@@ -94,26 +97,65 @@ module wcb_drain_arbiter
       page_waiting[p] = (queue_count[p] != 2'd0);
   end
 
+  // ROUND-ROBIN CHOICE
+  // The choice is made from registered state and used one cycle later, to
+  // keep the pick out of the credit path. A late choice can only miss a page
+  // that has just become ready, because a queue shrinks and the pointer moves
+  // only when a page starts, and a started page keeps the arbiter busy for at
+  // least 128 cycles.
+  logic [PARTITIONS-1:0] after_pointer;
+  logic [PARTITIONS-1:0] candidates;
+  logic [PARTITIONS-1:0] lowest;
+  logic                  lower_found;
+
+  assign after_pointer = page_waiting & round_robin;
+  assign candidates    = (after_pointer != '0) ? after_pointer : page_waiting;
+
   always_comb begin
-    winner       = round_robin;
-    winner_found = 1'b0;
-    for (int step = PARTITIONS - 1; step >= 0; step--) begin
-      if (page_waiting[round_robin + 3'(step)]) begin
-        winner       = round_robin + 3'(step);
-        winner_found = 1'b1;
-      end
+    lower_found = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lowest[p]   = candidates[p] & !lower_found;
+      lower_found = lower_found | candidates[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice       <= '0;
+      choice_found <= 1'b0;
+    end else begin
+      choice       <= lowest;
+      choice_found <= (page_waiting != '0);
     end
   end
 
   // Every page credited to the last partition must have reported its tail
   // before another partition is credited, so that the two never meet on the
   // merged bus.
-  assign switch_allowed = (winner == current) | (tails_owed[current] == 2'd0);
+  always_comb begin
+    tails_clear = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (current[p] && tails_owed[p] != 2'd0)
+        tails_clear = 1'b0;
+  end
 
-  assign start  = !page_active & request_pending & winner_found & switch_allowed & (free_places != 4'd0);
-  assign issue  = start | (page_active & (free_places != 4'd0));
-  assign target = start ? winner : current;
-  assign page_pop = PARTITIONS'(start) << winner;
+  assign switch_allowed = ((choice & current) != '0) | tails_clear;
+
+  assign start    = !page_active & request_pending & choice_found & switch_allowed & (free_places != 4'd0);
+  assign issue    = start | (page_active & (free_places != 4'd0));
+  assign target   = start ? choice : current;
+  assign page_pop = start ? choice : '0;
+
+  always_comb begin
+    target_index   = 3'd0;
+    choice_sectors = 2'd0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (target[p])
+        target_index = target_index | 3'(p);
+      if (choice[p])
+        choice_sectors = choice_sectors | queue_sectors[p][0];
+    end
+  end
 
   // DRAIN REQUEST COUNT
   // drain_ready falls when the count after this edge, the new handshake
@@ -169,21 +211,22 @@ module wcb_drain_arbiter
   // PAGE CREDITING
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin <= 3'd0;
-      current     <= 3'd0;
+      round_robin <= '1;
+      current     <= '0;
       remaining   <= 9'd0;
       credit      <= '0;
       grant       <= '0;
     end else begin
       if (start) begin
-        round_robin <= winner + 3'd1;
-        current     <= winner;
-        remaining   <= {queue_sectors[winner][0], 7'h7f};
+        for (int p = 0; p < PARTITIONS; p++)
+          round_robin[p] <= ((choice & PARTITIONS'((1 << p) - 1)) != '0);
+        current   <= choice;
+        remaining <= {choice_sectors, 7'h7f};
       end else if (issue) begin
-        remaining   <= remaining - 9'd1;
+        remaining <= remaining - 9'd1;
       end
-      credit <= PARTITIONS'(issue) << target;
-      grant  <= PARTITIONS'(start) << target;
+      credit <= issue ? target : '0;
+      grant  <= start ? choice : '0;
     end
   end
 
@@ -220,7 +263,7 @@ module wcb_drain_arbiter
         reserved_partition[place] <= reserved_partition[place+1];
     end
     if (issue)
-      reserved_partition[reserved_base] <= target;
+      reserved_partition[reserved_base] <= target_index;
   end
 
   // PAGE NUMBER RESTORE
@@ -309,6 +352,7 @@ module wcb_drain_arbiter
       no_place_overrun: assert (free_places <= 4'(PLACES));
       no_fifo_overflow: assert (!(fifo_push && !fifo_pop && fifo_count == 4'(FIFO_ENTRIES)));
       beat_was_credited: assert (!(egress_valid && reserved_count == 4'd0));
+      choice_still_waiting: assert (!start || (choice & page_waiting) != '0);
       for (int p = 0; p < PARTITIONS; p++) begin
         assert (!(ready_seen[p] && !page_pop[p] && queue_count[p] == 2'(QUEUE_DEPTH)));
         assert (!(buffered_seen[p] && !page_pop[p] && tails_owed[p] == 2'd0));

@@ -1,4 +1,8 @@
 // Merge slice of the egress bus at one partition's drop.
+
+// Synthesis keeps every slice a module, so that it stays one two-input OR per
+// bit beside its partition and never joins the slices next to it.
+(* keep_hierarchy *)
 module wcb_egress_mux
   import wcb_pkg::*;
 #(
