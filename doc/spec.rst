@@ -334,21 +334,28 @@ own with a ``keep`` attribute.
      - place
      - resets
    * - ``rst_zone[0]``
-     - west zone
+     - between partitions 0 and 1
      - router, configuration registers, partitions 0 and 1
    * - ``rst_zone[1]``
-     - spine stage between partitions 2 and 3
-     - both spine stages there, the mid-strip report registers of partitions
-       0 to 3, the mid-strip credit registers of partitions 0 to 2,
-       partitions 2 and 3
+     - between partitions 2 and 3
+     - the spine stages between partitions 2 and 3, the mid-strip report
+       registers of partitions 0 to 3, the mid-strip credit registers of
+       partitions 0 to 2, the credit delay line of partition 3, partitions
+       2 and 3
    * - ``rst_zone[2]``
      - spine stage between partitions 5 and 6
      - both spine stages there, the mid-strip ingress credit registers of
-       partitions 4 to 7, partitions 4 and 5
+       partitions 4 to 7, the credit delay lines of partitions 4 and 5,
+       partitions 4 and 5
    * - ``rst_zone[3]``
-     - east zone
-     - arbiter, credit delay lines of partitions 3 to 7, east egress stage,
+     - between partitions 6 and 7
+     - arbiter, credit delay lines of partitions 6 and 7, east egress stage,
        partitions 6 and 7
+
+The top floorplan sets each zone copy out in the spine band midway between
+the ``rst_n`` pins of its two partitions (the copy of zone 2 stays with the
+spine stage between partitions 5 and 6, which holds it), and each half copy
+midway between its two zone copies.
 
 The minimum reset length is 16 cycles. It covers the longest in-flight
 transfer that a reset must clear: the drain loop from an arbiter credit to the

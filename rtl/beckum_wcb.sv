@@ -285,7 +285,7 @@ module beckum_wcb
     // east egress stage.
     localparam int SEGMENT      = (i < 3) ? 0 : (i < 6) ? 1 : 2;
     localparam int CREDIT_DELAY = SEGMENT + 1;
-    localparam int CREDIT_ZONE  = (i < 3) ? 1 : 3;
+    localparam int CREDIT_ZONE  = (i < 3) ? 1 : i / 2;
 
     logic                     ing_credit;
     logic                     egr_grant;
@@ -303,7 +303,8 @@ module beckum_wcb
     logic [CREDIT_DELAY-1:0]  grant_line;
 
     // Credit delay line. For partitions 0 to 2 its one flop sits at mid-strip
-    // and takes the reset of the zone at partitions 2 and 3.
+    // and takes the reset of the zone at partitions 2 and 3. The other lines
+    // take their own partition's zone copy, which sits next to the last flop.
     always_ff @(posedge clk) begin
       if (!rst_zone[CREDIT_ZONE]) begin
         credit_line <= '0;

@@ -389,6 +389,70 @@ preplace spine_56 [expr {[channel_centre 5] - $half_stage}] $band_rows \
   [expr {[channel_centre 5] + $half_stage}] $core_top $stage_56
 preplace mid_strip [expr {[channel_centre 3] - $half_mid}] $band_rows \
   [expr {[channel_centre 3] + $half_mid}] $core_top $mid_strip
+
+# RESET COPIES AND PARTITION DROPS
+# Left free, the placer pulled the zone copies of the reset to the west end
+# and the last credit and grant registers of partitions 3 to 7 to the
+# arbiter, a millimetre from their pins. Each zone copy is set out midway
+# between the rst_n pins of its two partitions, each half copy midway between
+# its two zone copies, and the last credit and grant registers over their
+# partition's pins.
+proc pin_x {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum [expr {$sum + $x}]
+  }
+  return [expr {[ord::dbu_to_microns [expr {round($sum / [llength $iterms])}]]}]
+}
+
+# A register that a spine stage has already set out stays there.
+proc preplace_at {name centre registers} {
+  global band_rows core_top
+  set half_width 10.0
+  set free [lmap inst $registers { expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst} }]
+  if {![llength $free]} {
+    utl::info FLW 407 "stage $name: its registers are already set out with a spine stage"
+    return
+  }
+  preplace $name [expr {$centre - $half_width}] $band_rows [expr {$centre + $half_width}] $core_top $free
+}
+
+set zone_x {}
+for {set zone 0} {$zone < 4} {incr zone} {
+  set pins [concat [partition_pins [lindex $partitions [expr {2 * $zone}]] rst_n] \
+    [partition_pins [lindex $partitions [expr {2 * $zone + 1}]] rst_n]]
+  lappend zone_x [pin_x $pins]
+  preplace_at reset_zone_$zone [lindex $zone_x end] [registers_named [list "g_reset_zone*$zone*.rst_copy_reg"]]
+}
+preplace_at reset_half_0 [expr {([lindex $zone_x 0] + [lindex $zone_x 1]) / 2.0}] [registers_named {rst_half*0*_reg}]
+preplace_at reset_half_1 [expr {([lindex $zone_x 2] + [lindex $zone_x 3]) / 2.0}] [registers_named {rst_half*1*_reg}]
+# The earlier registers of the same delay lines are spread evenly between
+# the drop and the east zone, first stage nearest the arbiter.
+set east_zone_edge [expr {$last_x + $partition_width + $row_halo}]
+foreach index {3 4 5 6 7} {
+  set pins [partition_pins [lindex $partitions $index] {egr_credit egr_grant}]
+  set drop_x [pin_x $pins]
+  preplace_at drop_$index $drop_x [registers_before $pins $trace_depth]
+  set stages 0
+  while {[llength [registers_named [list "g_part*$index*.credit_line*$stages*_reg"]]]} {
+    incr stages
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {$east_zone_edge - ($stage + 1) * ($east_zone_edge - $drop_x) / ($stages + 1)}]
+    preplace_at line_${index}_$stage $x [registers_named [list "g_part*$index*.credit_line*$stage*_reg" \
+      "g_part*$index*.grant_line*$stage*_reg"]]
+  }
+}
+
+# Registers set out above stay out of the zone fences, and so does the logic
+# in front of them.
+proc unplaced {registers} {
+  return [lmap inst $registers { expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst} }]
+}
+set west_stage [unplaced $west_stage]
+set east_stage [unplaced $east_stage]
+
 set logic_depth 16
 make_region west_zone 0 $core_margin [expr {$first_x - $row_halo}] $core_top \
   [concat $west_stage [logic_before $west_stage $logic_depth]]
