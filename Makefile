@@ -53,7 +53,7 @@ define openroad_stage
 endef
 
 # LEVELS
-include $(sort $(wildcard flow/*/rules.mk)) $(wildcard model/rules.mk tests/rules.mk)
+include $(sort $(wildcard flow/*/rules.mk)) $(wildcard model/rules.mk tests/rules.mk scripts/rules.mk)
 
 # FUNCTION CHECKS
 # Each signoff run gets its own folder, because a run empties its folder first.
@@ -89,7 +89,7 @@ signoff-top:
 	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb $(TOP)/9_final.gds
 	$(SIGNOFF) run signoff/beckum_wcb.toml
 
-signoff-checks: xcheck scan-sim
+signoff-checks: xcheck scan-sim checks
 
 signoff:
 	$(MAKE) -k signoff-partition signoff-top signoff-checks

@@ -1,0 +1,292 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. The targets that it leaves
+to the project are covered by our own scripts: the partition's utilization,
+the plain channels between placements, the SLVT share, one pin order for the
+eight placements, the IR drop of both levels added up for each placement,
+flat timing across both levels and the partition's port budgets in flat
+timing.
+
+Each check is a make target. It prints a ``PASS`` line with its figures, or a
+``FAIL`` line for each miss and exits non-zero. A missing or unreadable
+input, an input in the wrong format, or a session that stops is a ``FAIL``
+too, never a pass. Every check has a ``-bad`` target that damages a copy of
+its input and must see the check fail on that damage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - target
+     - bound
+     - input
+     - script
+   * - ``check-utilization``
+     - 54% +/- 2 points
+     - ``PARTITION_ODB``
+     - ``check_utilization.tcl``
+   * - ``check-channels``
+     - each of the 7 channels at most 12 um wide, no cell inside
+     - ``TOP_ODB``
+     - ``check_channels.tcl``
+   * - ``check-slvt``
+     - at most 28% SLVT in the partition, in the top's own cells and in
+       the block
+     - ``TOP_NETLIST``, ``PARTITION_NETLIST``
+     - ``check_slvt.py``
+   * - ``check-pin-order``
+     - one master and one orientation for all 8 placements, pins on the
+       north edge in port table order
+     - ``TOP_ODB``
+     - ``check_pin_order.tcl``
+   * - ``check-ir-sum``
+     - top plus partition drop at most 3% of the supply, per placement and
+       rail
+     - ``TOP_IR``, ``PARTITION_IR``, ``PARTITION_REPORT``, ``TOP_NETLIST``,
+       ``SUPPLY_VOLTS``
+     - ``check_ir_sum.py``
+   * - ``flat-timing``
+     - no negative setup or hold slack in any mode or corner
+     - ``TOP_NETLIST``, ``PARTITION_NETLIST``, ``TOP_SPEF_SS``,
+       ``TOP_SPEF_FF``, ``PARTITION_SPEF_SS``, ``PARTITION_SPEF_FF``,
+       ``FLAT_CLOCKS``
+     - ``flat_timing.tcl``, ``flat_timing_report.py``
+   * - ``check-port-budgets``
+     - at most 200 ps inside the partition on every pin of every placement,
+       ``func`` at SS
+     - as ``flat-timing``
+     - ``flat_timing_report.py``
+
+``make checks`` runs them all and ``make checks-bad`` runs every damaged
+case. The scripts are in ``scripts/`` and the damaged cases in
+``tests/cases/``. Outputs go to ``build/checks`` (``CHECKS_BUILD``).
+
+Inputs
+------
+
+By default every check reads the sign-off outputs of both levels under
+``build/signoff`` (``SIGNOFF_OUT``): ``layout/final.odb``,
+``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``,
+``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``, and the partition's
+``report.json``. Each path is a make variable and can be set on the command
+line.
+
+Before both levels are routed, ``make check-inputs-placed`` writes netlists
+and placement parasitics from the placed databases
+(``PLACED_PARTITION_DB``, ``PLACED_TOP_DB``), and ``CHECK_INPUTS=placed``
+points every check at them. Clocks are then ideal, since neither level has a
+clock tree. The IR sum has no placed input.
+
+Utilization
+-----------
+
+Utilization is standard cells, taps and macros over the core area of the
+partition, as sign-off counts it. Fill and decap (the kit's CORE SPACER
+cells) count as free area. The specification sets 54% at RTL freeze, and we
+hold the partition to within two points of it, the band that the floorplan
+check also uses. The check also reports the standard-cell area without taps,
+fill or decap, from which the outline is fixed at RTL freeze.
+
+The damaged case removes the eight 256x32 check macros, about 2,800 um2,
+which puts utilization near 50%.
+
+Channels
+--------
+
+The eight placements are found by their master and sorted west to east. A
+channel is the gap between two neighbours over the height that both share.
+It may be at most 12 um wide, and no instance of any kind (cell, tap or
+fill) may reach into it. The spine band above the partitions is not part of
+a channel.
+
+The damaged case moves partition 4 six microns east and one standard cell
+into the channel between partitions 5 and 6.
+
+SLVT share
+----------
+
+Cells are the standard-cell instances of each level's layout netlist, with
+taps, fill and decap left out. Macros and the partition placements are not
+cells of the top. SLVT cells are those whose name ends in ``_SL``. The block
+counts the partition eight times plus the top's own cells. The partition,
+the top's own cells and the block must each stay at or below 28%. A cell
+that is neither a kit cell nor a known macro fails the check, because it
+could not be classed.
+
+The damaged case makes every third cell of the partition SLVT, 33.3% of the
+partition and 30.4% of the block.
+
+Pin order
+---------
+
+Every hardened block in the top must be a placement of ``wcb_partition`` in
+the same orientation, and there must be eight. For each master in use, every
+signal pin must have one shape, on the north edge, and the pins must run
+west to east in the order of the partition port table in the integration
+notes, bit 0 first. The check also holds the flow's ``pin_order`` list to
+that table.
+
+The damaged case mirrors placement 2 and puts placement 6 on a copy of the
+master in which ``ing_sel`` and ``ing_data_valid`` have traded places and
+``egr_err`` sits on the south edge.
+
+IR drop of both levels
+----------------------
+
+The IR-drop limit of 3% per rail is split between the levels, and their
+drops add. For each placement and rail, the check adds
+
+* the top's drop at that placement's supply pins, the worst row of the
+  placement in the top's voltage file, and
+* the partition's worst drop in its own run.
+
+The sum must be at most 3% of the supply. ``SUPPLY_VOLTS`` is 0.70 V, the
+typical corner at which sign-off runs its IR check unless its ``[power]``
+table names another, so the bound is 21 mV. The partition's run counts only
+if its report says that both rails were fed at the points of
+``power.sources``, the top's M8 landing points. Fed over all its straps, it
+would leave out the drop along the straps between the top's feeds.
+
+The voltage files have the columns ``Instance``, ``Terminal``, ``Layer``,
+``X location``, ``Y location`` and ``Voltage``, one row per instance supply
+pin. The names of the eight placements come from the top's netlist.
+
+No sign-off IR output exists yet for either level. The check has run on a
+hand-made case (``tests/cases/ir_sum``), and on voltage files that
+``analyze_power_grid`` wrote from the placed databases, which confirmed the
+format only. The damaged cases raise the top's VDD drop at placement 5 to
+17 mV and make the partition's report say that VDD was fed over its pins.
+
+Flat timing
+-----------
+
+One sta session runs for each mode and corner: ``func`` and ``shift`` at SS
+and at FF. Each reads the top's netlist and the partition's netlist, links
+the top, reads the top's SPEF and then the partition's SPEF once for each
+placement with ``-path``. The kit's Liberty is read for the threshold
+flavours that the netlists use, with the macros' typical views. The top's
+SDC is read as sign-off reads it: ``SIGNOFF_MODE`` is set both as a Tcl
+global (which the top's SDC reads) and in the environment, clocks are
+propagated after the SDC, and timing is on-chip variation with recovery,
+removal and clock gating checks. The partition's own SDC is not read.
+
+Each session reports setup and hold WNS and TNS, and for each placement the
+worst setup and hold path into it and out of it, with the pin that the path
+crosses. Paths into a placement are those through its inputs other than
+``clk``, and paths out of it those through its outputs. The check fails on
+any negative slack, setup or hold, in any session, and when the drivers
+without parasitics number more than 1% of the instances, which catches a
+SPEF of the wrong design.
+
+Note that the top's port budgets count from the mean clock arrival, and in a
+flat run that mean takes in the partitions' registers too. The top's own
+ports are therefore timed a little differently than in the top's sign-off
+run, which sees the partition as its Liberty view.
+
+The damaged case multiplies the resistance of the partition's ``ing_sel``
+net, from the pin to its register, by 3,000 in the SS parasitics. The
+worst path into each of the eight placements must then cross ``ing_sel``.
+
+Port budgets
+------------
+
+The partition keeps 200 ps of the 1,176 ps cycle on its side of each pin,
+counted from the mean clock arrival at its registers (the integration notes,
+Partition port budgets). The check takes the ``func`` session at SS and,
+for every pin of every placement, the worst setup path that starts or ends
+inside the placement:
+
+* input: the period plus the placement's mean clock arrival, less the slack,
+  less the pin's arrival
+* output: the pin's arrival less the mean clock arrival
+
+The mean is taken over the placement's own registers, and is zero with ideal
+clocks. A flat run has no timing point at the pin itself. The pin's arrival
+is therefore that of the cell next to it inside the partition, less (for an
+input) or plus (for an output) the Elmore delay of the partition's wire
+between the two, computed from the partition's SPEF. For an output, the load
+outside the pin is the rest of the driver's load. The Elmore delay is an
+upper bound on the wire's delay, so that part is not understated. The net
+beyond the pin counts on the top's side.
+
+``clk`` is the clock, and ``scan_en`` is held by case analysis in ``func``,
+so neither has a budget path. Any other pin without a timed path fails, and
+so does a pin that a path crosses in the wrong direction, since its net then
+has a second driver outside. The searches run once for all inputs and once
+for each placement's outputs, and a pin that they leave out gets a search of
+its own.
+
+The damaged case is the one of flat timing. ``ing_sel`` must then fail its
+budget in all eight placements.
+
+Results on the placed databases
+-------------------------------
+
+No level has sign-off layout outputs yet, so the checks have run with
+``CHECK_INPUTS=placed`` on the placed partition and the placed top, with
+placement parasitics and ideal clocks. The IR sum has run on the hand-made
+case only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - check
+     - result
+     - figures
+   * - utilization
+     - pass
+     - 54.28% of 61,231 um2; 45,229 cells of 7,519 um2, 7,986 taps of
+       233 um2, 26 macros of 25,485 um2
+   * - channels
+     - pass
+     - all seven 8.208 um, no cell inside
+   * - SLVT share
+     - pass
+     - 0% in the partition (45,229 cells), the top (35,437) and the block
+       (397,269)
+   * - pin order
+     - pass
+     - 8 placements of ``wcb_partition``, all R0, 646 pins in table order
+   * - IR sum
+     - pass
+     - hand-made case, worst 18.6 mV (2.66%)
+   * - flat timing
+     - fail
+     - ``func`` SS setup WNS -3,270 ps. The worst path into every placement
+       is ``rst_n`` from the arbiter's one reset register (-872 to
+       -1,661 ps). Hold WNS -10.6 ps at FF in ``func`` and -4.7 ps in
+       ``shift``. ``shift`` at SS passes.
+   * - port budgets
+     - fail
+     - 52 of 5,152 pins. 22 inputs are over 200 ps (up to 430 ps), where
+       top nets of up to 113 fF without buffers bring edges of 1.6 to
+       2.8 ns and raise the registers' setup time. 14 ``scan_out`` outputs
+       are over (up to 228 ps). ``egr_grant``
+       drives nothing inside the partition in any placement. The eight
+       ``scan_out`` pins of placement 7 are crossed the wrong way.
+
+The wrong-way crossings come from the top's database. Eight nets that join
+placement 7's ``scan_out`` pins to the top's chain carry the names of the
+ports ``scan_out[0]`` to ``scan_out[7]``, while the ports themselves sit on
+other nets behind buffers. A netlist written from that database merges each
+pair into one net with two drivers.
+
+Run time
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - time
+   * - ``check-utilization``, ``check-channels``, ``check-pin-order``
+     - a few seconds each
+   * - ``check-slvt``, ``check-ir-sum``
+     - under a second
+   * - ``flat-timing`` with ``check-port-budgets``
+     - about 10 minutes for the four sessions on the placed design (397,477
+       instances), 3 minutes a session
+   * - ``checks-bad``
+     - about 3 minutes, nearly all of it one flat session

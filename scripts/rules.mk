@@ -1,0 +1,222 @@
+STA ?= sta
+CHECK_THREADS := 4
+CHECKS_BUILD ?= build/checks
+CHECK_BAD := $(CHECKS_BUILD)/bad
+SIGNOFF_OUT ?= build/signoff
+
+# INPUTS
+# By default every check reads the sign-off outputs of both levels.
+# CHECK_INPUTS=placed points them at the placed databases and at netlists and
+# placement parasitics written from them (check-inputs-placed), with ideal
+# clocks, since neither level has a clock tree there.
+CHECK_INPUTS ?= signoff
+PLACED_PARTITION_DB ?= build/wcb_partition/5_dpl.odb
+PLACED_TOP_DB ?= build/beckum_wcb/5_dpl.odb
+PLACED := $(CHECKS_BUILD)/placed
+
+ifeq ($(CHECK_INPUTS),placed)
+PARTITION_ODB ?= $(PLACED_PARTITION_DB)
+TOP_ODB ?= $(PLACED_TOP_DB)
+TOP_NETLIST ?= $(PLACED)/beckum_wcb.v
+PARTITION_NETLIST ?= $(PLACED)/wcb_partition.v
+TOP_SPEF_SS ?= $(PLACED)/beckum_wcb_ss.spef
+TOP_SPEF_FF ?= $(PLACED)/beckum_wcb_ff.spef
+PARTITION_SPEF_SS ?= $(PLACED)/wcb_partition_ss.spef
+PARTITION_SPEF_FF ?= $(PLACED)/wcb_partition_ff.spef
+FLAT_CLOCKS ?= ideal
+else
+PARTITION_ODB ?= $(SIGNOFF_OUT)/wcb_partition/layout/final.odb
+TOP_ODB ?= $(SIGNOFF_OUT)/beckum_wcb/layout/final.odb
+TOP_NETLIST ?= $(SIGNOFF_OUT)/beckum_wcb/layout/final.v
+PARTITION_NETLIST ?= $(SIGNOFF_OUT)/wcb_partition/layout/final.v
+TOP_SPEF_SS ?= $(SIGNOFF_OUT)/beckum_wcb/parasitics/SS.spef
+TOP_SPEF_FF ?= $(SIGNOFF_OUT)/beckum_wcb/parasitics/FF.spef
+PARTITION_SPEF_SS ?= $(SIGNOFF_OUT)/wcb_partition/parasitics/SS.spef
+PARTITION_SPEF_FF ?= $(SIGNOFF_OUT)/wcb_partition/parasitics/FF.spef
+FLAT_CLOCKS ?= propagated
+endif
+TOP_IR ?= $(SIGNOFF_OUT)/beckum_wcb/ir
+PARTITION_IR ?= $(SIGNOFF_OUT)/wcb_partition/ir
+PARTITION_REPORT ?= $(SIGNOFF_OUT)/wcb_partition/report.json
+SUPPLY_VOLTS ?= 0.70
+
+CHECK_OPENROAD = $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: checks checks-bad check-inputs-placed \
+	check-utilization check-utilization-bad check-channels check-channels-bad \
+	check-slvt check-slvt-bad check-pin-order check-pin-order-bad \
+	check-ir-sum check-ir-sum-bad flat-timing flat-timing-bad \
+	check-port-budgets check-port-budgets-bad flat-bad-session
+
+checks: check-utilization check-channels check-slvt check-pin-order check-ir-sum flat-timing check-port-budgets
+checks-bad: check-utilization-bad check-channels-bad check-slvt-bad check-pin-order-bad check-ir-sum-bad \
+	flat-timing-bad check-port-budgets-bad
+
+# PLACED INPUTS
+check-inputs-placed:
+	@mkdir -p $(PLACED)
+	FLOW_SETUP=flow/wcb_partition/setup.tcl PLACED_DB=$(PLACED_PARTITION_DB) \
+	  NETLIST=$(PLACED)/wcb_partition.v SPEF_STEM=$(PLACED)/wcb_partition \
+	  $(CHECK_OPENROAD) scripts/write_placed_inputs.tcl > $(PLACED)/wcb_partition.log 2>&1
+	FLOW_SETUP=flow/beckum_wcb/setup.tcl PLACED_DB=$(PLACED_TOP_DB) \
+	  NETLIST=$(PLACED)/beckum_wcb.v SPEF_STEM=$(PLACED)/beckum_wcb \
+	  $(CHECK_OPENROAD) scripts/write_placed_inputs.tcl > $(PLACED)/beckum_wcb.log 2>&1
+
+# UTILIZATION
+check-utilization:
+	PARTITION_ODB=$(PARTITION_ODB) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+check-utilization-bad:
+	@mkdir -p $(CHECK_BAD)
+	PARTITION_ODB=$(PARTITION_ODB) BAD_DB=$(CHECK_BAD)/utilization.odb \
+	  $(CHECK_OPENROAD) tests/cases/utilization_bad.tcl > $(CHECK_BAD)/utilization_make.log 2>&1
+	@if PARTITION_ODB=$(CHECK_BAD)/utilization.odb $(CHECK_OPENROAD) scripts/check_utilization.tcl \
+	    > $(CHECK_BAD)/utilization_check.log 2>&1; then \
+	  echo "the utilization check passed a partition without its check macros"; exit 1; \
+	fi
+	@grep "^FAIL utilization [0-9.]*%" $(CHECK_BAD)/utilization_check.log || \
+	  { echo "the utilization check failed for another reason"; exit 1; }
+	@echo "the utilization check failed the damaged partition, as it must"
+
+# CHANNELS
+check-channels:
+	TOP_ODB=$(TOP_ODB) $(CHECK_OPENROAD) scripts/check_channels.tcl
+
+check-channels-bad:
+	@mkdir -p $(CHECK_BAD)
+	TOP_ODB=$(TOP_ODB) BAD_DB=$(CHECK_BAD)/channels.odb \
+	  $(CHECK_OPENROAD) tests/cases/channels_bad.tcl > $(CHECK_BAD)/channels_make.log 2>&1
+	@if TOP_ODB=$(CHECK_BAD)/channels.odb $(CHECK_OPENROAD) scripts/check_channels.tcl \
+	    > $(CHECK_BAD)/channels_check.log 2>&1; then \
+	  echo "the channel check passed a wide channel and a cell in a channel"; exit 1; \
+	fi
+	@grep "^FAIL channel" $(CHECK_BAD)/channels_check.log
+	@grep -q "^FAIL channel 3|4: .* wider than" $(CHECK_BAD)/channels_check.log && \
+	  grep -q "^FAIL channel 5|6: 1 cells inside" $(CHECK_BAD)/channels_check.log || \
+	  { echo "the channel check missed the wide channel or the cell"; exit 1; }
+	@echo "the channel check failed the damaged top, as it must"
+
+# SLVT SHARE
+check-slvt:
+	TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) $(PYTHON) scripts/check_slvt.py
+
+check-slvt-bad:
+	@mkdir -p $(CHECK_BAD)
+	awk -f tests/cases/slvt_bad.awk $(PARTITION_NETLIST) > $(CHECK_BAD)/wcb_partition_slvt.v
+	@if TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(CHECK_BAD)/wcb_partition_slvt.v \
+	    $(PYTHON) scripts/check_slvt.py > $(CHECK_BAD)/slvt_check.log 2>&1; then \
+	  echo "the SLVT check passed a partition with a third of its cells SLVT"; exit 1; \
+	fi
+	@grep "^FAIL slvt" $(CHECK_BAD)/slvt_check.log
+	@grep -q "^FAIL slvt partition" $(CHECK_BAD)/slvt_check.log && \
+	  grep -q "^FAIL slvt block" $(CHECK_BAD)/slvt_check.log || \
+	  { echo "the SLVT check missed the partition or the block"; exit 1; }
+	@echo "the SLVT check failed the damaged netlist, as it must"
+
+# PIN ORDER
+check-pin-order:
+	TOP_ODB=$(TOP_ODB) $(CHECK_OPENROAD) scripts/check_pin_order.tcl
+
+check-pin-order-bad:
+	@mkdir -p $(CHECK_BAD)
+	TOP_ODB=$(TOP_ODB) BAD_DB=$(CHECK_BAD)/pin_order.odb \
+	  $(CHECK_OPENROAD) tests/cases/pin_order_bad.tcl > $(CHECK_BAD)/pin_order_make.log 2>&1
+	@if TOP_ODB=$(CHECK_BAD)/pin_order.odb $(CHECK_OPENROAD) scripts/check_pin_order.tcl \
+	    > $(CHECK_BAD)/pin_order_check.log 2>&1; then \
+	  echo "the pin order check passed a mirrored placement and a reordered master"; exit 1; \
+	fi
+	@grep -A2 "^FAIL" $(CHECK_BAD)/pin_order_check.log
+	@for item in same_master same_orientation "pin_order wcb_partition_reordered"; do \
+	  grep -q "^FAIL $$item" $(CHECK_BAD)/pin_order_check.log || \
+	    { echo "the pin order check missed $$item"; exit 1; }; \
+	done
+	@echo "the pin order check failed the damaged top, as it must"
+
+# IR DROP OF BOTH LEVELS
+check-ir-sum:
+	TOP_NETLIST=$(TOP_NETLIST) PARTITION_REPORT=$(PARTITION_REPORT) PARTITION_IR=$(PARTITION_IR) \
+	  TOP_IR=$(TOP_IR) SUPPLY_VOLTS=$(SUPPLY_VOLTS) $(PYTHON) scripts/check_ir_sum.py
+
+# The hand-made case must pass as it stands, then fail with a large drop at
+# placement 5 and with a partition run that was fed over all of its pins.
+IR_CASE := tests/cases/ir_sum
+ir_sum_case = TOP_NETLIST=$(1)/top.v PARTITION_REPORT=$(1)/partition_report.json PARTITION_IR=$(1)/partition \
+	TOP_IR=$(1)/top SUPPLY_VOLTS=0.70 $(PYTHON) scripts/check_ir_sum.py
+
+check-ir-sum-bad:
+	@mkdir -p $(CHECK_BAD)
+	@$(call ir_sum_case,$(IR_CASE)) > $(CHECK_BAD)/ir_sum_case.log 2>&1 || \
+	  { cat $(CHECK_BAD)/ir_sum_case.log; echo "the undamaged IR case does not pass"; exit 1; }
+	rm -rf $(CHECK_BAD)/ir_drop $(CHECK_BAD)/ir_feed
+	cp -r $(IR_CASE) $(CHECK_BAD)/ir_drop
+	sed -i -f tests/cases/ir_sum_large_drop.sed $(CHECK_BAD)/ir_drop/top/VDD.voltage.csv
+	cp -r $(IR_CASE) $(CHECK_BAD)/ir_feed
+	sed -i -f tests/cases/ir_sum_fed_over_pins.sed $(CHECK_BAD)/ir_feed/partition_report.json
+	@if $(call ir_sum_case,$(CHECK_BAD)/ir_drop) > $(CHECK_BAD)/ir_drop.log 2>&1; then \
+	  echo "the IR sum passed a large drop"; exit 1; \
+	fi
+	@if $(call ir_sum_case,$(CHECK_BAD)/ir_feed) > $(CHECK_BAD)/ir_feed.log 2>&1; then \
+	  echo "the IR sum passed a partition run fed over its pins"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_BAD)/ir_drop.log $(CHECK_BAD)/ir_feed.log
+	@grep -q "^FAIL ir sum g_part\[5\].u_part VDD" $(CHECK_BAD)/ir_drop.log && \
+	  grep -q "^FAIL ir sum: .* VDD was fed" $(CHECK_BAD)/ir_feed.log || \
+	  { echo "the IR sum failed for another reason"; exit 1; }
+	@echo "the IR sum failed both damaged cases, as it must"
+
+# FLAT TIMING
+# One sta session for each mode and corner.
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+FLAT_SESSION_TARGETS := $(addprefix flat-session-,$(FLAT_SESSIONS))
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+# $(call flat_session,session,partition spef,output folder)
+define flat_session
+	@mkdir -p $(3)
+	@echo "== flat timing $(1)"
+	@MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) CLOCKS=$(FLAT_CLOCKS) OUT=$(3)/$(1) \
+	  TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+	  TOP_SPEF=$(TOP_SPEF_$(call flat_corner,$(1))) PARTITION_SPEF=$(2) \
+	  $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1).log 2>&1 || \
+	  { grep "^FAIL" $(3)/$(1).log || tail -n 20 $(3)/$(1).log; exit 1; }
+endef
+
+.PHONY: $(FLAT_SESSION_TARGETS)
+$(FLAT_SESSION_TARGETS): flat-session-%:
+	$(call flat_session,$*,$(PARTITION_SPEF_$(call flat_corner,$*)),$(FLAT_BUILD))
+
+flat-timing: $(FLAT_SESSION_TARGETS)
+	$(PYTHON) scripts/flat_timing_report.py timing $(FLAT_BUILD) $(FLAT_SESSIONS)
+
+check-port-budgets: flat-session-func-SS
+	$(PYTHON) scripts/flat_timing_report.py budgets $(FLAT_BUILD)/func-SS
+
+# The partition's wire from its ing_sel pin to the first register gets 3,000
+# times its resistance, which costs several nanoseconds in all eight copies.
+FLAT_BAD := $(CHECK_BAD)/flat
+
+flat-bad-session:
+	@mkdir -p $(FLAT_BAD)
+	awk -v net=ing_sel -v factor=3000 -f tests/cases/spef_slow_net.awk $(PARTITION_SPEF_SS) \
+	  > $(FLAT_BAD)/wcb_partition_SS.spef
+	$(call flat_session,func-SS,$(FLAT_BAD)/wcb_partition_SS.spef,$(FLAT_BAD))
+
+flat-timing-bad: flat-bad-session
+	@if $(PYTHON) scripts/flat_timing_report.py timing $(FLAT_BAD) func-SS > $(FLAT_BAD)/timing.log; then \
+	  echo "flat timing passed a slow ing_sel wire"; exit 1; \
+	fi
+	@grep "^FAIL boundary .* through [^ ]*/ing_sel " $(FLAT_BAD)/timing.log || true
+	@test "$$(grep -c '^FAIL boundary func SS [^ ]* into setup .* through [^ ]*/ing_sel ' $(FLAT_BAD)/timing.log)" = 8 || \
+	  { echo "flat timing did not name ing_sel as the worst input path of all eight placements"; exit 1; }
+	@echo "flat timing failed the slow ing_sel wire in all eight placements, as it must"
+
+check-port-budgets-bad: flat-bad-session
+	@if $(PYTHON) scripts/flat_timing_report.py budgets $(FLAT_BAD)/func-SS > $(FLAT_BAD)/budgets.log; then \
+	  echo "the port budget check passed a slow ing_sel wire"; exit 1; \
+	fi
+	@grep "^FAIL budget [^ ]*/ing_sel:" $(FLAT_BAD)/budgets.log || true
+	@test "$$(grep -c '^FAIL budget [^ ]*/ing_sel:' $(FLAT_BAD)/budgets.log)" = 8 || \
+	  { echo "the port budget check did not fail ing_sel in all eight placements"; exit 1; }
+	@echo "the port budget check failed the slow ing_sel wire in all eight placements, as it must"
