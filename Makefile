@@ -59,10 +59,10 @@ include $(sort $(wildcard flow/*/rules.mk)) $(wildcard model/rules.mk tests/rule
 # Each signoff run gets its own folder, because a run empties its folder first.
 .PHONY: bench-partition bench-top
 bench-partition:
-	$(SIGNOFF) run signoff/wcb_partition.toml --only lock,design,bench,mutants --out build/signoff/bench_partition -j 4
+	$(SIGNOFF) run signoff/wcb_partition.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench_partition -j 4
 
 bench-top:
-	$(SIGNOFF) run signoff/beckum_wcb.toml --only lock,design,bench,mutants --out build/signoff/bench_top -j 4
+	$(SIGNOFF) run signoff/beckum_wcb.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench_top -j 4
 
 ci: bench-partition bench-top
 

@@ -82,11 +82,15 @@ Runs
        ``drain_gbyte_s``.
      - 2, 10, 18, 19
    * - ``latency``
-     - Right after reset, in every partition, a page is queued in slots 3, 5,
-       0 and 1 and a new sector is written while it reads slot 5. By the
-       allocator's rule the sector lands in a row without a queued sector, so
-       the page must drain with no idle cycle. Then one page drained alone
-       from each partition, full and one-sector.
+     - Right after reset, in every partition, a page is queued in slots 3, 4,
+       0 and 1 with slot 5 free, and a new sector is written while it reads
+       slot 4. By the allocator's rule the sector lands in a row without a
+       queued sector, so the page must drain with no idle cycle. The case is
+       then repeated with the page's second sector in rows 3 to 6 (filler
+       pages of sectors 0, 1 and 3 hold the rows below), one round per row
+       after a reset: every row in partition 0, and rows 3, 4, 5, 6, 3, 4 and
+       5 in partitions 1 to 7. Then one page drained alone from each
+       partition, full and one-sector.
        Latency is counted from the edge of the drain transfer to the edge at
        which ``out_valid`` is first sampled high, and must be at most 12.
        Prints ``drain_latency_cycles`` (the worst).
@@ -108,8 +112,9 @@ Runs
        the sector that takes the last slot (no eviction), and a partition
        filled so that the oldest page is evicted. A sector for the full
        partition may have at most two beats taken before a drain. First after
-       reset, a capacity eviction in every partition whose oldest page sits in
-       slot 1, 2 or 3 between younger pages. The partitions then stay full
+       reset, a capacity eviction in every partition whose oldest page sits
+       between younger pages, in slot 1, 2 or 3, or in slot 5 (partition 0) or
+       8 (partition 4) behind two drained pages. The partitions then stay full
        with one page queued for 400 cycles, and a spare drain request must
        not be served before the final flush.
      - 10; cases 8, 10
@@ -120,7 +125,9 @@ Runs
        unused addresses, a one-sector page followed by full pages of the same
        partition, a flush right behind a 9-move chain, both tables valid at
        index 31 in every partition (and at index 12 in four) before a flush,
-       and fifteen partial pages in one partition.
+       and fifteen partial pages in one partition. The table 1 entry at index
+       31 holds sectors 0, 1 and 3, and a spare drain request waits 300 cycles
+       before the flush, in which no page may start.
      - 17, 18; cases 1, 2, 7
    * - ``ecc``
      - Single and double injections in one page, an injection between
@@ -185,55 +192,56 @@ per run, four runs at a time:
    * - workload
      - pass
      - 22,929
-     - 1.3
+     - 1.1
      - ``ingress_gbyte_s`` 27.127, ``drain_gbyte_s`` 27.200
    * - latency
      - pass
-     - 31,796
-     - 2.2
+     - 70,054
+     - 2.0
      - ``drain_latency_cycles`` 9 (every partition)
    * - overwrite
      - pass
-     - 20,636
-     - 1.2
+     - 20,644
+     - 1.3
      -
    * - displacement
      - pass
-     - 87,800
-     - 6.3
+     - 89,866
+     - 4.4
      -
    * - flush
      - pass
-     - 33,164
-     - 2.2
+     - 38,641
+     - 1.9
      -
    * - ecc
      - pass
-     - 72,443
-     - 4.9
+     - 72,446
+     - 2.1
      -
    * - malformed
      - pass
-     - 4,703
-     - 0.4
+     - 4,705
+     - 0.2
      -
    * - backpressure
      - pass
-     - 23,998
-     - 1.7
+     - 24,023
+     - 0.7
      - row waits of 146 (full page) and 247 cycles (one-sector page)
    * - reset
      - pass
-     - 16,771
-     - 1.2
+     - 16,772
+     - 0.5
      -
    * - random, seeds 1, 2, 3
      - pass
-     - 17,511, 14,418, 15,907
-     - 1.3, 1.1, 1.2
+     - 17,512, 14,418, 15,909
+     - 0.7, 0.7, 0.5
      -
 
-All twelve runs take about 25 s. An earlier version of the bench compiled and
+All twelve runs take about 16 s. The longest, displacement, stays about
+10,000 cycles inside the watchdog. An earlier version of the bench compiled and
 ran in Icarus Verilog 13 (``-g2012``), where the malformed run passed in 20 s.
 The present version has not been tried there.
 
@@ -245,6 +253,108 @@ tag and sticky bits, an early ``out_last``, a spurious ``out_err``,
 ``out_data`` moving while stalled, ``in_ready`` high in reset, ``drain_ready``
 late after reset). The three two-beat limits were seen to fail only in their
 first form, which allowed no beat at all; no RTL has yet taken a third beat.
+The row-preference case was seen to fail on a copy of the allocator kept
+outside the repository, with the preference of slot 12 inverted: the pages of
+partitions 0 and 4 waited 109 cycles in their row 6 cases. On similar copies,
+the spare request before the flush failed with table 1's completion test
+treating sector 2 as present, and the eviction in partition 0 failed (the run
+stalled) with slot 5 always counted younger than slots 0 to 4.
+
+Coverage
+--------
+
+The coverage check of signoff runs the twelve runs with line and branch
+coverage and counts every module once over all its instances. Both arms of
+each ``if`` and ``?:`` and every case item count as branches. The partition's
+figures come from the same runs, through ``dut.g_part[0].u_part`` to
+``dut.g_part[7].u_part``. The specification asks for 90% of lines and of
+branches at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - points left out
+   * - ``wcb_partition``
+     - 560 of 560 (100%)
+     - 245 of 245 (100%)
+     - 1
+   * - ``beckum_wcb``
+     - 875 of 875 (100%)
+     - 386 of 386 (100%)
+     - 1
+
+Before the exclusion below, the default arm of the directory's state case
+was the only point not reached, at both levels (lines 99.64% and branches
+99.59% at the partition). The exclusions stand in both sign-off
+configurations as ``[[coverage.exclude]]``, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - module
+     - line
+     - reason
+   * - ``wcb_directory``
+     - ``default: begin`` of the next-state case
+     - ``state_q`` is only ever loaded with the five codes of ``state_t``
+       (reset gives ``CLEAR``), so codes 5 to 7 never occur. The arm is a
+       defensive default that returns such a code to ``IDLE``.
+
+Mutant survivors
+----------------
+
+The mutant check draws from the RTL as Yosys reads it, with its default seed.
+On the present bench and RTL the partition's draw catches 30 of 30 mutants
+and 18 of 20 in control logic, and the top's 27 of 30 and 17 of 20 (bars 26
+and 14). The row-preference rounds catch the top's mutant 25 (the preference
+of slot 12 in partition 0 inverted), which the row 2 case alone had missed.
+The mutants that survive change nothing that the ports show in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - mutant
+     - change
+     - why no run fails
+   * - top 12
+     - ``inject_q[2]`` of partition 3 stuck at 0
+     - The bit is the low bit of the injected bit index. A single flip is
+       corrected at either bit, and a double flip of ``b`` and ``b ^ 1``
+       flips the same pair.
+   * - top 21
+     - the sector descriptor of partition 0's assembler loaded on every read
+       beat, not only the first
+     - The tag, host tag, bad flag and sector of a queued slot cannot change
+       until its page has drained, so every load writes the same value.
+   * - top 28
+     - ``evict_busy_q`` of partition 2 inverted
+     - The flag toggles each cycle instead of holding. As we read the RTL, a
+       credit, walk or eviction can then start one cycle later, and while an
+       eviction resolves the directory is busy and blocks the same requests.
+       No run checks that cycle.
+   * - top 96
+     - ``capture_q`` of row 7 in partition 0 also set after a write
+     - The row clock runs one more cycle and the output register takes data
+       that no read uses.
+   * - top 100
+     - ``access_q`` of row 0 in partition 2 stuck at 1
+     - The row's macros read on every cycle. Writes still follow
+       ``write_q``, and a read's data is taken in the cycle it is due.
+   * - top 108, partition 108
+     - the walk's end condition on ``spill_q`` inverted (top), the clock gate
+       enable of row 3 stuck at 1 (partition)
+     - The walk starts a second pass over the tables when its last index held
+       two entries. That pass finds no valid entry and only delays the next
+       credit. With the row clock always on, the added edges load the
+       registers with the value they hold or with data that no read uses.
+   * - partition 109
+     - table 1 read in every state
+     - The extra reads return data that the state machine does not use.
 
 Limits
 ------
@@ -259,9 +369,12 @@ Limits
 * The eviction, row preference and every-row injection cases start right
   after reset, because only then is the slot held by each partition's credit
   known (slot 0). Later cases cannot tell which slot a sector takes.
-* Row preference is checked only for a free slot in row 2 beside a queued
-  one. A wrong choice in another row only delays a drain, and no run checks
-  that.
+* Row preference is checked in rows 2 to 6. The case queues the even slot
+  of the row and expects the odd one to be passed over. A wrong preference
+  for the even slot moves the page's second sector into the odd slot, and
+  the new sector then lands beside it. Row 7 is not checked, because the
+  case needs a free row above the one under test. A wrong choice there only
+  delays a drain.
 * Some faults cannot show at the ports and are not tested: the low bit of
   the injected bit index (a single flip is corrected either way, and a double
   flip of ``b`` and ``b ^ 1`` is the same pair), a row's clock enabled for
@@ -269,3 +382,149 @@ Limits
   A flush walk that reads the tables a second time after its last index only
   delays the partition's next credit, and no run checks that delay.
 * ``scan_en`` is held at 0 and ``scan_out`` is not checked.
+
+Scan shift of the top
+=====================
+
+``make scan-sim-top`` shifts a pattern through the eight chains of the placed
+top, through the top's own flops and all eight placements of the partition.
+``make scan-sim-top-bad`` runs the same on a damaged copy and expects exactly
+the damaged chains to fail. ``make scan-sim`` covers the partition alone.
+
+Inputs
+------
+
+* The netlists of the placed top (``build/beckum_wcb/5_dpl.odb``) and of the
+  placed partition (``build/wcb_partition/5_dpl.odb``), written by
+  ``tests/scan/write_verilator_netlist.tcl``. The partition is a black box in
+  the top's database, so its netlist is written separately.
+* The chain lengths from the two stitch reports in the ``4_gpl`` logs: the
+  top's flops by chain and the partition's chains. Chain ``k`` of the top
+  passes chain ``k`` of every placement, so its length is the top's count
+  plus eight times the partition's. A run fails when a log is newer than its
+  database, so the lengths always describe the netlist simulated.
+* The kit's cell models, the project's ``ICGx1_ASAP7_75t_R`` and the macro
+  models, as in the partition run.
+
+Simulator
+---------
+
+We use Verilator 5.046 rather than Icarus. The partition run in Icarus took
+396 s for 3,058 shift cycles; the top has more than eight times the cells
+and needs about eight times the cycles. Flattened, the top did not finish
+verilating in 17 minutes, so the partition is verilated once as a
+hierarchical block. Three things differ from the partition run:
+
+* Verilator 5.046 evaluates the edge rows of the kit's ``altos_dff``
+  primitive while the clock is high: in a chain of three SDFH flops one bit
+  reached the third flop in one cycle. ``tests/scan/altos_dff.v`` stands in
+  for that primitive, and the run names its instances, which Verilator needs
+  for a module. The rest of each cell is the kit's model.
+* Verilator rejects an instance named like a net of its module, as the
+  resizer names its buffers. Such instances take a ``_cell`` suffix in the
+  netlist written for the run.
+* The simulation has two states, so nothing is unknown. Every flop starts at
+  a random value, and the functional inputs take new random values in every
+  cycle instead of being left open.
+
+Bench
+-----
+
+``scan_top_tb`` holds ``rst_n`` at 1 and ``scan_en`` at 1 and clocks at
+100 MHz. It shifts zeros for the longest chain plus 64 cycles, then a one on
+every chain as a marker, then random bits for as many cycles again. For each
+chain:
+
+* The length is the number of cycles from the end of the flush to the
+  marker at ``scan_out``. A chain whose output does not move after the flush
+  is reported broken.
+* Every bit after that length is compared with the pattern, inverted when
+  the length is odd, since SDFH has only ``QN``.
+* The chain passes when the length equals the flow's and no bit differs. The
+  run prints ``SCAN PASS`` or ``SCAN FAIL`` as the partition run does.
+
+The run also fails before simulating when a net of the placed database has a
+port's name but is not on that port: the netlist writer writes such a net
+under the port's name, which joins it to the port. It fails as well when
+Verilator reports a net with two drivers, because a two-state simulation
+resolves them without a trace.
+
+Results
+-------
+
+On the placed top of this writing the run stops at the port check: after the
+top's stitch, the nets named ``scan_out[0]`` to ``scan_out[7]`` join the
+eighth placement's ``scan_out`` to the first flops east of it, while the
+ports are on the last flops' outputs. Written as it is, the netlist drives
+each ``scan_out`` from both. Simulated that way on the previous placed top,
+every chain came out 415 or 416 flops short, the top's flops east of the
+eighth placement (416 on chain 0).
+
+With those eight nets renamed in a copy of the database, the run passed
+with the partition database the top was built against and again with the
+partition placed after it, with the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - top flops
+     - partition chain
+     - flow length
+     - measured
+   * - 0
+     - 840
+     - 1,496
+     - 12,808
+     - 12,808
+   * - 1
+     - 838
+     - 1,497
+     - 12,814
+     - 12,814
+   * - 2
+     - 837
+     - 1,497
+     - 12,813
+     - 12,813
+   * - 3
+     - 836
+     - 1,497
+     - 12,812
+     - 12,812
+   * - 4
+     - 836
+     - 1,496
+     - 12,804
+     - 12,804
+   * - 5
+     - 833
+     - 1,497
+     - 12,809
+     - 12,809
+   * - 6
+     - 833
+     - 1,497
+     - 12,809
+     - 12,809
+   * - 7
+     - 832
+     - 1,497
+     - 12,808
+     - 12,808
+
+All 25,756 shift cycles matched on every chain. The run took 225 s: about
+1 s for the netlists, 207 s to build with two jobs and 17 s to simulate.
+
+The damaged case, ``tests/cases/scan_top_damaged_chains.tcl``, leaves open
+the scan input of the 21st top flop of chain 2 and bypasses one top flop of
+chain 6, both west of the first placement. Chain 2 was reported broken,
+chain 6 measured 12,808 against 12,809, the other six passed, and the run
+ended ``SCAN FAIL: 2 of 8 chains`` (245 s).
+
+Limits
+------
+
+* Only shift is simulated; no capture cycle with ``scan_en`` at 0 is run.
+* Cells have no delays, so hold on the chain links is left to timing.
+* A cut chain shows as a constant, not as an unknown value.

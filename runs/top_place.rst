@@ -87,3 +87,65 @@ Diagnosis after top-place-5
   partitions' merge slices into one OR3 gate, so four cuts carry about 300
   wires more than the plan's 680. Keeping ``wcb_egress_mux`` as a module
   should restore a two-input slice per partition.
+
+Runs after the diagnosis
+------------------------
+
+The three faults of the diagnosis were fixed in the RTL and the top's
+synthesis (commit 8cf14a0): every zone copy of the reset is its own kept
+flop, the arbiter's round-robin pick is registered a cycle ahead (19 logic
+levels down to 10 in the synthesized netlist), and each partition keeps its
+own two-input merge slice. The partition's views for these runs come from its
+first clock tree build (``6_cts``), so their clock arcs are real. The scan
+enable is now a four-level buffer tree at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ``func`` WNS (ns)
+     - ``func`` TNS (ns)
+     - worst endpoint
+   * - top-place-6
+     - RTL of 8cf14a0
+     - -1.157
+     - -69.8
+     - ``g_part[3].u_part/egr_credit``, 2.33 ns of arrival
+   * - top-place-7
+     - reset copies and last credit registers of partitions 3 to 7 set out
+     - -1.104
+     - -2.4
+     - ``rst_half[1]_reg/D``
+   * - top-place-8
+     - set-out registers kept out of the zone fences, earlier credit
+       registers spread toward the east zone
+     - -0.369
+     - -1.4
+     - ``g_part[3].egr_credit_reg/D``, from the east zone's reset copy
+   * - top-place-9
+     - credit delay lines of partitions 3 to 5 reset from their own zone copy
+     - -0.003
+     - -0.012
+     - ``merged_in`` spine registers, a few ps
+
+Top-place-6 showed two placement faults. The last register of each credit
+line of partitions 3 to 7 sat beside the arbiter, a millimetre from its
+partition's pin, and the zone copies of the reset had been pulled to the west
+end. In top-place-7 both were set out by the floorplan script, but the half
+copies of the reset were still members of the west zone fence, which took
+their inverters to the west end (``rst_port_reg`` to ``rst_half[1]_reg`` ran
+through twenty buffers, 2.18 ns). Top-place-8 kept every set-out register out
+of the zone fences. Its worst paths then came from the east zone's reset copy,
+which reset all the credit lines, to the line of partition 3 at 883 um. The
+copies are equal in logic, so the lines of partitions 3 to 5 now take their
+own zone's copy (bench unchanged).
+
+Top-place-9 meets the trial bound of -0.059 ns. The spine track count on its
+floorplan passes our own bound::
+
+   partitions 4 | 5 at 1307.9 um      679     1126    60.3%
+   PASS the worst cut carries 679 wires on 1126 free tracks (60.3%, limit 80%)
+
+Not yet run on these netlists: the top's clock tree and routing with the
+routed partition's views.

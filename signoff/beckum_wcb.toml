@@ -22,7 +22,7 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "wcb_partition"
 lef = "build/wcb_partition/views/wcb_partition.lef"
-gds = "build/wcb_partition/6_final.gds"
+gds = "build/wcb_partition/9_final.gds"
 lib = { slow = "build/wcb_partition/views/wcb_partition_SS.lib", typical = "build/wcb_partition/views/wcb_partition_TT.lib", fast = "build/wcb_partition/views/wcb_partition_FF.lib" }
 
 # MODES
@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are inserted into the partitions' chains after synthesis"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "wcb_directory"
+text = ["default: begin"]
+reason = "state_q is only ever loaded with the five codes of state_t, so the default arm of the next-state case cannot be entered"

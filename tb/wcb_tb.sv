@@ -890,45 +890,55 @@ module wcb_tb;
       worst = latency_value;
   endtask
 
-  // Right after reset, page Y (slots 0, 1, 2, 4) drains and leaves slot 5 reserved, so page P takes slots 3, 5, 0
-  // and 1. Sector N1 takes the reserved slot 2, and the slot reserved after it must be in a row without a
-  // queued sector. N2 is written there while P reads slot 5, and P must drain with no idle cycle.
-  task automatic row_preference();
+  // Right after reset, page Y takes slots 0, 1, 2 and 2*row+1, page P slots 3 and 2*row, and filler sectors the
+  // rows between. Y drains and N0 takes slot 2*row+2, reserved before Y was queued. P then takes slots 0 and 1,
+  // and N1 slot 2, reserved before P was queued. The next slot reserved must be 2*row+3, and not 2*row+1 beside
+  // P's second sector. N2 is written there while P reads slot 2*row, and P must drain with no idle cycle. A wrong
+  // preference for either slot of the row puts N2 beside the slot being read. The flushed pages drain behind the
+  // next case's first sectors.
+  task automatic row_preference(input int partition, input int row);
     bit [27:0] y;
     bit [27:0] p;
+    bit [27:0] filler;
+    int fillers;
     int drained;
     drain_auto = 0;
-    drain_target = drain_accepted;
-    for (int a = 0; a < 8; a++) begin
-      y = fresh_lp(a);
-      p = fresh_lp(a);
-      put_sector(y, 0, fresh_seed());
-      put_sector(y, 1, fresh_seed());
-      put_sector(y, 2, fresh_seed());
-      put_sector(p, 0, fresh_seed());
-      put_sector(y, 3, fresh_seed());
-      request_pages(1);
-      wait_drained();
-      put_sector(p, 1, fresh_seed());
-      put_sector(p, 2, fresh_seed());
-      put_sector(p, 3, fresh_seed());
-      put_sector(fresh_lp(a), pick(0, 3), fresh_seed());
-      wait_sent();
-      wait_cycles(40);
-      drained = model.pages_drained;
-      worst_page_idle = 0;
-      request_pages(1);
-      wait_cycles(100);
-      put_sector(fresh_lp(a), pick(0, 3), fresh_seed());
-      while (model.pages_drained == drained)
-        @(negedge clk);
-      if (worst_page_idle != 0)
-        model.report_error($sformatf("partition %0d: page lp=%07h waited %0d cycles on a row beside new sectors",
-                                     a, worst_page_lp, worst_page_idle));
-      put_flush();
-      request_pages(2);
-      wait_drained();
+    fillers = 2 * row - 4;
+    y = fresh_lp(partition);
+    p = fresh_lp(partition);
+    put_sector(y, 0, fresh_seed());
+    put_sector(y, 1, fresh_seed());
+    put_sector(y, 2, fresh_seed());
+    put_sector(p, 0, fresh_seed());
+    // Filler pages hold sectors 0, 1 and 3, so that sector 2 alone is missing
+    for (int k = 0; k < fillers; k++) begin
+      if (k % 3 == 0)
+        filler = fresh_lp(partition);
+      put_sector(filler, k % 3 == 2 ? 2'd3 : 2'(k % 3), fresh_seed());
     end
+    put_sector(p, 1, fresh_seed());
+    put_sector(y, 3, fresh_seed());
+    request_pages(1);
+    wait_drained();
+
+    put_sector(fresh_lp(partition), pick(0, 3), fresh_seed());
+    put_sector(p, 2, fresh_seed());
+    put_sector(p, 3, fresh_seed());
+    put_sector(fresh_lp(partition), pick(0, 3), fresh_seed());
+    wait_sent();
+    wait_cycles(40);
+    drained = model.pages_drained;
+    worst_page_idle = 0;
+    request_pages(1);
+    wait_cycles(100);
+    put_sector(fresh_lp(partition), pick(0, 3), fresh_seed());
+    while (model.pages_drained == drained)
+      @(negedge clk);
+    if (worst_page_idle != 0)
+      model.report_error($sformatf("partition %0d, row %0d: page lp=%07h waited %0d cycles on a row beside new sectors",
+                                   partition, row, worst_page_lp, worst_page_idle));
+    put_flush();
+    request_pages(3 + (fillers + 2) / 3);
   endtask
 
   task automatic test_latency();
@@ -936,7 +946,19 @@ module wcb_tb;
     worst = 0;
 
     // First after reset, while every partition's first credit holds slot 0
-    row_preference();
+    drain_target = drain_accepted;
+    for (int a = 0; a < 8; a++)
+      row_preference(a, 2);
+    wait_drained();
+
+    // Rows 3 to 6, each round after a reset: every row in partition 0, one row in each other partition
+    for (int row = 3; row <= 6; row++) begin
+      apply_reset(RESET_CYCLES, RESET_SETTLE, 0);
+      for (int a = 0; a < 8; a++)
+        if (a == 0 || 3 + (a - 1) % 4 == row)
+          row_preference(a, row);
+      wait_drained();
+    end
     drain_auto = 0;
     drain_target = drain_accepted;
     for (int p = 0; p < 8; p++)
@@ -1119,25 +1141,42 @@ module wcb_tb;
   endtask
 
   // Capacity eviction in every partition. Right after reset the oldest page B goes behind the first sectors of
-  // a page A, which completes and drains, so B sits in slot 1, 2 or 3 with younger pages on both sides.
+  // a page A, which completes and drains, so B sits in slot 1, 2 or 3 with younger pages on both sides. In
+  // partitions 0 and 4, A fills slots 0 to 3 and a second page C the next four slots, with B in slot 5 between
+  // C's sectors or in slot 8 behind them.
   task automatic evict_everywhere();
     bit [27:0] first_pages [8];
     bit [27:0] oldest [8];
+    bit [27:0] second;
     int lead;
+    int leading_pages;
     int accepted;
     drain_auto = 0;
     drain_target = drain_accepted;
+    leading_pages = 0;
     for (int p = 0; p < 8; p++) begin
       first_pages[p] = fresh_lp(p);
       oldest[p] = fresh_lp(p);
-      lead = 1 + p % 3;
-      for (int s = 0; s < lead; s++)
-        put_sector(first_pages[p], s[1:0], fresh_seed());
-      put_sector(oldest[p], pick(0, 3), fresh_seed());
-      for (int s = lead; s < 4; s++)
-        put_sector(first_pages[p], s[1:0], fresh_seed());
+      lead = p == 0 ? 5 : (p == 4 ? 8 : 1 + p % 3);
+      if (lead > 4) begin
+        put_page(first_pages[p]);
+        second = fresh_lp(p);
+        for (int s = 0; s < lead - 4; s++)
+          put_sector(second, s[1:0], fresh_seed());
+        put_sector(oldest[p], pick(0, 3), fresh_seed());
+        for (int s = lead - 4; s < 4; s++)
+          put_sector(second, s[1:0], fresh_seed());
+        leading_pages += 2;
+      end else begin
+        for (int s = 0; s < lead; s++)
+          put_sector(first_pages[p], s[1:0], fresh_seed());
+        put_sector(oldest[p], pick(0, 3), fresh_seed());
+        for (int s = lead; s < 4; s++)
+          put_sector(first_pages[p], s[1:0], fresh_seed());
+        leading_pages++;
+      end
     end
-    request_pages(8);
+    request_pages(leading_pages);
     wait_drained();
 
     // Fifteen younger one-sector pages per partition; the last of them evicts B
@@ -1258,6 +1297,8 @@ module wcb_tb;
   // RUN: FLUSH
   task automatic test_flush();
     bit [27:0] pages [12];
+    bit [27:0] lp;
+    int started;
     drain_auto = 1;
     out_mode = 2;
 
@@ -1309,15 +1350,27 @@ module wcb_tb;
     put_sector(pages[6], 0, fresh_seed());
     wait_drained();
 
-    // Both tables valid at the last index in every partition, and at index 12 in half of them
+    // Both tables valid at the last index in every partition, and at index 12 in half of them. The page in
+    // table 1 at index 31 holds sectors 0, 1 and 3, and a spare drain request must not be served before the flush.
     for (int p = 0; p < 8; p++) begin
       put_sector(model.page_number(tag_for(5'd31, 5'd1), p), pick(0, 3), fresh_seed());
-      put_sector(model.page_number(tag_for(5'd31, 5'd31), p), pick(0, 3), fresh_seed());
+      lp = model.page_number(tag_for(5'd31, 5'd31), p);
+      put_sector(lp, 0, fresh_seed());
+      put_sector(lp, 1, fresh_seed());
+      put_sector(lp, 3, fresh_seed());
       if (p % 2 == 1) begin
         put_sector(model.page_number(tag_for(5'd12, 5'd6), p), pick(0, 3), fresh_seed());
         put_sector(model.page_number(tag_for(5'd12, 5'd12), p), pick(0, 3), fresh_seed());
       end
     end
+    wait_sent();
+    drain_auto = 0;
+    drain_target = drain_accepted + 1;
+    started = pages_started;
+    wait_cycles(300);
+    if (pages_started != started)
+      model.report_error("a page drained before the flush while every page was partial");
+    drain_auto = 1;
     put_flush();
     for (int p = 7; p >= 0; p--)
       put_sector(fresh_lp(p), pick(0, 3), fresh_seed());

@@ -45,3 +45,26 @@ scan-sim-bad: $(SCAN_DB)
 	  grep -q "^SCAN FAIL: 2 of 8 chains" $(VERIFY)/scan/damaged/sim.log || \
 	  { echo "the damaged chains did not fail as expected"; exit 1; }
 	@echo "the scan simulation failed the damaged chains, as it must"
+
+# TOP SCAN SHIFT
+TOP_SCAN_DB ?= build/beckum_wcb/5_dpl.odb
+PARTITION_SCAN_DB ?= build/wcb_partition/5_dpl.odb
+
+.PHONY: scan-sim-top scan-sim-top-bad
+
+scan-sim-top: $(TOP_SCAN_DB) $(PARTITION_SCAN_DB)
+	TOP_DB=$(TOP_SCAN_DB) PARTITION_DB=$(PARTITION_SCAN_DB) tests/scan/run_top.sh design
+
+# A top flop of chain 2 is cut and one of chain 6 bypassed. Exactly those two must fail.
+scan-sim-top-bad: $(TOP_SCAN_DB) $(PARTITION_SCAN_DB)
+	@if TOP_DB=$(TOP_SCAN_DB) PARTITION_DB=$(PARTITION_SCAN_DB) \
+	    tests/scan/run_top.sh damaged tests/cases/scan_top_damaged_chains.tcl; then \
+	  echo "the top scan simulation passed damaged chains"; exit 1; \
+	fi
+	@grep -qs "^cut the scan input .* on chain 2" $(VERIFY)/scan_top/damaged/top_netlist.log && \
+	  grep -qs "^bypassed .* on chain 6" $(VERIFY)/scan_top/damaged/top_netlist.log && \
+	  grep -qs "^SCAN chain 2 broken" $(VERIFY)/scan_top/damaged/sim.log && \
+	  awk '/^SCAN chain 6 length/ { found = ($$5 == $$7 - 1) } END { exit !found }' $(VERIFY)/scan_top/damaged/sim.log && \
+	  grep -q "^SCAN FAIL: 2 of 8 chains" $(VERIFY)/scan_top/damaged/sim.log || \
+	  { echo "the damaged chains did not fail as expected"; exit 1; }
+	@echo "the top scan simulation failed the damaged chains, as it must"
