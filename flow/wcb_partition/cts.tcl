@@ -9,14 +9,83 @@ set clock_estimate_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_diameter 25
 
+# MEMORY CLOCK PINS
+# The tree builder gives the memories a tree of their own and delays the
+# register tree to match it, by six buffers or 240 ps at SS in the first
+# build. Their clock pins are taken off for the build and each is put on the
+# nearest leaf of the register tree of its own clock afterwards.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend memory_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
 # The platform estimates clock wires at the M2 resistance. The tree is
-# routed on M4 and M5, so it is estimated on M5.
+# routed on M4 and M5, so it is estimated on M5. Sink clusters stay narrower
+# than two back-to-back macro columns, so no leaf net has to cross one.
 set_wire_rc -clock -layer $clock_estimate_layer
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        # The builder's dummy loads are buffers with no output net.
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $memory_clocks {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 601 "no register leaf of $net_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+utl::info FLW 602 "[llength $memory_clocks] memory clock pins put on register leaves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -3,7 +3,7 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 
 open_stage 4_gpl
-source flow/scan/enable_tree.tcl
+source [file join [file dirname [info script]] fanout_trees.tcl]
 
 # REPAIR
 estimate_parasitics -placement

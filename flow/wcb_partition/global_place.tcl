@@ -4,8 +4,154 @@ source flow/lib/report.tcl
 
 open_stage 3_pdn
 
+# ROW LOGIC IN ITS CHANNEL
+# The macros block M1 to M4 and the partition routes no higher than M5, so no
+# wire can cross a macro column from east to west. Left to itself, the placer
+# filled the inner channels with the page assembler and pulled row registers
+# across the columns, and global routing overflowed over every inner column.
+# Each row's cells are therefore set out in the channel that its macros face
+# before global placement, beside the macro pin that they serve, and held
+# there while the rest of the logic is placed in the north band and the top
+# of the channels.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $macro_halo]
+set pin_offset [ord::microns_to_dbu 1.0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+set column_top 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.u_(data_lo|data_hi)} [$inst getName] -> row role]} continue
+  set box [$inst getBBox]
+  set column_top [expr {max($column_top, [$box yMax] + $halo)}]
+  if {$role ne "data_lo"} continue
+  if {$row % 2} {
+    set channel_east($row) [expr {[$box xMin] - $halo}]
+  } else {
+    set channel_west($row) [expr {[$box xMax] + $halo}]
+  }
+}
+
+proc snap_row {y} {
+  global row_height core_bottom
+  return [expr {$core_bottom + round(double($y - $core_bottom) / $row_height) * $row_height}]
+}
+
+proc row_channel {row} {
+  global channel_west channel_east
+  set pair [expr {$row / 2}]
+  return [list $channel_west([expr {2 * $pair}]) $channel_east([expr {2 * $pair + 1}])]
+}
+
+# Cells wired to a macro pin go beside it.
+set row_cells {}
+set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.} [$inst getName] -> row]} continue
+  lappend row_cells [list $inst $row]
+  set width [[$inst getMaster] getWidth]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set macro [$other getInst]
+      if {![[$macro getMaster] isBlock]} continue
+      lassign [$other getAvgXY] found pin_x pin_y
+      if {[$macro getOrient] eq "MY"} {
+        set x [expr {$pin_x + $pin_offset}]
+      } else {
+        set x [expr {$pin_x - $width - $pin_offset}]
+      }
+      dict set placed [$inst getName] [list $x [snap_row $pin_y]]
+      break
+    }
+    if {[dict exists $placed [$inst getName]]} break
+  }
+}
+
+# The rest of a row's cells follow the cells that they are wired to, and
+# cells with no such neighbour go to the top of the channel.
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach entry $row_cells {
+    lassign $entry inst row
+    if {[dict exists $placed [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $placed $name]} {
+          lassign [dict get $placed $name] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      dict set placed [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [snap_row [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    }
+  }
+}
+foreach entry $row_cells {
+  lassign $entry inst row
+  lassign [row_channel $row] west east
+  if {[dict exists $placed [$inst getName]]} {
+    lassign [dict get $placed [$inst getName]] x y
+  } else {
+    set x [expr {($west + $east) / 2}]
+    set y [snap_row [expr {$column_top - $row_height * 8}]]
+  }
+  set x [expr {min(max($x, $west), $east - [[$inst getMaster] getWidth])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 240 "[llength $row_cells] row cells set out in their channels, [dict size $placed] beside their macro pins or neighbours"
+
+# CHANNEL FENCES
+# Below the band, each channel is a fence that holds its two rows' cells, so
+# that the placer keeps the rest of the logic in the band and the top 40 um
+# of the channels. Inside its fence a row cell starts from its place beside
+# the macro and may move. The placer reads no placement blockage, but it keeps
+# fences. The fences are dropped after global placement, since the detailed
+# placer cannot legalize into them.
+set channel_reach [ord::microns_to_dbu 40.0]
+set fence_top [expr {$column_top - $channel_reach}]
+foreach pair {0 1 2 3} {
+  lassign [row_channel [expr {2 * $pair}]] west east
+  set region [odb::dbRegion_create $block channel_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $west $core_bottom $east $fence_top
+  set group [odb::dbGroup_create $region channel_$pair]
+  foreach entry $row_cells {
+    lassign $entry inst row
+    if {$row / 2 != $pair} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $fence_top && [$box xMin] >= $west && [$box xMax] <= $east} {
+      $inst setPlacementStatus PLACED
+      $group addInst $inst
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# With the fences, the timing-driven placer's buffering stops with RSZ-2008
+# (a wire with no buffering option), kept or virtual, so placement is by
+# wire length and repair follows at 5_dpl.
+global_placement -density $place_density
+
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach entry $row_cells {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 source flow/scan/stitch.tcl

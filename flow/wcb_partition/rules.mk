@@ -60,7 +60,7 @@ $(PARTITION)/4_gpl.odb: $(PARTITION)/stamps/4_gpl
 	$(call openroad_stage,$(PARTITION_FLOW)/global_place.tcl,4_gpl)
 
 $(PARTITION)/stamps/5_dpl: $(PARTITION)/4_gpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_place.tcl \
-		flow/scan/enable_tree.tcl FORCE
+		$(PARTITION_FLOW)/fanout_trees.tcl flow/lib/fanout_tree.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/5_dpl.odb: $(PARTITION)/stamps/5_dpl
