@@ -89,7 +89,7 @@ signoff-top:
 	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb $(TOP)/9_final.gds
 	$(SIGNOFF) run signoff/beckum_wcb.toml
 
-signoff-checks: xcheck scan-sim checks
+signoff-checks: xcheck scan-sim scan-sim-top checks
 
 signoff:
 	$(MAKE) -k signoff-partition signoff-top signoff-checks

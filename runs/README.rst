@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is setup at the SS corner
-with placement parasitics, 5% derates (10% on the macros) and 35 ps of
-uncertainty. Hold is not timed before the clock tree, and there is no global
-route yet, so the overflow and DRC columns are empty.
+with placement or global-route parasitics, 5% derates (10% on the macros) and
+35 ps of uncertainty, and hold at FF once a clock tree is built. Overflow is
+the global router's total after the passes named, DRC the detailed router's
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +140,66 @@ route yet, so the overflow and DRC columns are empty.
      - not run
      - not run
      - 
+     - ``top_place.rst``
+   * - partition-cts-1
+     - ``wcb_partition``
+     - clock tree, stock build, hold margin 20 ps
+     - -0.023
+     - -0.148
+     - -0.139 at FF, 7,695 buffers
+     - not run
+     - not run
+     - 56.0%
+     - ``partition_cts_route.rst``
+   * - partition-cts-2
+     - ``wcb_partition``
+     - clock tree, scan ports on their shift budget
+     - -0.018
+     - -0.180
+     - -0.071 at FF, 3,635 buffers
+     - 121,524 (5 passes, scratch)
+     - not run
+     - 55.5%
+     - ``partition_cts_route.rst``
+   * - partition-cts-3
+     - ``wcb_partition``
+     - clock tree, memory clock pins on register leaves
+     - +0.001
+     - 0.000
+     - -0.069 at FF, 4,137 buffers
+     - 120,751 (5 passes, scratch)
+     - not run
+     - 55.3%
+     - ``partition_cts_route.rst``
+   * - partition-cts-4
+     - ``wcb_partition``
+     - channel fences, wire-length placement, clock tree
+     - -0.585
+     - -15.992
+     - not read
+     - 164,745 (5 passes, scratch)
+     - not run
+     - 55.8%
+     - ``partition_cts_route.rst``
+   * - partition-cts-5
+     - ``wcb_partition``
+     - fanout trees, clock tree (commit 526ef02)
+     - -0.117
+     - -2.915
+     - -0.065 at FF, 3,991 buffers
+     - see partition-route-1
+     - 
+     - 55.7%
+     - ``partition_cts_route.rst``
+   * - top-place-9
+     - ``beckum_wcb``
+     - detailed placement, ``func``, reset copies and credit lines set out
+     - -0.003
+     - -0.012
+     - -0.010 at FF
+     - not run
+     - not run
+     - 85.4%
      - ``top_place.rst``
 
 The picture ``img/partition_placed.png`` is the partition after detailed

@@ -8,8 +8,7 @@ open_stage 7_grt
 # The global route still overflows over the macro columns, so the router's
 # search is cut off after a fixed number of passes and what is left is
 # counted, not waited for.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/8_drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $build_dir/reports/8_drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 4 -verbose 1
 
 # GATES
 # The router's report lists one "violation type" line per marker left.

@@ -18,17 +18,10 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
 
 # REPAIR
-# Wires now have their routed lengths. Repair re-routes what it changes.
+# On this route repair_design with incremental rerouting had not finished its
+# first pass after 10 minutes (partition-route-1), so timing is only
+# reported here until the overflow over the columns is gone.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10.0
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_grt_incremental_congestion.rpt
 
 # GATES
 estimate_parasitics -global_routing

@@ -14,27 +14,32 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 The partition after detailed placement (run partition-place-2): macros dark
 blue, standard cells shaded by density, signal pins red on the north edge.
 
-The design is **not signed off**. The RTL, the testbench, the protocol
-models and both levels' flows through detailed placement are in; the clock
-trees, routing, GDS and the whole sign-off run are still to come.
+The design is **not signed off**. Both levels are placed and meet the trial
+timing bound at placement in the runs named below, and the partition now
+runs through its clock tree, a global route and a bounded detailed route to
+GDS. Its global route still overflows over the inner macro columns, so its
+layout is not clean, and the top has no routed layout yet.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | bench-1, signoff bench check, 7a33745 |
-| drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | bench-1, 7a33745 |
-| drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | bench-1, 7a33745 |
-| partition setup WNS at SS, placed (trial bound) | -0.059 ns | 0.000 | partition-place-2, 7a33745 |
-| top setup WNS at SS, placed (trial bound) | -0.059 ns | -3.270 in `func`, best -1.705 (open) | top-place-5 and top-place-2, see runs/ |
-| partition utilization at RTL freeze | 54% | 54.3% placed | partition-place-2, 7a33745 |
-| plain channels between partitions | at most 12 um | 8.208 um (floorplan) | top-place-1 |
-| SLVT share of cells | at most 28% | 0% (RVT only) | partition synthesis, 4be2104 |
-| partition cells (size bound 1.5 x 50,000) | 75,000 | 43,768 | partition synthesis, 4be2104 |
-| top's own cells (size bound 1.5 x 32,000) | 48,000 | 24,655 | top synthesis |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | not run | |
+| ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | signoff bench, af4c3ad |
+| drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, af4c3ad |
+| drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
+| line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
+| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.003 | top-place-9, 3d720bf |
+| partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.130 with the routable floorplan (0.000 before it, partition-place-2) | partition-cts-5, 526ef02 |
+| partition setup and hold after the clock tree | slack at least 0 | setup -0.117 ns at SS, hold -0.065 ns at FF on input ports | partition-cts-5, 526ef02 |
+| spine tracks at the worst cut (own bound) | 80% | 60.3% (679 of 1,126) | top-place-9 floorplan, 3d720bf |
+| partition utilization at RTL freeze | 54% | 54.7% placed, 55.7% after the tree | partition-cts-5, 526ef02 |
+| plain channels between partitions | at most 12 um | 8.208 um, no cell inside | `make check-channels` on the placed top |
+| SLVT share of cells | at most 28% | 0% (RVT only) | `make check-slvt` on the placed databases |
+| one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
+| partition global route | no overflow | 131,425 over the inner macro columns (open) | partition-route-1 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | not run to sign-off | |
 | static IR drop (top 2.0%, partition 1.0%) | per level | not run | |
-| flat timing across both levels | met | not run | |
+| flat timing across both levels | met | run on placed databases only (fails) | `make flat-timing CHECK_INPUTS=placed` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -44,27 +49,40 @@ estimate.
 Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`),
-  integration notes with the partition's port budgets (`doc/integration.rst`)
-  and the project's review table (`doc/design_review.rst`).
+  integration notes with the partition's port budgets (`doc/integration.rst`),
+  the top floorplan notes and the project's review table
+  (`doc/design_review.rst`).
 - Murphi models of the messages and of the directory pipeline (`make model`,
-  outside CI): no error, and each adopted rule is switched off once to show the
-  error it prevents (`doc/models.rst`).
+  outside CI), each adopted rule switched off once to show its error.
 - RTL of both levels, a reference model and a self-checking testbench of
-  twelve runs (`doc/testbench.rst`), passing signoff's bench check at both
-  levels, and its mutant check at both levels (the top's draw catches 26 of
-  30 mutants and 17 of 20 in control logic).
-- Partition flow through detailed placement, with scan stitched into eight
-  chains, and its floorplan check, seen to fail on a damaged copy.
-- A four-state Icarus check of the top and a scan shift simulation of the
-  placed partition, each seen to fail on a damaged input.
+  twelve runs, passing signoff's bench, coverage and mutant checks at both
+  levels (partition 30 of 30 and 18 of 20 in control, top 27 of 30 and 17 of
+  20; survivors analysed in `doc/testbench.rst`).
+- Both levels' flows through detailed placement, with the top's reset copies
+  kept apart and set out by the floorplan, the round-robin choice registered,
+  one merge slice per partition, and buffer trees for the scan enable.
+- Own checks, each seen to fail on a damaged input: the floorplan check, a
+  four-state Icarus check, scan shift simulations of the partition and of the
+  top, partition utilization, channel widths, SLVT share, pin order, IR sum,
+  flat timing and port budgets (`doc/checks.rst`).
 
-Open, each listed in `signoff/pending` with its figure where the check runs:
+Open, listed in `signoff/pending` with their figures:
 
-- Top-level placement timing (WNS -1.705 ns at SS in `func`) and the spine
-  track count (87% of the free M6/M4 tracks at the worst cut). Synthesis
-  merges the four zone copies of the reset register into one.
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run at both
-  levels; flat timing, IR and the other own scripts of the full pass.
+- The partition's global route overflows over the six inner macro columns,
+  which no horizontal wire can cross below M5; write data fans out to rows
+  in different channels and the read mux sits in the band, so the band has
+  to carry both buses across the partition
+  (`runs/partition_cts_route.rst`).
+- The partition's input ports miss hold at FF by up to 65 ps: the 5% derates
+  act on the whole 560 ps clock latency, and the reference pin's clock path
+  gets no reconvergence credit, so hold buffers would break the 200 ps setup
+  share.
+- The top's clock tree does not yet balance its registers against the
+  partitions' insertion delay (`runs/top_cts.rst`), and its scan stitch
+  leaves port-named nets on partition 7's `scan_out`, which stops
+  `make scan-sim-top`.
+- No whole sign-off run has passed at either level; flat timing, IR and the
+  port budgets have run only on placed databases or hand-made inputs.
 
 ## Building and testing
 
@@ -72,30 +90,41 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs signoff's `lock`, `design`, `bench` and `mutants` checks at both levels, the
-partition's flow through detailed placement with its gates (an unconstrained
-endpoint, an SDC name that matches nothing, an illegal macro or an unconnected
-supply stops it), the floorplan check and its damaged case, and
-`signoff run --early` on the placed partition and on the top's synthesized
-netlist. It took 30 minutes on a fresh checkout (1,791 s), half of it in the
-top's mutant run.
+It runs signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks
+at both levels, the partition's flow through detailed placement with its
+gates (an unconstrained endpoint, an SDC name that matches nothing, an
+illegal macro or an unconnected supply stops it), the floorplan check and its
+damaged case, and `signoff run --early` on the placed partition and on the
+top's synthesized netlist. The last measured run took 30 minutes on a fresh
+checkout (1,791 s, commit 42fa8d7). Coverage (about 3 minutes) and the
+partition's longer repair at detailed placement (about 14 minutes, against 3
+before the channel fences) have been added since, so it now runs over the
+20-minute aim; this has not been measured on a fresh checkout.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
+partition and then on the top, and then the own checks (`signoff-checks`).
+It takes hours and runs outside CI.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | both Murphi models and their switched-off rules (needs Debian's `rumur`) |
-| `make partition-place` | partition from synthesis to detailed placement, a database per stage in `build/wcb_partition/` |
-| `make top-place` | the top from synthesis to detailed placement in `build/beckum_wcb/` |
+| `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final`, `partition-gds` | partition stages, a database per stage in `build/wcb_partition/` |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | the same for the top in `build/beckum_wcb/`; `top-views` writes the partition's LEF and per-corner Liberty, each corner in a session of its own |
+| `make top-tracks` | spine track count at the top floorplan, and `top-tracks-bad` |
 | `make xcheck`, `make xcheck-bad` | four-state check of the top and its damaged cases |
-| `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition (about 7 minutes each) |
+| `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition (Icarus, about 7 minutes each) |
+| `make scan-sim-top`, `make scan-sim-top-bad` | scan shift through the top's eight chains and all partitions (Verilator, about 4 minutes) |
+| `make checks`, `make checks-bad` | utilization, channels, SLVT, pin order, IR sum, flat timing and port budgets; `CHECK_INPUTS=placed` runs them on the placed databases |
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command, which judges every check; only its SIGNOFF PASS is a sign-off),
 Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13,
-KLayout, GNU make and Python 3, with the ASAP7 platform of
+KLayout (its Python module, found through `$PYTHON_EXE`, streams the GDS), GNU
+make and Python 3, with the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 `rumur`.
 
@@ -109,8 +138,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 | `model/` | Murphi models |
 | `constraints/` | one SDC per level, modes by case analysis on `scan_en` |
 | `flow/` | the team's Tcl library and each level's flow files |
-| `scripts/` | floorplan check, spine track count, layout picture |
-| `tests/` | four-state check, scan shift simulation and their damaged cases |
+| `scripts/` | floorplan check, spine track count, own checks, layout picture |
+| `tests/` | four-state check, scan shift simulations and the damaged cases of every own check |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, integration notes, models, review table |
 | `runs/` | run table and records |
