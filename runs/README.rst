@@ -202,7 +202,6 @@ markers.
      - 85.4%
      - ``top_place.rst``
 
-The picture ``img/partition_placed.png`` is the partition after detailed
-placement (partition-place-2), drawn by ``scripts/layout_image.py``: macros
-dark blue, standard cells shaded by density, signal pins red along the north
-edge.
+The picture ``img/partition_cts.png`` is the partition after its clock tree
+(partition-cts-5), drawn by ``scripts/layout_image.py``: macros dark blue,
+standard cells shaded by density, signal pins red along the north edge.

@@ -9,10 +9,12 @@ partition, `wcb_partition`, which holds a two-table cuckoo directory, sixteen
 sector slots in eight slot rows and a page assembler with SEC-DED check bits
 (26 SRAM macros per partition, 208 in all).
 
-![The partition after detailed placement](runs/img/partition_placed.png)
+![The partition after its clock tree](runs/img/partition_cts.png)
 
-The partition after detailed placement (run partition-place-2): macros dark
-blue, standard cells shaded by density, signal pins red on the north edge.
+The partition after its clock tree (run partition-cts-5): macros dark blue,
+standard cells shaded by density, signal pins red on the north edge. The row
+registers stand beside their macros' pins in the four channels, and the rest
+of the logic fills the north band and the top of the channels.
 
 The design is **not signed off**. Both levels are placed and meet the trial
 timing bound at placement in the runs named below, and the partition now
