@@ -201,6 +201,16 @@ markers.
      - not run
      - 85.4%
      - ``top_place.rst``
+   * - partition-route-1
+     - ``wcb_partition``
+     - global route after five passes, detailed route stopped in its first pass
+     - -1.164
+     - -343.5
+     - not read
+     - 131,425
+     - stopped with 25 DRT-0255
+     - 55.7%
+     - ``partition_cts_route.rst``
 
 The picture ``img/partition_cts.png`` is the partition after its clock tree
 (partition-cts-5), drawn by ``scripts/layout_image.py``: macros dark blue,

@@ -107,3 +107,34 @@ buffer tree by bisection before repair, as the scan enable already did.
      - -0.130
      - -0.117
      - 3,991 hold buffers, inputs still -65 ps at FF
+
+Global and detailed route of partition-cts-5
+--------------------------------------------
+
+Global route (partition-route-1) kept its overflow after five passes. The
+total is 131,425 (M2 83,225, M3 17,716, M4 26,435, M5 4,049), again over the
+inner columns and now also in the north band, which carries every wire
+between the channels. Setup at global route is -1.164 ns and TNS -343 ns,
+from the detours. repair_design with incremental rerouting had not finished
+its first pass after 10 minutes, so the stage now only reports timing.
+
+Detailed route stopped in its first pass, after 5 minutes, with 25 errors
+of one kind, all at pins of the check macros (``fakeram7_256x32``) at the
+foot of the columns of rows 0, 1, 5 and 6::
+
+   Failed to find a path between pin g_row\[0\].u_row.u_check.u_macro/rd_out[1] and source aps:
+   ( 616 156 3 ) (Idx) / ( 11970 1692 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net g_row\[0\].u_row.macro_check\[1\] in worker of routeBox ( 7980 0 ) ( 11970 3990 ).
+
+The global route's map had its heaviest overflow over the same columns'
+feet, so the guides most likely send these nets across the macros, where the
+detailed router has no track. No GDS, routed views or whole sign-off run
+came out of this pass.
+
+Not run: antenna repair (ASAP7 has no antenna rules), fill, the GDS stream,
+the views from a routed partition, and ``signoff run`` on a routed layout.
+The fix has to take horizontal traffic off the columns: the write data and
+the read mux would have to be arranged per channel, so that the band only
+carries one bus to each channel, or the columns would need gaps for
+horizontal crossings. Both change the floorplan of the plan, and the first
+changes the RTL.

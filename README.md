@@ -18,9 +18,10 @@ of the logic fills the north band and the top of the channels.
 
 The design is **not signed off**. Both levels are placed and meet the trial
 timing bound at placement in the runs named below, and the partition now
-runs through its clock tree, a global route and a bounded detailed route to
-GDS. Its global route still overflows over the inner macro columns, so its
-layout is not clean, and the top has no routed layout yet.
+runs through its clock tree and a global route. That route still overflows
+over the inner macro columns, and detailed routing stops on it with
+DRT-0255 at 25 check-macro pins, so neither level has a routed layout or
+GDS yet, and no whole sign-off run has been made.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ layout is not clean, and the top has no routed layout yet.
 | plain channels between partitions | at most 12 um | 8.208 um, no cell inside | `make check-channels` on the placed top |
 | SLVT share of cells | at most 28% | 0% (RVT only) | `make check-slvt` on the placed databases |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global route | no overflow | 131,425 over the inner macro columns (open) | partition-route-1 |
+| partition global and detailed route | no overflow, no marker | 131,425 overflow over the inner macro columns; detailed route stops with DRT-0255 (open) | partition-route-1, 5f31d77 |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | not run to sign-off | |
 | static IR drop (top 2.0%, partition 1.0%) | per level | not run | |
 | flat timing across both levels | met | run on placed databases only (fails) | `make flat-timing CHECK_INPUTS=placed` |
