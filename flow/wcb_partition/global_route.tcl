@@ -17,14 +17,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
 
-# REPAIR
+# TIMING
 # On this route repair_design with incremental rerouting had not finished its
 # first pass after 10 minutes (partition-route-1), so timing is only
 # reported here until the overflow over the columns is gone.
 estimate_parasitics -global_routing
 
 # GATES
-estimate_parasitics -global_routing
 global_connect
 check_constrained
 check_supplies
