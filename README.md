@@ -98,11 +98,10 @@ at both levels, the partition's flow through detailed placement with its
 gates (an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply stops it), the floorplan check and its
 damaged case, and `signoff run --early` on the placed partition and on the
-top's synthesized netlist. The last measured run took 30 minutes on a fresh
-checkout (1,791 s, commit 42fa8d7). Coverage (about 3 minutes) and the
-partition's longer repair at detailed placement (about 14 minutes, against 3
-before the channel fences) have been added since, so it now runs over the
-20-minute aim; this has not been measured on a fresh checkout.
+top's synthesized netlist. A dry run of `.ci/run` on a fresh clone, with an
+empty HOME and only the tool paths in its environment, passed in 2,151 s (36
+minutes, commit c7345b3), over the 20-minute aim: the top's mutant run takes
+15 minutes and the partition's repair at detailed placement about 14.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
