@@ -81,7 +81,8 @@ Open, listed in `signoff/pending` with their figures:
   gets no reconvergence credit, so hold buffers would break the 200 ps setup
   share.
 - The top's clock tree does not yet balance its registers against the
-  partitions' insertion delay (`runs/top_cts.rst`), and its scan stitch
+  partitions' insertion delay (first build: func setup -232 ps, 5,983 hold
+  violations, repair stopped at RSZ-0060), and its scan stitch
   leaves port-named nets on partition 7's `scan_out`, which stops
   `make scan-sim-top`.
 - No whole sign-off run has passed at either level; flat timing, IR and the
