@@ -106,7 +106,9 @@ are the two protocol models that ``make model`` runs.
      - ``clk`` and ``scan_en`` are exempt from the registered-input rule, and
        ``scan_en`` is a buffered net.
      - scan shift simulation through every chain of the placed partition
-       (``make scan-sim``); the top's chains are not stitched yet (planned)
+       (``make scan-sim``); the top's eight chains through all partitions
+       (``make scan-sim-top``) pass only on a copy of the top database with
+       the stitch's port-named ``scan_out`` nets renamed, so that run is open
    * - 12
      - Wire and flop delays were optimistic: 0.49 to 0.59 ps/um with RVT
        repeaters rather than 0.35, and 126 ps of flop overhead rather than 50.
