@@ -211,16 +211,16 @@ markers.
      - stopped with 25 DRT-0255
      - 55.7%
      - ``partition_cts_route.rst``
-   * - top-cts-1
+   * - top-cts-6
      - ``beckum_wcb``
-     - own clock trunk along the spine band, ``func`` report
-     - -0.063
-     - -13.3
+     - own clock trunk along the spine band, second setup pass after hold repair, ``func`` report
+     - -0.060
+     - -10.9
      - +0.009 at FF, 1,874 buffers
      - not run
      - not run
      - 85.4%
-     - ``top_place.rst``
+     - ``top_cts.rst``
 
 The picture ``img/partition_cts.png`` is the partition after its clock tree
 (partition-cts-5), drawn by ``scripts/layout_image.py``: macros dark blue,

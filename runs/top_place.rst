@@ -153,44 +153,6 @@ routed partition's views.
 Top clock tree
 --------------
 
-The stock tree builder (first build) put the eight partitions on a macro tree
-11 buffers deep and the 6,763 registers on an H-tree 25 buffers deep across
-the strip. After it, ``func`` setup was -232 ps, hold repair found 5,983
-violations (worst -452 ps on a scan shift path) and stopped with RSZ-0060
-after 8,825 buffers.
-
-The stage now builds its own trunk (top-cts-1): a binary tree of BUFx16f
-along the spine band, with a leaf over each partition's clock pin and taps for
-25 register groups, balanced with delay pads against the partitions'
-insertion from their views (407.7 ps at SS and 199.6 ps at FF for the views
-of partition-cts-3), and the tree builder runs below the register taps
-only. From ``reports/6_cts_clock.rpt``::
-
-   partition insertion from its views: ss 407.7 ps, ff 199.6 ps
-   balance target at ss: 1038.7 ps, 190 pads
-   g_part[7].u_part                 partition       1     0    1028.3     596.3     -10.4
-   clk_tap_regs_3                   registers     518     6    1041.0     627.7       2.3
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - ``func`` setup WNS at SS (ns)
-     - ``func`` TNS (ns)
-     - ``func`` hold WNS at FF (ns)
-     - hold buffers
-   * - first build
-     - -0.232
-     - -55.4
-     - -0.452 (``scan_en`` free)
-     - 8,825, stopped at RSZ-0060
-   * - top-cts-1
-     - -0.063
-     - -13.3
-     - +0.009
-     - 1,874
-
-Top-cts-1 misses the -0.059 ns bound by 4 ps, with the partitions' views of
-their placed clock tree, not of a routed partition. With ``scan_en`` free the
-stage reads -2.72 ns, from the shift paths timed at the functional period.
-Not run: global and detailed route of the top.
+The clock tree builds after this placement are recorded in ``top_cts.rst``
+(top-cts-1 to top-cts-6). The records of commit 2c32fdc called the build
+that is top-cts-5 there "top-cts-1".

@@ -284,11 +284,8 @@ trim_pads 1
 detailed_placement
 estimate_parasitics -placement
 
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick from the tree. Every cell of the tree is fixed
-# now, so that legalization during repair moves none of them and the next
-# stage picks the same register. When repair moved them, the pick changed and
-# the worst port path moved by 8 ps between this stage and the next.
+# Every cell of the tree is fixed now, so that legalizing the repair's
+# buffers moves none of them and the balance above holds.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
@@ -355,6 +352,12 @@ unset_case_analysis [get_ports scan_en]
 # at ss to a path that had about 50 ps of setup slack.
 set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin
+
+# A second setup pass keeps the hold buffers and takes back part of what
+# they cost the port paths (from -64 to -60 ps).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
