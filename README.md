@@ -32,7 +32,7 @@ GDS yet, and no whole sign-off run has been made.
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
 | line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
 | top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.003 | top-place-9, 3d720bf |
-| top after its clock tree, `func` | slack at least 0 | setup -0.060 ns at SS, hold +0.009 ns at FF | top-cts-6, this commit |
+| top after its clock tree, `func` | slack at least 0 | setup -0.060 ns at SS, hold +0.009 ns at FF | top-cts-6, aaf1fa2 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.130 with the routable floorplan (0.000 before it, partition-place-2) | partition-cts-5, 526ef02 |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.117 ns at SS, hold -0.065 ns at FF on input ports | partition-cts-5, 526ef02 |
 | spine tracks at the worst cut (own bound) | 80% | 60.3% (679 of 1,126) | top-place-9 floorplan, 3d720bf |
