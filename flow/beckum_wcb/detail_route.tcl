@@ -3,7 +3,7 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 add_partition_views
 
-open_stage 7_grt
+open_stage 7_grt 1
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/8_drt_drc.rpt -drc_report_iter_step 5 -verbose 1

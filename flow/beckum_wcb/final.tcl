@@ -3,7 +3,7 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 add_partition_views
 
-open_stage 8_drt
+open_stage 8_drt 1
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -3,7 +3,7 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 add_partition_views
 
-open_stage 6_cts
+open_stage 6_cts 1
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -13,7 +13,11 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/7_grt_congestion.rpt
 
 # REPAIR
+# The constraints are read again on the routed estimate, as sign-off reads
+# them after extraction.
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -26,6 +30,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_i
 
 # GATES
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 global_connect
 check_constrained
 check_supplies

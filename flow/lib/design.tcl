@@ -62,8 +62,11 @@ proc open_netlist {netlist} {
   setup_session
 }
 
-proc open_stage {name} {
+# Port budgets count from the mean clock arrival once the tree is built, so
+# every stage after the clock tree opens its database with clock_tree_built.
+proc open_stage {name {clock_tree_built 0}} {
   global build_dir
+  set ::clock_tree_built $clock_tree_built
   read_libraries
   read_db $build_dir/$name.odb
   setup_session

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 
-open_stage 7_grt
+open_stage 7_grt 1
 
 # DETAILED ROUTE
 # The global route still overflows over the macro columns, so the router's

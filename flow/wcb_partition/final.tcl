@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 
-open_stage 8_drt
+open_stage 8_drt 1
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
