@@ -1,4 +1,4 @@
-// Syndrome and correction of one 64-bit lane, with a register between them.
+// Syndrome and correction of one 64-bit lane, behind a register on the read word.
 module wcb_ecc_decode (
   input  logic        clk,
   input  logic [63:0] read_data,
@@ -24,6 +24,19 @@ module wcb_ecc_decode (
 
   localparam logic [64*7-1:0] POSITION = data_positions();
 
+  // READ WORD REGISTER
+  // The word is registered as it arrives from the row mux, and the syndrome
+  // and the correction both follow in the next cycle, because the mux
+  // gathers the word from channels up to 300 um apart and left no time for
+  // the syndrome behind it.
+  logic [63:0] data_q;
+  logic [7:0]  check_q;
+
+  always_ff @(posedge clk) begin
+    data_q  <= read_data;
+    check_q <= read_check;
+  end
+
   // SYNDROME
   // The overall parity is taken over the read word directly, which is
   // shallower than going through the recomputed parity bit.
@@ -34,22 +47,12 @@ module wcb_ecc_decode (
   logic        parity_error;
 
   wcb_ecc_encode u_encode (
-    .data  (read_data),
+    .data  (data_q),
     .check (recomputed)
   );
 
-  assign syndrome     = recomputed[6:0] ^ read_check[6:0];
-  assign parity_error = ^{read_data, read_check};
-
-  logic [63:0] data_q;
-  logic [6:0]  syndrome_q;
-  logic        parity_error_q;
-
-  always_ff @(posedge clk) begin
-    data_q         <= read_data;
-    syndrome_q     <= syndrome;
-    parity_error_q <= parity_error;
-  end
+  assign syndrome     = recomputed[6:0] ^ check_q[6:0];
+  assign parity_error = ^{data_q, check_q};
 
   // CORRECTION
   // An odd parity error with a syndrome outside the code is three or more
@@ -58,11 +61,11 @@ module wcb_ecc_decode (
 
   always_comb begin
     for (int index = 0; index < 64; index++)
-      flip[index] = parity_error_q && (syndrome_q == POSITION[7 * index +: 7]);
+      flip[index] = parity_error && (syndrome == POSITION[7 * index +: 7]);
   end
 
   assign data         = data_q ^ flip;
-  assign double_error = (!parity_error_q && (syndrome_q != '0))
-                     || (parity_error_q && (syndrome_q > 7'd71));
+  assign double_error = (!parity_error && (syndrome != '0))
+                     || (parity_error && (syndrome > 7'd71));
 
 endmodule

@@ -27,8 +27,8 @@ module wcb_page_assembler
   output logic [CHECK_BITS-1:0]           row_write_check,
   output logic [ROWS-1:0]                 row_read_select,
   output logic [7:0]                      row_read_address,
-  input  logic [ROWS-1:0][BEAT_BITS-1:0]  row_read_data,
-  input  logic [ROWS-1:0][CHECK_BITS-1:0] row_read_check,
+  input  logic [ROWS/2-1:0][BEAT_BITS-1:0]  channel_read_data,  // one read bus per channel, zero where no row is read
+  input  logic [ROWS/2-1:0][CHECK_BITS-1:0] channel_read_check,
 
   input  logic [19:0]                     next_page_pointers,
   input  logic                            next_page_ready,
@@ -287,9 +287,6 @@ module wcb_page_assembler
 
   logic [4:0]      stage_valid_q;
   beat_tag_t [4:0] stage_tag_q;
-  logic [ROWS-1:0] stage2_row_q;
-  logic [ROWS-1:0] stage3_row_q;
-  logic [ROWS-1:0] stage1_row_q;
   logic [4:0]      stage0_slot_q;
   logic [4:0]      stage1_slot_q;
 
@@ -313,9 +310,6 @@ module wcb_page_assembler
     stage_tag_q[0].sectors     <= page_sectors_q;
     stage_tag_q[0].toggle      <= toggle_q;
     stage_tag_q[4:1]  <= stage_tag_q[3:0];
-    stage1_row_q      <= row_read_select;
-    stage2_row_q      <= stage1_row_q;
-    stage3_row_q      <= stage2_row_q;
     stage0_slot_q     <= read_slot_q;
     stage1_slot_q     <= stage0_slot_q;
   end
@@ -331,12 +325,15 @@ module wcb_page_assembler
   logic [BEAT_BITS-1:0]  corrected_data;
   logic [LANES-1:0]      lane_error;
 
+  // Each row puts its beat on its channel's bus only in the cycle after it
+  // captured it, so the buses carry at most one beat between them and the
+  // mux is an OR of the buses.
   always_comb begin
     selected_data  = '0;
     selected_check = '0;
-    for (int row = 0; row < ROWS; row++) begin
-      selected_data  = selected_data  | (row_read_data[row]  & {BEAT_BITS{stage3_row_q[row]}});
-      selected_check = selected_check | (row_read_check[row] & {CHECK_BITS{stage3_row_q[row]}});
+    for (int channel = 0; channel < ROWS / 2; channel++) begin
+      selected_data  = selected_data  | channel_read_data[channel];
+      selected_check = selected_check | channel_read_check[channel];
     end
   end
 

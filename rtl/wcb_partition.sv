@@ -178,11 +178,19 @@ module wcb_partition
   logic [CHECK_BITS-1:0]           row_write_check;
   logic [ROWS-1:0]                 row_read_select;
   logic [7:0]                      row_read_address;
-  logic [ROWS-1:0][BEAT_BITS-1:0]  row_read_data;
-  logic [ROWS-1:0][CHECK_BITS-1:0] row_read_check;
+  logic [ROWS-1:0][BEAT_BITS-1:0]  row_bus_data;    // read bus out of each row
+  logic [ROWS-1:0][CHECK_BITS-1:0] row_bus_check;
+  logic [ROWS/2-1:0][BEAT_BITS-1:0]  channel_read_data;
+  logic [ROWS/2-1:0][CHECK_BITS-1:0] channel_read_check;
 
+  // Rows 2c and 2c+1 face each other across channel c, and the read bus runs
+  // from the first into the second.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    wcb_slot_row u_row (
+    localparam bit FIRST = (r % 2) == 0;
+
+    wcb_slot_row #(
+      .FIRST_IN_CHANNEL (FIRST)
+    ) u_row (
       .clk           (clk),
       .scan_en       (scan_en),
       .reset         (reset),
@@ -191,10 +199,17 @@ module wcb_partition
       .write_data    (row_write_data),
       .write_check   (row_write_check),
       .read_select   (row_read_select[r]),
-      .read_address  (row_read_address),
-      .read_data     (row_read_data[r]),
-      .read_check    (row_read_check[r])
+      .read_address      (row_read_address),
+      .read_bus_data_in  (FIRST ? '0 : row_bus_data[FIRST ? r : r - 1]),
+      .read_bus_check_in (FIRST ? '0 : row_bus_check[FIRST ? r : r - 1]),
+      .read_bus_data     (row_bus_data[r]),
+      .read_bus_check    (row_bus_check[r])
     );
+  end
+
+  for (genvar c = 0; c < ROWS / 2; c++) begin : g_channel
+    assign channel_read_data[c]  = row_bus_data[2 * c + 1];
+    assign channel_read_check[c] = row_bus_check[2 * c + 1];
   end
 
   // PAGE ASSEMBLER
@@ -220,8 +235,8 @@ module wcb_partition
     .row_write_check    (row_write_check),
     .row_read_select    (row_read_select),
     .row_read_address   (row_read_address),
-    .row_read_data      (row_read_data),
-    .row_read_check     (row_read_check),
+    .channel_read_data  (channel_read_data),
+    .channel_read_check (channel_read_check),
     .next_page_pointers (next_page_pointers),
     .next_page_ready    (next_page_ready),
     .page_start         (page_start),

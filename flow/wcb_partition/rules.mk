@@ -23,7 +23,7 @@ partition-gds: $(PARTITION)/9_final.gds
 
 # SYNTHESIS
 $(PARTITION)/stamps/1_synth: designs/wcb_partition.json $(PARTITION_RTL) flow/synth/synth.tcl \
-		$(PARTITION_FLOW)/setup.tcl flow/lib/platform.tcl FORCE
+		$(PARTITION_FLOW)/synth.tcl $(PARTITION_FLOW)/setup.tcl flow/lib/platform.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/1_synth.v: $(PARTITION)/stamps/1_synth
@@ -32,7 +32,7 @@ $(PARTITION)/1_synth.v: $(PARTITION)/stamps/1_synth
 	@echo "== 1_synth"
 	@start=$$(date +%s); \
 	if ! FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl RTL_FILES="$(PARTITION_RTL)" \
-	    $(YOSYS) -c flow/synth/synth.tcl > $(@D)/logs/1_synth.log 2>&1; then \
+	    $(YOSYS) -c $(PARTITION_FLOW)/synth.tcl > $(@D)/logs/1_synth.log 2>&1; then \
 	  tail -n 40 $(@D)/logs/1_synth.log; echo "1_synth failed, log in $(@D)/logs/1_synth.log"; exit 1; \
 	fi; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
@@ -53,21 +53,21 @@ $(PARTITION)/3_pdn.odb: $(PARTITION)/stamps/3_pdn
 	$(call openroad_stage,$(PARTITION_FLOW)/pdn.tcl,3_pdn)
 
 $(PARTITION)/stamps/4_gpl: $(PARTITION)/3_pdn.odb $(PARTITION_COMMON) \
-		$(PARTITION_FLOW)/global_place.tcl flow/scan/stitch.tcl FORCE
+		$(PARTITION_FLOW)/global_place.tcl $(PARTITION_FLOW)/channels.tcl flow/scan/stitch.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/4_gpl.odb: $(PARTITION)/stamps/4_gpl
 	$(call openroad_stage,$(PARTITION_FLOW)/global_place.tcl,4_gpl)
 
 $(PARTITION)/stamps/5_dpl: $(PARTITION)/4_gpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_place.tcl \
-		$(PARTITION_FLOW)/fanout_trees.tcl flow/lib/fanout_tree.tcl FORCE
+		$(PARTITION_FLOW)/fanout_trees.tcl flow/lib/fanout_tree.tcl $(PARTITION_FLOW)/channels.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/5_dpl.odb: $(PARTITION)/stamps/5_dpl
 	$(call openroad_stage,$(PARTITION_FLOW)/detail_place.tcl,5_dpl)
 	@cat $(@D)/reports/5_dpl.summary
 
-$(PARTITION)/stamps/6_cts: $(PARTITION)/5_dpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/cts.tcl FORCE
+$(PARTITION)/stamps/6_cts: $(PARTITION)/5_dpl.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/cts.tcl $(PARTITION_FLOW)/channels.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/6_cts.odb: $(PARTITION)/stamps/6_cts
