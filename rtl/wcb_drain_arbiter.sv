@@ -231,15 +231,20 @@ module wcb_drain_arbiter
   end
 
   // PLACE RESERVATIONS
-  logic out_transfer;
+  // out_ready comes in late in the cycle. Here, in the egress FIFO and in the
+  // output registers, the next state is worked out from registers for both
+  // values of out_ready, which then only selects one (index 0 for low, 1 for
+  // high).
+  logic [3:0] places_next [2];
 
-  assign out_transfer = out_valid & out_ready;
+  assign places_next[0] = free_places - 4'(issue);
+  assign places_next[1] = free_places - 4'(issue) + 4'(out_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       free_places <= 4'(PLACES);
     else
-      free_places <= free_places - 4'(issue) + 4'(out_transfer);
+      free_places <= out_ready ? places_next[1] : places_next[0];
   end
 
   // The partition of each credited beat waits here, in credit order, until the
@@ -288,14 +293,30 @@ module wcb_drain_arbiter
   logic [2:0]            read_pointer;
   logic [3:0]            fifo_count;
   logic                  fifo_empty;
-  logic                  out_free;
+  logic                  free_next [2];
+  logic                  push_next [2];
+  logic                  pop_next [2];
+  logic [2:0]            write_next [2];
+  logic [2:0]            read_next [2];
+  logic [3:0]            count_next [2];
   logic                  fifo_push;
   logic                  fifo_pop;
 
   assign fifo_empty = (fifo_count == 4'd0);
-  assign out_free   = !out_valid | out_ready;
-  assign fifo_push  = egress_valid & !(fifo_empty & out_free);
-  assign fifo_pop   = !fifo_empty & out_free;
+
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      free_next[ready]  = !out_valid | 1'(ready);
+      push_next[ready]  = egress_valid & !(fifo_empty & free_next[ready]);
+      pop_next[ready]   = !fifo_empty & free_next[ready];
+      write_next[ready] = write_pointer + 3'(push_next[ready]);
+      read_next[ready]  = read_pointer + 3'(pop_next[ready]);
+      count_next[ready] = fifo_count + 4'(push_next[ready]) - 4'(pop_next[ready]);
+    end
+  end
+
+  assign fifo_push = out_ready ? push_next[1] : push_next[0];
+  assign fifo_pop  = out_ready ? pop_next[1] : pop_next[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,11 +324,9 @@ module wcb_drain_arbiter
       read_pointer  <= 3'd0;
       fifo_count    <= 4'd0;
     end else begin
-      if (fifo_push)
-        write_pointer <= write_pointer + 3'd1;
-      if (fifo_pop)
-        read_pointer <= read_pointer + 3'd1;
-      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      write_pointer <= out_ready ? write_next[1] : write_next[0];
+      read_pointer  <= out_ready ? read_next[1] : read_next[0];
+      fifo_count    <= out_ready ? count_next[1] : count_next[0];
     end
   end
 
@@ -321,10 +340,25 @@ module wcb_drain_arbiter
   // OUTPUT REGISTERS
   localparam int PAYLOAD_BITS = ENTRY_BITS - 3;
 
-  logic [ENTRY_BITS-1:0]   out_source;
   logic [PAYLOAD_BITS-1:0] out_payload;
+  logic [ENTRY_BITS-1:0]   out_entry;
+  // out_source is kept as a net, because synthesis otherwise folds the
+  // out_ready select into the FIFO read mux and leaves several gates after it.
+  (* keep *)
+  logic [ENTRY_BITS-1:0]   out_source;
+  logic [ENTRY_BITS-1:0]   out_held;
+  logic [ENTRY_BITS-1:0]   out_next;
+  logic                    valid_next [2];
 
+  assign out_entry  = {out_first, out_last, out_err, out_payload};
   assign out_source = fifo_empty ? egress_entry : fifo_entry[read_pointer];
+  assign out_held   = out_valid ? out_entry : out_source;
+  assign out_next   = out_ready ? out_source : out_held;
+
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++)
+      valid_next[ready] = free_next[ready] ? (!fifo_empty | egress_valid) : out_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,15 +366,14 @@ module wcb_drain_arbiter
       out_first <= 1'b0;
       out_last  <= 1'b0;
       out_err   <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= !fifo_empty | egress_valid;
-      {out_first, out_last, out_err} <= out_source[ENTRY_BITS-1 -: 3];
+    end else begin
+      out_valid <= out_ready ? valid_next[1] : valid_next[0];
+      {out_first, out_last, out_err} <= out_next[ENTRY_BITS-1 -: 3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free)
-      out_payload <= out_source[PAYLOAD_BITS-1:0];
+    out_payload <= out_next[PAYLOAD_BITS-1:0];
   end
 
   assign out_desc = {{(64 - DESC_BITS){1'b0}}, out_payload[BEAT_BITS +: DESC_BITS]};
