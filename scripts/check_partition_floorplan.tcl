@@ -45,7 +45,8 @@ result utilization $faults [format "(%.2f%%)" $utilization]
 
 # MACRO COLUMNS AND ORIENTATION
 # Row r stands in column r. The west column of each facing pair is MY and the
-# east column R0, and the two directory tables face each other.
+# east column R0, and the two directory tables stand at the west end of the
+# north band, one above the other, with their pins facing east (MY).
 set faults {}
 array set column_box {}
 set directory {}
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.u_(data_lo|data_hi|check)\.} $name -> row role]} {
     lappend column_box($row) [list [$box xMin] [$box xMax] [$inst getOrient] $role]
   } elseif {[regexp {^u_directory\.u_table([01])\.} $name -> table]} {
-    dict set directory $table [list [$box xMin] [$inst getOrient]]
+    dict set directory $table [list [$box xMin] [$box yMin] [$inst getOrient]]
   } else {
     lappend faults "$name belongs to no column"
   }
@@ -95,10 +96,13 @@ if {[llength $columns] != 8} {
 if {[dict size $directory] != 2} {
   lappend faults "found [dict size $directory] directory tables, not 2"
 } else {
-  lassign [dict get $directory 0] table0_x table0_orient
-  lassign [dict get $directory 1] table1_x table1_orient
-  if {$table0_orient ne "MY" || $table1_orient ne "R0" || $table0_x >= $table1_x} {
-    lappend faults "directory tables do not face each other (table 0 $table0_orient, table 1 $table1_orient)"
+  lassign [dict get $directory 0] table0_x table0_y table0_orient
+  lassign [dict get $directory 1] table1_x table1_y table1_orient
+  set core_west [[$block getCoreArea] xMin]
+  if {$table0_orient ne "MY" || $table1_orient ne "MY" || $table0_x != $core_west
+      || $table1_x != $core_west || $table0_y >= $table1_y} {
+    lappend faults "directory tables are not stacked at the west end facing east\
+      (table 0 $table0_orient at $table0_x, table 1 $table1_orient at $table1_x)"
   }
 }
 result macro_orientation $faults "([llength $columns] columns)"

@@ -83,6 +83,37 @@ proc serpentine {flops descending} {
   return [lmap item $keyed { lindex $item 2 }]
 }
 
+# A caller whose floorplan has regions that no wire crosses between (the
+# partition's macro channels) defines scan_region, which names the region
+# of a point, or "" for open ground. The strip's flops in open ground come
+# first, and then those of each region in turn, down its west half and up
+# its east half, so the chain leaves and enters every region at its north
+# end.
+proc down_and_up {flops} {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] 1] [serpentine [lrange $flops $half end] 0]]
+}
+
+proc strip_order {strip} {
+  if {[info procs scan_region] eq ""} {
+    return [down_and_up $strip]
+  }
+  set groups [dict create]
+  foreach flop $strip {
+    lassign $flop inst x y
+    dict lappend groups [scan_region $x $y] $flop
+  }
+  set order {}
+  if {[dict exists $groups ""]} {
+    set order [down_and_up [dict get $groups ""]]
+  }
+  foreach region [lsort -integer [lsearch -all -inline -not [dict keys $groups] ""]] {
+    lappend order {*}[down_and_up [dict get $groups $region]]
+  }
+  return $order
+}
+
 set flops [lsort -integer -index 1 $flops]
 set remaining [llength $flops]
 set start 0
@@ -91,10 +122,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set count [expr {($remaining * ($chain + 1)) / $scan_chains - ($remaining * $chain) / $scan_chains}]
   set strip [lrange $flops $start [expr {$start + $count - 1}]]
   incr start $count
-  set half [expr {$count / 2}]
-  set down [serpentine [lrange $strip 0 [expr {$half - 1}]] 1]
-  set up [serpentine [lrange $strip $half end] 0]
-  set chain_flops [concat [list [dict get $heads $chain]] $down $up [list [dict get $tails $chain]]]
+  set chain_flops [concat [list [dict get $heads $chain]] [strip_order $strip] [list [dict get $tails $chain]]]
 
   # STITCH
   # SDFH has only QN, so every link inverts the shifted data.

@@ -5,6 +5,10 @@ source flow/lib/report.tcl
 open_stage 4_gpl
 source [file join [file dirname [info script]] fanout_trees.tcl]
 
+# CHANNEL BRANCHES
+source [file join [file dirname [info script]] channels.tcl]
+utl::info FLW 243 "[split_channel_nets BUFx4_ASAP7_75t_R] buffers give nets into several channels a branch for each"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -14,6 +18,9 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_design
 
 # DETAILED PLACEMENT
+# Buffers that repair put in a channel but wired to another go up into the
+# band first.
+utl::info FLW 242 "[lift_stray_cells] buffers lifted out of the channels into the band"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

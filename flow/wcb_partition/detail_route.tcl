@@ -5,10 +5,7 @@ source flow/lib/report.tcl
 open_stage 7_grt 1
 
 # DETAILED ROUTE
-# The global route still overflows over the macro columns, so the router's
-# search is cut off after a fixed number of passes and what is left is
-# counted, not waited for.
-detailed_route -output_drc $build_dir/reports/8_drt_drc.rpt -drc_report_iter_step 5 -droute_end_iter 4 -verbose 1
+detailed_route -output_drc $build_dir/reports/8_drt_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # GATES
 # The router's report lists one "violation type" line per marker left.

@@ -160,14 +160,15 @@ for {set row 0} {$row < $rows} {incr row} {
   place_fixed $row_macros($row,data_hi) $x $data_hi_y $orient
 }
 
-# The directory tables face each other across their own channel at the
-# foot of the north band, over the middle of the core, with table 0 west.
-set directory_y [up_to $column_top $row_height]
-set middle [expr {$core_width / 2.0}]
-set table0_x [down_to [expr {$middle - $directory_channel_width / 2.0 - $directory_width}] $site_width]
-set table1_x [up_to [expr {$middle + $directory_channel_width / 2.0}] $site_width]
-place_fixed [dict get $directory 0] $table0_x $directory_y MY
-place_fixed [dict get $directory 1] $table1_x $directory_y R0
+# The directory tables stand one above the other at the west end of the
+# north band, over column 0, with their pins facing east. In the middle of
+# the band they blocked M1 to M4 where the channels' read buses meet the
+# write data, and global routing overflowed around them (partition-route-3).
+set directory_height [microns [$directory_master getHeight]]
+set table0_y [up_to $column_top $row_height]
+set table1_y [up_to [expr {$table0_y + $directory_height}] $row_height]
+place_fixed [dict get $directory 0] 0.0 $table0_y MY
+place_fixed [dict get $directory 1] 0.0 $table1_y MY
 
 # PINS
 # Pins are spread evenly over the free M5 tracks of each half of the north

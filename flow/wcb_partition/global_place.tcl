@@ -21,6 +21,16 @@ set core_bottom [[$block getCoreArea] yMin]
 set column_top 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.u_check} [$inst getName] -> row]} {
+    set box [$inst getBBox]
+    set foot_top [expr {[$box yMax] + $halo}]
+    if {$row % 2} {
+      set foot_east($row) [expr {[$box xMin] - $halo}]
+    } else {
+      set foot_west($row) [expr {[$box xMax] + $halo}]
+    }
+    continue
+  }
   if {![regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.u_(data_lo|data_hi)} [$inst getName] -> row role]} continue
   set box [$inst getBBox]
   set column_top [expr {max($column_top, [$box yMax] + $halo)}]
@@ -113,24 +123,30 @@ utl::info FLW 240 "[llength $row_cells] row cells set out in their channels, [di
 
 # CHANNEL FENCES
 # Below the band, each channel is a fence that holds its two rows' cells, so
-# that the placer keeps the rest of the logic in the band and the top 40 um
-# of the channels. Inside its fence a row cell starts from its place beside
-# the macro and may move. The placer reads no placement blockage, but it keeps
-# fences. The fences are dropped after global placement, since the detailed
+# that the placer keeps the rest of the logic in the band. With the top 40 um
+# of the channels open to it (partition-route-1), the placer put read-mux and
+# decoder gates there that took rows of other channels, and global routing
+# overflowed over the columns between them. Inside its fence a row cell
+# starts from its place beside the macro and may move. The placer reads no
+# placement blockage, but it keeps fences. A fence takes in the channel's
+# foot, which is wider because the check macros stand at the back of their
+# columns. The fences are dropped after global placement, since the detailed
 # placer cannot legalize into them.
-set channel_reach [ord::microns_to_dbu 40.0]
-set fence_top [expr {$column_top - $channel_reach}]
+set fence_top $column_top
 foreach pair {0 1 2 3} {
   lassign [row_channel [expr {2 * $pair}]] west east
   set region [odb::dbRegion_create $block channel_$pair]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $west $core_bottom $east $fence_top
+  odb::dbBox_create $region $west $foot_top $east $fence_top
+  odb::dbBox_create $region $foot_west([expr {2 * $pair}]) $core_bottom $foot_east([expr {2 * $pair + 1}]) $foot_top
   set group [odb::dbGroup_create $region channel_$pair]
   foreach entry $row_cells {
     lassign $entry inst row
     if {$row / 2 != $pair} continue
     set box [$inst getBBox]
-    if {[$box yMax] <= $fence_top && [$box xMin] >= $west && [$box xMax] <= $east} {
+    set foot [expr {[$box yMax] <= $foot_top && [$box xMin] >= $foot_west([expr {2 * $pair}]) \
+      && [$box xMax] <= $foot_east([expr {2 * $pair + 1}])}]
+    if {$foot || ([$box yMax] <= $fence_top && [$box xMin] >= $west && [$box xMax] <= $east)} {
       $inst setPlacementStatus PLACED
       $group addInst $inst
     }
@@ -154,6 +170,10 @@ foreach entry $row_cells {
 }
 
 # SCAN CHAINS
+# The stitch keeps each channel's flops together on a chain.
+source [file join [file dirname [info script]] channels.tcl]
+set stray [lift_stray_cells]
+utl::info FLW 241 "$stray cells outside the rows lifted out of the channels into the band"
 source flow/scan/stitch.tcl
 
 # GATES

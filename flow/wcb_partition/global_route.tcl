@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 
-open_stage 6_cts
+open_stage 6_cts 1
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -22,6 +22,8 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
 # first pass after 10 minutes (partition-route-1), so timing is only
 # reported here until the overflow over the columns is gone.
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 
 # GATES
 global_connect

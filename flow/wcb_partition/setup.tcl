@@ -17,11 +17,10 @@ set corners {ss ff}
 # columns set the height below the north band, and the channels between
 # facing columns take up the rest of the width.
 set core_utilization 0.54
-set north_band_height 50.0
+set north_band_height 60.0
 set core_margin 1.08                ;# die edge to core, 20 sites and 4 rows
 set macro_halo 2.0
 set min_channel_width 18.0          ;# 14 um of rows between two halos
-set directory_channel_width 18.0
 set tap_area_estimate_pct 0.4       ;# taps and end caps over the core
 
 set data_macro fakeram_256x128

@@ -1,0 +1,156 @@
+# MACRO CHANNELS
+# The macros block M1 to M4 and the partition routes no higher than M5, where
+# every wire runs north to south, so no wire crosses a macro column: cells
+# below the top of the columns can reach each other only within one channel,
+# or up through the north band. These procedures find the channels from the
+# placed data macros and keep logic that serves more than one channel in the
+# band.
+set channel_block [ord::get_db_block]
+set channel_halo [ord::microns_to_dbu $macro_halo]
+set column_top 0
+array unset channel_west
+array unset channel_east
+foreach inst [$channel_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {^g_row\\?\[(\d+)\\?\]\.u_row\.u_(data_lo|data_hi)} [$inst getName] -> row role]} continue
+  set box [$inst getBBox]
+  set column_top [expr {max($column_top, [$box yMax] + $channel_halo)}]
+  if {$role ne "data_lo"} continue
+  if {$row % 2} {
+    set channel_east([expr {$row / 2}]) [expr {[$box xMin] - $channel_halo}]
+  } else {
+    set channel_west([expr {$row / 2}]) [expr {[$box xMax] + $channel_halo}]
+  }
+}
+set channel_count [array size channel_west]
+if {!$channel_count || [array size channel_east] != $channel_count} {
+  utl::error FLW 250 "found [array size channel_west] west and [array size channel_east] east channel edges"
+}
+
+# Channel of a point below the top of the columns, or "" for the band. The
+# check macros stand at the back of their columns, so a channel widens at
+# its foot, and every free site below the top of the columns is nearer the
+# middle of its own channel than of any other. A macro pin faces its own
+# channel.
+proc channel_of {x y} {
+  global column_top channel_west channel_east channel_count
+  if {$y >= $column_top} {
+    return ""
+  }
+  set nearest 0
+  for {set channel 1} {$channel < $channel_count} {incr channel} {
+    set middle [expr {($channel_west($channel) + $channel_east($channel)) / 2}]
+    set best [expr {($channel_west($nearest) + $channel_east($nearest)) / 2}]
+    if {abs($x - $middle) < abs($x - $best)} {
+      set nearest $channel
+    }
+  }
+  return $nearest
+}
+
+# The scan stitch orders each channel's flops on their own.
+proc scan_region {x y} {
+  return [channel_of $x $y]
+}
+
+proc row_cell {inst} {
+  return [regexp {^g_row\\?\[\d+\\?\]\.u_row\.} [$inst getName]]
+}
+
+# Cells outside the rows that stand in a channel but are wired to another
+# channel go up into the band above them, where detailed placement
+# legalizes them; a cell wired only to its own channel and the band stays.
+# Repair, hold and clock buffers are placed on the straight line between
+# their pins and legalized into whatever channel is nearest, so each stage
+# that adds cells calls this before its detailed placement. Returns the
+# number of cells moved.
+proc lift_stray_cells {} {
+  global channel_block column_top
+  set lift_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
+  set moved 0
+  foreach inst [$channel_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    if {[row_cell $inst]} continue
+    lassign [$inst getLocation] x y
+    set home [channel_of $x $y]
+    if {$home eq ""} continue
+    set stray 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [$other getAvgXY] found other_x other_y
+        if {!$found} {
+          lassign [[$other getInst] getLocation] other_x other_y
+        }
+        set channel [channel_of $other_x $other_y]
+        if {$channel ne "" && $channel != $home} {
+          set stray 1
+          break
+        }
+      }
+      if {$stray} break
+    }
+    if {$stray} {
+      $inst setLocation $x $lift_y
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# A net whose loads stand in two channels or more would be routed on a tree
+# whose branch points lie over the columns between them: repair_design's
+# buffering of the write data drove rows 3 to 7 from one buffer, and its tree
+# ran across the columns at the height of the macro pins (partition-route-2).
+# Such a net gets a buffer for each channel that it reaches, in the band
+# above the channel's middle, which drives that channel's loads; loads in
+# the driver's own channel and in the band stay on the net. Returns the
+# number of buffers added.
+proc split_channel_nets {master_name} {
+  global channel_block column_top channel_west channel_east
+  set master [[ord::get_db] findMaster $master_name]
+  set band_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
+  set added 0
+  foreach net [$channel_block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set home [channel_of $driver_x $driver_y]
+    set loads [dict create]
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {CLK clk}} {
+        set clock 1
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set channel [channel_of $x $y]
+      if {$channel eq "" || $channel eq $home} continue
+      dict lappend loads $channel $iterm
+    }
+    if {$clock} continue
+    if {[dict size $loads] < 2 && !([dict size $loads] == 1 && $home ne "")} continue
+    dict for {channel iterms} $loads {
+      set name "channel_split_$added"
+      set buffer [odb::dbInst_create $channel_block $master $name]
+      set output [odb::dbNet_create $channel_block "${name}_net"]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set middle [expr {($channel_west($channel) + $channel_east($channel) - [$master getWidth]) / 2}]
+      $buffer setLocation $middle $band_y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}
