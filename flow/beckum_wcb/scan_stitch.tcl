@@ -92,6 +92,15 @@ for {set segment 0} {$segment <= [llength $partitions]} {incr segment} {
     set old_net [$sink getNet]
     $sink disconnect
     if {$old_net ne "NULL"} {
+      # The net left on partition 7 keeps the name of the scan_out port it
+      # has just left, and a written netlist would join the two as one net
+      # with two drivers. It is renamed to avoid that.
+      set old_name [$old_net getName]
+      if {[$block findBTerm $old_name] ne "NULL" && ![llength [$old_net getBTerms]]} {
+        if {![$old_net rename "${old_name}_partition"]} {
+          utl::error FLW 433 "cannot rename $old_name off its port's name"
+        }
+      }
       remove_dead_repeaters $old_net
     }
     set previous $source_net
