@@ -60,7 +60,7 @@ Checks in every run
   the model then fails the run.
 
 A watchdog ends a run that makes no transfer for 6,000 cycles or runs past
-100,000 cycles.
+100,000 cycles (400,000 in the ``ecc`` run).
 
 Runs
 ----
@@ -138,7 +138,13 @@ Runs
        overwritten, a short sector and a long sector. Then two rounds of
        sixteen one-sector pages per partition, each with a single flip, so
        that every row of every partition takes a flip in each of its four
-       64-bit lanes. All must come out corrected with no ``out_err``.
+       64-bit lanes. All must come out corrected with no ``out_err``. Last,
+       65 full pages per partition, which queue as they complete and drain
+       behind the ingress. Sector ``n`` of the first 64 flips bit
+       ``(65 * n) % 256``, so every data bit of every partition is corrected
+       once. The last page has a double flip in each lane, at offsets 0, 63,
+       42 and 21 in turn, so that every bit of the injected index above bit 0
+       is both set and clear in every partition.
      - 5, 6
    * - ``malformed``
      - ``in_last`` after 1, 2, 33, 64, 70, 100 and 127 beats, and sectors of
@@ -192,7 +198,7 @@ per run, four runs at a time:
    * - workload
      - pass
      - 22,929
-     - 1.1
+     - 0.7
      - ``ingress_gbyte_s`` 27.127, ``drain_gbyte_s`` 27.200
    * - latency
      - pass
@@ -202,27 +208,27 @@ per run, four runs at a time:
    * - overwrite
      - pass
      - 20,644
-     - 1.3
+     - 0.7
      -
    * - displacement
      - pass
      - 89,866
-     - 4.4
+     - 2.6
      -
    * - flush
      - pass
      - 38,641
-     - 1.9
+     - 1.1
      -
    * - ecc
      - pass
-     - 72,446
-     - 2.1
+     - 341,312
+     - 10.0
      -
    * - malformed
      - pass
      - 4,705
-     - 0.2
+     - 0.1
      -
    * - backpressure
      - pass
@@ -237,11 +243,13 @@ per run, four runs at a time:
    * - random, seeds 1, 2, 3
      - pass
      - 17,512, 14,418, 15,909
-     - 0.7, 0.7, 0.5
+     - 0.5, 0.5, 0.5
      -
 
-All twelve runs take about 16 s. The longest, displacement, stays about
-10,000 cycles inside the watchdog. An earlier version of the bench compiled and
+All twelve runs take about 20 s together. The ``ecc`` run is the longest,
+and its bit sweep alone takes about 269,000 cycles, about one sector per 128
+cycles for 2,080 sectors. Displacement stays about 10,000 cycles inside the
+watchdog. An earlier version of the bench compiled and
 ran in Icarus Verilog 13 (``-g2012``), where the malformed run passed in 20 s.
 The present version has not been tried there.
 
@@ -259,6 +267,12 @@ partitions 0 and 4 waited 109 cycles in their row 6 cases. On similar copies,
 the spare request before the flush failed with table 1's completion test
 treating sector 2 as present, and the eviction in partition 0 failed (the run
 stalled) with slot 5 always counted younger than slots 0 to 4.
+
+The bit sweep was seen to fail on copies of the RTL kept outside the
+repository: with the correction of bit 47 in lane 1 of partition 1 removed
+(at the flip of that bit, cycle 251,093), and with an injected index bit
+stuck at 1 in one partition (bit 5 in partition 7, bit 7 in partition 6),
+which only the double-flip pages at the end of the run caught.
 
 Coverage
 --------
@@ -309,14 +323,20 @@ Mutant survivors
 
 The mutant check draws from the RTL as Yosys reads it, with its default seed.
 On the present bench and RTL the partition's draw catches 30 of 30 mutants
-and 18 of 20 in control logic, and the top's 27 of 30 and 17 of 20 (bars 26
-and 14). The row-preference rounds catch the top's mutant 25 (the preference
-of slot 12 in partition 0 inverted), which the row 2 case alone had missed.
-The mutants that survive change nothing that the ports show in these runs:
+(2 more proved equivalent) and 18 of 20 in control logic, and the top's 27 of
+30 and 19 of 20 (1 more proved equivalent), against bars of 26 and 14. The
+bit sweep of the ``ecc`` run catches the top's mutant 4 (bit 47 of lane 1 in
+partition 1 never corrected), which the random bit per lane had missed.
+
+The mutants that survive change nothing that the runs can check at the
+ports. We tried each of them on a copy of the RTL kept outside the
+repository, with the change made in all eight partitions. All twelve runs
+passed, and except for top 28 every transfer at the ports came in the same
+cycle as without the change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 35 55
+   :widths: 12 33 55
 
    * - mutant
      - change
@@ -327,34 +347,41 @@ The mutants that survive change nothing that the ports show in these runs:
        corrected at either bit, and a double flip of ``b`` and ``b ^ 1``
        flips the same pair.
    * - top 21
-     - the sector descriptor of partition 0's assembler loaded on every read
-       beat, not only the first
-     - The tag, host tag, bad flag and sector of a queued slot cannot change
-       until its page has drained, so every load writes the same value.
+     - the sector descriptor of partition 0's assembler loaded in every
+       cycle, not only at a sector's first read
+     - The register loaded is the one of the sector being read, and its
+       slot, sector and page flags do not change until the read engine
+       moves on, because a queued slot is never written. The engine then
+       switches to the other register. The sector that used the other
+       register has left the 16-beat buffer by the time the engine comes
+       back to it, 128 reads later.
    * - top 28
      - ``evict_busy_q`` of partition 2 inverted
-     - The flag toggles each cycle instead of holding. As we read the RTL, a
-       credit, walk or eviction can then start one cycle later, and while an
-       eviction resolves the directory is busy and blocks the same requests.
-       No run checks that cycle.
-   * - top 96
-     - ``capture_q`` of row 7 in partition 0 also set after a write
-     - The row clock runs one more cycle and the output register takes data
-       that no read uses.
-   * - top 100
-     - ``access_q`` of row 0 in partition 2 stuck at 1
-     - The row's macros read on every cycle. Writes still follow
-       ``write_q``, and a read's data is taken in the cycle it is due.
-   * - top 108, partition 108
-     - the walk's end condition on ``spill_q`` inverted (top), the clock gate
-       enable of row 3 stuck at 1 (partition)
-     - The walk starts a second pass over the tables when its last index held
-       two entries. That pass finds no valid entry and only delays the next
-       credit. With the row clock always on, the added edges load the
-       registers with the value they hold or with data that no read uses.
+     - Outside an eviction the flag alternates every cycle, so a credit, an
+       eviction request or a flush walk can start one cycle later. During an
+       eviction the directory is busy and blocks the same requests. On the
+       copy the transfers at the ports moved by a few cycles, and pages of
+       different partitions left in another order in places. The interface
+       leaves both free, so no check of ours can fail on it.
+   * - top 108
+     - the walk's index cleared on ``spill_q`` instead of on its absence
+     - When index 31 holds an entry in each table, the walk makes a second
+       pass over both tables. That pass finds no valid entry. Sixteen slots
+       allow at most eight indices with two entries, so the longest walk
+       grows from about 42 to about 76 cycles (68 in the ``flush`` run,
+       where every partition made the second pass). The router holds every
+       sector for 128 cycles after a flush anyway.
+   * - partition 108
+     - the clock gate enable of row 3 stuck at 1
+     - The added edges load the row's state flags with the zeros they hold
+       and the output register with zeros, and the macros see ``ce`` low.
+       The address and data registers do take new values, but the macros
+       use them only at an access, whose edge loads them in either case.
    * - partition 109
      - table 1 read in every state
-     - The extra reads return data that the state machine does not use.
+     - The directory uses a table's read data only in the cycle after a
+       read that it asked for itself (probe, eviction probe, displacement
+       step or walk), so the extra reads change data that nothing uses.
 
 Limits
 ------
@@ -377,10 +404,13 @@ Limits
   delays a drain.
 * Some faults cannot show at the ports and are not tested: the low bit of
   the injected bit index (a single flip is corrected either way, and a double
-  flip of ``b`` and ``b ^ 1`` is the same pair), a row's clock enabled for
-  one more cycle after its last write, and a row's macros enabled while idle.
-  A flush walk that reads the tables a second time after its last index only
-  delays the partition's next credit, and no run checks that delay.
+  flip of ``b`` and ``b ^ 1`` is the same pair), a row's clock or macros
+  enabled while idle, and extra reads of a directory table. A flush walk
+  that reads the tables a second time ends well inside the router's
+  128-cycle hold after the flush.
+* The cycle in which a partition gives a credit, asks for an eviction or
+  starts a flush walk is not checked, because the interface does not fix it.
+  A fault that delays one of these by a cycle passes every run.
 * ``scan_en`` is held at 0 and ``scan_out`` is not checked.
 
 Scan shift of the top

@@ -1406,6 +1406,29 @@ module wcb_tb;
     end
   endtask
 
+  // Every data bit of every partition takes one single flip, four to a full page so that the pages queue on
+  // their own and drain behind the ingress. Sector n of a partition flips bit (65 * n) % 256, which puts the
+  // four sectors of a page in four lanes and reaches all 256 bits in 64 pages. A last page per partition has a
+  // double flip in each lane, at offsets that set and clear every bit of the index above bit 0.
+  task automatic inject_every_bit();
+    int offset [4] = '{0, 63, 42, 21};
+    bit [27:0] lp;
+    int flip;
+    for (int page = 0; page < 65; page++)
+      for (int p = 0; p < 8; p++) begin
+        lp = fresh_lp(p);
+        for (int sector = 0; sector < 4; sector++) begin
+          flip = 4 * page + sector;
+          if (page < 64)
+            put_inject(1, (65 * flip) % 256);
+          else
+            put_inject(2, 64 * sector + offset[(sector + p) % 4]);
+          put_sector(lp, sector[1:0], fresh_seed());
+        end
+      end
+    wait_drained();
+  endtask
+
   task automatic test_ecc();
     bit [27:0] lp;
     bit [27:0] other;
@@ -1476,6 +1499,7 @@ module wcb_tb;
     wait_drained();
 
     inject_every_row();
+    inject_every_bit();
   endtask
 
   // RUN: MALFORMED
@@ -1867,7 +1891,7 @@ module wcb_tb;
     host_counter = stimulus_random();
     model.clear_counts();
     model.reset_model();
-    cycle_limit = 100000;
+    cycle_limit = test_name == "ecc" ? 400000 : 100000;
     note($sformatf("run %0s, seed %0d, period %0.3f ns", test_name, run_seed, period_ns));
 
     // Power-on reset

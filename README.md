@@ -60,7 +60,7 @@ Closed:
   outside CI), each adopted rule switched off once to show its error.
 - RTL of both levels, a reference model and a self-checking testbench of
   twelve runs, passing signoff's bench, coverage and mutant checks at both
-  levels (partition 30 of 30 and 18 of 20 in control, top 27 of 30 and 17 of
+  levels (partition 30 of 30 and 18 of 20 in control, top 27 of 30 and 19 of
   20; survivors analysed in `doc/testbench.rst`).
 - Both levels' flows through detailed placement, with the top's reset copies
   kept apart and set out by the floorplan, the round-robin choice registered,
