@@ -199,7 +199,13 @@ ascending order, 128 beats each, into a 16-beat read-ahead buffer, and goes
 on into the next page without a break.
 
 The read path is three stages after the address register: the macro with its
-row-local output register, the row mux with the syndrome, and the correction.
+row-local output register, the row mux, and the syndrome with the correction.
+The row mux is split by channel. A row's output register holds the captured
+beat for one cycle and is cleared at the next edge, for which the row clock
+gate stays open. The second row of a channel ORs its beat into the first
+row's bus, and the north band ORs the four channel buses. At most one row is enabled in a cycle, so each bus is
+zero except the read row's. Synthesis keeps each row a module, so these
+gates stay in their row (the floorplan below gives the reason).
 Single errors are corrected. On a double error the beat is passed as read and
 marked with ``egr_err``.
 
@@ -410,14 +416,23 @@ Partition macros are 25,485 um2 (16 x 1,404.5 + 8 x 351.1 + 2 x 102.1). The
 plan counted about 4,300 um2 of cells. The first synthesis gave 7,271 um2
 (counted as scan flops), mostly because the 16-beat read-ahead buffer (4,176
 flops) and the row-local output registers (2,304 flops) were not in that
-estimate. At 54% utilization the core is then 234.6 x 260.6 um (die 236.7 x
-262.7 um). Eight macro columns, one per slot row (two data macros and a check
-macro stacked, 210 um tall), stand in four facing pairs, the west column MY
-and the east column R0, around a logic channel. The columns are flush with
-the core edges and back to back, so the spare width goes into the channels,
-which are 25.2 um wide. A 50 um band
-along the north edge holds the pins, both directory macros, the allocator,
-the page assembler and the ECC. Partition pins are on M5 on the north edge in
+estimate. The synthesis with the channel read bus gives 7,590 um2. At 54%
+utilization, with a 60 um north band, the core would be 228.1 x 270.5 um with
+23.5 um channels, and global routing overflowed there. The flow sizes the
+core for 50% instead, which misses the 54% target: 246.5 x 270.5 um (die
+248.6 x 272.7 um). Eight macro columns, one per slot row (two data macros and
+a check macro stacked, 210 um tall), stand in four facing pairs, the west
+column MY and the east column R0, around a logic channel. The columns are
+flush with the core edges and back to back, so the spare width goes into the
+channels, which are 28.1 um wide. A channel holds its two rows' clock gates,
+input and output registers and their stage of the read bus. No wire crosses
+a macro column below the band, because the macros block M1 to M4 and M5 runs
+north to south, so logic that serves more than one channel must stand in the
+band. The band along the north edge holds the pins, the allocator, the page
+assembler and the ECC, and both directory macros one above the other at its
+west end. It was 50 um tall with the directory macros in its middle, and
+global routing overflowed there (``runs/partition_channels.rst``). Partition
+pins are on M5 on the north edge in
 one order, with ``clk`` at its centre.
 
 At the top the eight partitions sit in a row under a 15 um spine band along

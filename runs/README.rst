@@ -221,7 +221,77 @@ markers.
      - not run
      - 85.4%
      - ``top_cts.rst``
+   * - partition-route-2
+     - ``wcb_partition``
+     - split read mux, enables from the assembler, full fences (6_cts, 7_grt)
+     - -0.618
+     - -8.7
+     - not read
+     - 53,180
+     - not run
+     - 56.1%
+     - ``partition_channels.rst``
+   * - partition-route-3
+     - ``wcb_partition``
+     - clear-after-capture rows, decoder retimed, branches per channel
+     - -0.277
+     - -116.3
+     - not read
+     - 76,846
+     - not run
+     - 56.2%
+     - ``partition_channels.rst``
+   * - partition-route-4
+     - ``wcb_partition``
+     - 60 um band, directory tables at its west end
+     - -0.254
+     - -2.2
+     - input ports miss at FF
+     - 51,842
+     - not run
+     - 56.1%
+     - ``partition_channels.rst``
+   * - partition-route-5
+     - ``wcb_partition``
+     - vertical layers hold back a tenth (7_grt only)
+     - as route-4
+     - as route-4
+     - as route-4
+     - 33,295
+     - not run
+     - 56.1%
+     - ``partition_channels.rst``
+   * - partition-route-5u
+     - ``wcb_partition``
+     - as route-5 at 50% utilization, a trial
+     - -0.357
+     - -2.6
+     - not read
+     - 13,681
+     - not run
+     - 51.9%
+     - ``partition_channels.rst``
+   * - partition-route-6
+     - ``wcb_partition``
+     - band cells moved over their only channel, 54%
+     - -0.238
+     - -2.0
+     - not read
+     - 28,924
+     - not run
+     - 56.1%
+     - ``partition_channels.rst``
+   * - top-place-10
+     - ``beckum_wcb``
+     - this session's RTL and partition views (partition-route-4 tree), ``func`` at 5_dpl and 6_cts
+     - -0.726
+     - -0.843
+     - +0.009 at FF
+     - not run
+     - not run
+     - 85.3%
+     - this table; one unbuffered 830 um wire to partition 0's ``egr_credit``
 
-The picture ``img/partition_cts.png`` is the partition after its clock tree
-(partition-cts-5), drawn by ``scripts/layout_image.py``: macros dark blue,
+The picture ``img/partition_channels.png`` is the partition after its clock
+tree (partition-route-5u), drawn by ``scripts/layout_image.py``: macros dark blue,
 standard cells shaded by density, signal pins red along the north edge.

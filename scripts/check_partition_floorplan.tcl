@@ -1,6 +1,6 @@
 source flow/wcb_partition/setup.tcl
 
-set utilization_band {52.0 56.0}
+set utilization_band {48.0 53.0}
 set port_table doc/integration.rst
 
 read_db $::env(PARTITION_DB)

@@ -342,7 +342,7 @@ report_boundary_paths "before repair"
 # Setup is repaired in the functional mode, as at placement. Hold is
 # repaired with scan_en free, so that the shift paths get it too.
 set hold_margin 10.0
-repair_design
+repair_design -max_wire_length $max_wire_um
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
 unset_case_analysis [get_ports scan_en]

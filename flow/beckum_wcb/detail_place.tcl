@@ -8,7 +8,7 @@ source flow/scan/enable_tree.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_um
 
 # TIMING REPAIR
 # Setup repair works on the functional mode. With scan_en free, the scan

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 read_constraints
 set_propagated_clock [all_clocks]
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_um
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
 unset_case_analysis [get_ports scan_en]

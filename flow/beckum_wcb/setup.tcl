@@ -63,6 +63,10 @@ set scan_chains 8
 # PLACEMENT
 set place_density 0.60
 set setup_margin_ns 0.0
+# The partition views' input pins carry no slew limit, so repair_design
+# left an 830 um wire to partition 0's egr_credit unbuffered (4.6 ns of
+# slew at the pin). Wires are cut at this length whatever the pins' limits.
+set max_wire_um 200
 
 # PARTITION VIEWS IN EVERY SESSION
 # The library reads only the kit's macro views, so the partition's own views

@@ -60,12 +60,32 @@ proc row_cell {inst} {
 # Cells outside the rows that stand in a channel but are wired to another
 # channel go up into the band above them, where detailed placement
 # legalizes them; a cell wired only to its own channel and the band stays.
-# Repair, hold and clock buffers are placed on the straight line between
-# their pins and legalized into whatever channel is nearest, so each stage
-# that adds cells calls this before its detailed placement. Returns the
-# number of cells moved.
+# A cell in the band that is wired below it into one channel only moves
+# over that channel, so that its wire drops straight down the channel: the
+# global router had routed such wires down over the column first and across
+# (partition-route-5). Repair, hold and clock buffers are placed on the
+# straight line between their pins and legalized wherever that lands, so
+# each stage that adds cells calls this before its detailed placement.
+# Returns the number of cells moved.
+proc reached_channels {inst} {
+  set reached {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found other_x other_y
+      set channel [channel_of $other_x $other_y]
+      if {$channel ne "" && $channel ni $reached} {
+        lappend reached $channel
+      }
+    }
+  }
+  return $reached
+}
+
 proc lift_stray_cells {} {
-  global channel_block column_top
+  global channel_block column_top channel_west channel_east
   set lift_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
   set moved 0
   foreach inst [$channel_block getInsts] {
@@ -75,7 +95,19 @@ proc lift_stray_cells {} {
     if {[row_cell $inst]} continue
     lassign [$inst getLocation] x y
     set home [channel_of $x $y]
-    if {$home eq ""} continue
+    if {$home eq ""} {
+      set reached [reached_channels $inst]
+      if {[llength $reached] == 1} {
+        set channel [lindex $reached 0]
+        set width [[$inst getMaster] getWidth]
+        set over [expr {min(max($x, $channel_west($channel)), $channel_east($channel) - $width)}]
+        if {$over != $x} {
+          $inst setLocation $over $y
+          incr moved
+        }
+      }
+      continue
+    }
     set stray 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -90,7 +90,7 @@ utl::info FLW 602 "[llength $memory_clocks] memory clock pins put on register le
 # Tree buffers wired to more than one channel go up into the band, where
 # their wires can cross between channels; repair then meets what this moves.
 source [file join [file dirname [info script]] channels.tcl]
-utl::info FLW 603 "[lift_stray_cells] clock tree buffers lifted out of the channels into the band"
+utl::info FLW 603 "[lift_stray_cells] clock tree buffers lifted into the band or moved over their channel"
 utl::info FLW 605 "[split_channel_nets BUFx4_ASAP7_75t_R] buffers give nets into several channels a branch for each"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -111,7 +111,7 @@ set hold_margin 10.0
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-utl::info FLW 604 "[lift_stray_cells] repair buffers lifted out of the channels into the band"
+utl::info FLW 604 "[lift_stray_cells] repair buffers lifted into the band or moved over their channel"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,7 +20,7 @@ repair_design
 # DETAILED PLACEMENT
 # Buffers that repair put in a channel but wired to another go up into the
 # band first.
-utl::info FLW 242 "[lift_stray_cells] buffers lifted out of the channels into the band"
+utl::info FLW 242 "[lift_stray_cells] buffers lifted into the band or moved over their channel"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

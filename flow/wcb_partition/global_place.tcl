@@ -173,7 +173,7 @@ foreach entry $row_cells {
 # The stitch keeps each channel's flops together on a chain.
 source [file join [file dirname [info script]] channels.tcl]
 set stray [lift_stray_cells]
-utl::info FLW 241 "$stray cells outside the rows lifted out of the channels into the band"
+utl::info FLW 241 "$stray cells outside the rows lifted into the band or moved over their channel"
 source flow/scan/stitch.tcl
 
 # GATES

@@ -6,10 +6,15 @@ open_stage 6_cts 1
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# A quarter of every layer's capacity is held back for the detailed router's
-# pin access and the strap vias.
-set layer_adjustment 0.25
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+# A quarter of the horizontal layers' capacity is held back for the detailed
+# router's pin access. The vertical layers carry the channels' buses, the M5
+# straps are already blockages, and with a quarter held back there too the
+# channels overflowed and their nets were sent over the columns
+# (partition-route-4), so M3 and M5 keep a tenth.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.10
 # The overflow over the inner macro columns does not fall with more
 # iterations (runs/partition_cts_route.rst), so a route that keeps it is
 # saved after a few, for the detailed router and sign-off to say where it

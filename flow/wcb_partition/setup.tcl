@@ -12,11 +12,13 @@ set threads 6
 set corners {ss ff}
 
 # FLOORPLAN
-# The core is sized for 54% utilization from the synthesized cell area
-# (flops counted as their scan twins), the taps and the macros. The macro
+# The core is sized for 50% utilization from the synthesized cell area
+# (flops counted as their scan twins), the taps and the macros. At the
+# specification's 54% the channels were 23.5 um wide and global routing
+# overflowed in them and over the columns between them (partition-route-5). The macro
 # columns set the height below the north band, and the channels between
 # facing columns take up the rest of the width.
-set core_utilization 0.54
+set core_utilization 0.50
 set north_band_height 60.0
 set core_margin 1.08                ;# die edge to core, 20 sites and 4 rows
 set macro_halo 2.0

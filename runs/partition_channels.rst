@@ -1,0 +1,144 @@
+Partition read bus and channel routing
+======================================
+
+The partition's global route (partition-route-1) overflowed by 131,425
+over the macro columns and in the north band. The macros block M1 to M4 and
+the partition routes no higher than M5, where every wire runs north to south,
+so a wire that has to go from one channel to another can only do so in the
+band. We looked at which nets overflowed and why, and each run below changed
+the RTL or the flow for one cause. Runs start from synthesis unless noted.
+
+Causes
+------
+
+We listed the nets of partition-route-1 whose pins stand below the top of the
+columns in two channels or more (a script over ``6_cts.odb``, not kept):
+
+* 1,054 nets from the rows' output registers and 1,024 from the data macros'
+  outputs ended at read-mux gates in another channel. ABC had balanced the
+  row mux (an OR over eight rows of data ANDed with their selects) into
+  OA222 and OA22 gates that take rows of different channels, for example
+  rows 2, 5 and 6, and the placer had put them in the tops of the channels,
+  which the fences left open::
+
+     {OA222x2_ASAP7_75t_R - 2 5 6} 33
+     {OA22x2_ASAP7_75t_R - 2 5} 28
+
+* 1,308 nets of repair's long-wire buffers, 396 of hold buffers and 65 of
+  fanout trees were wired across channels, most of them buffers that the
+  legalizer had put into whatever channel was nearest.
+* The scan stitch ordered each chain's strip in 5 um bands across its whole
+  width, so a strip that covered two channels hopped across a column in
+  every band.
+
+Fixes
+-----
+
+* The row mux is split by channel in the RTL. A row's output register holds
+  its beat for one cycle and is cleared at the next edge (the row clock gate
+  stays open for it), the first row of a channel drives the channel's read
+  bus from the flops' inverted outputs, the second row ORs its beat in with
+  one NAND2 a bit, and the band ORs the four channel buses. Synthesis keeps
+  each row a module (``keep_hierarchy``), names every row cell after the
+  row, and flattens afterwards, so the gates stay in their row.
+* The channel fences reach the top of the columns and take in each channel's
+  foot beside the check macros, so only row cells are placed below the band.
+* Before each detailed placement, cells outside the rows that stand in a
+  channel but are wired to another go up into the band, and every net with
+  loads in two channels or more gets a buffer for each channel, in the band
+  above it, which drives that channel's loads (``channels.tcl``).
+* The scan stitch takes each channel's flops of a strip in turn, down the
+  channel's west half and up its east half.
+
+A first version of the split mux took each row's enable from the assembler's
+row select. Its tree down the channel came in front of the data on the way
+up (partition-cts-6 below, 333 ps from the clock edge to the first gate), so
+the clear-after-capture register replaced it.
+
+The syndrome of each lane was computed behind the row mux in the same cycle.
+With the read word gathered from four channels up to 300 um apart, the
+parity path was 1.69 ns long (row register at 461 ps, parity flop D at
+2,149 ps, partition-cts-7). The decoder now registers the read word and its
+check bits as they arrive and computes the syndrome and the correction in
+the next cycle, which was the correction's cycle already. Latency and every
+port are unchanged, and the register count is the same (the 64 data bits
+were registered before, and the eight check bits replace the seven syndrome
+bits and the parity bit).
+
+Then the band itself, and the channels, ran short. With the write data
+branched per channel, the overflow left over the columns came from two-pin
+nets between a repeater in the band over a column and one in a channel, which
+the router had taken down over the column, because the band's middle and
+the channels' tops were full. The directory tables stood in the middle of
+the band's foot. They now stand one above the other at its west end, and the
+band is 60 um tall (the channels narrow from 25.3 to 23.5 um at the same
+utilization). A cell in the band that is wired into one channel only is moved
+over that channel before legalization, so that its wire drops straight down.
+
+Runs
+----
+
+Each global route runs five congestion passes. Timing is at SS with
+placement (``5_dpl``) or tree (``6_cts``) parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (ns)
+     - tree WNS (ns)
+     - global route overflow
+   * - partition-route-1
+     - before (526ef02)
+     - -0.130
+     - -0.117
+     - 131,425 (M2 83,225, M3 17,716, M4 26,435, M5 4,049)
+   * - partition-route-2
+     - split mux with enables from the assembler, full fences, lifting
+     - -0.785
+     - -0.618
+     - 53,180 (M2 27,959, M3 12,136, M4 10,953, M5 2,132)
+   * - partition-route-3
+     - clear-after-capture rows, decoder retimed, feet in the fences,
+       branches per channel
+     - -0.113
+     - -0.277
+     - 76,846 (M2 35,968, M3 18,270, M4 17,678, M5 4,930)
+   * - partition-route-4
+     - 60 um band, directory tables at its west end
+     - -0.048
+     - -0.254
+     - 51,842 (M2 22,930, M3 16,230, M4 8,836, M5 3,846)
+   * - partition-route-5
+     - vertical layers hold back a tenth, not a quarter
+     - as route-4
+     - as route-4
+     - 33,295 (M2 19,764, M3 6,002, M4 5,746, M5 1,783)
+   * - partition-route-5u
+     - as route-5 at 50% utilization (channels 28.1 um), a trial
+     - -0.049
+     - -0.357
+     - 13,681 (M2 6,812, M3 3,625, M4 1,972, M5 1,272)
+   * - partition-route-6
+     - band cells wired into one channel only moved over it, 54%
+     - -0.048
+     - -0.238
+     - 28,924 (M2 17,750, M3 4,540, M4 5,695, M5 939)
+
+Routes 5u and 6 each took one change over route-5, and the committed flow
+takes both (50% utilization and the move over the channel), which has not
+been run to global route. What is left in route-6 is mostly horizontal
+overflow over the back-to-back column pairs at mid-height: two-pin nets of
+repair's long-wire buffers between the band and a channel, whose band end
+the legalizer put back over the column beside a crowded channel mouth::
+
+   net2739: wire2739/Y (BUFx3) at (67, 214), wire2738/A (BUFx3) at (80, 150)
+
+A run that moves such cells into the top of their channel instead was
+started at the end of this session and had not reached global route. Route
+6's tree misses setup by 0.238 ns on check bits that leave the check macros
+at the foot of the columns for the decoders in the band.
+
+Not run on any of these: detailed routing, the GDS, the routed views and a
+whole sign-off run.

@@ -9,19 +9,20 @@ partition, `wcb_partition`, which holds a two-table cuckoo directory, sixteen
 sector slots in eight slot rows and a page assembler with SEC-DED check bits
 (26 SRAM macros per partition, 208 in all).
 
-![The partition after its clock tree](runs/img/partition_cts.png)
+![The partition after its clock tree](runs/img/partition_channels.png)
 
-The partition after its clock tree (run partition-cts-5): macros dark blue,
-standard cells shaded by density, signal pins red on the north edge. The row
-registers stand beside their macros' pins in the four channels, and the rest
-of the logic fills the north band and the top of the channels.
+The partition after its clock tree at 50% utilization (run
+partition-route-5u): macros dark blue, standard cells shaded by density,
+signal pins red on the north edge. The row registers stand beside their
+macros' pins in the four channels, the directory tables at the west end of
+the north band, and the rest of the logic in the band.
 
 The design is **not signed off**. Both levels are placed and meet the trial
-timing bound at placement in the runs named below, and the partition now
-runs through its clock tree and a global route. That route still overflows
-over the inner macro columns, and detailed routing stops on it with
-DRT-0255 at 25 check-macro pins, so neither level has a routed layout or
-GDS yet, and no whole sign-off run has been made.
+timing bound at placement in the runs named below. The partition's read mux
+is now split by channel and its floorplan keeps every cross-channel wire in
+the north band, which took its global-route overflow from 131,425 to 13,681
+(partition-route-5u), but not yet to zero, so neither level has a routed
+layout or GDS and no whole sign-off run has been made.
 
 ## Targets and results
 
@@ -31,16 +32,16 @@ GDS yet, and no whole sign-off run has been made.
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, af4c3ad |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
 | line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
-| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.003 | top-place-9, 3d720bf |
+| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.003 before the drain arbiter and partition changes of this session; -0.544 on them, from one unbuffered wire to partition 0 (fix committed, not yet run) | top-place-9, 3d720bf; top-place-10, f9811ea |
 | top after its clock tree, `func` | slack at least 0 | setup -0.060 ns at SS, hold +0.009 ns at FF | top-cts-6, aaf1fa2 |
-| partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.130 with the routable floorplan (0.000 before it, partition-place-2) | partition-cts-5, 526ef02 |
-| partition setup and hold after the clock tree | slack at least 0 | setup -0.117 ns at SS, hold -0.065 ns at FF on input ports | partition-cts-5, 526ef02 |
+| partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.048 at 54%, -0.049 at 50% utilization | partition-route-4 and -5u, runs/partition_channels.rst |
+| partition setup and hold after the clock tree | slack at least 0 | setup -0.238 ns at SS (check bits from the foot of the columns), hold on input ports at FF not met | partition-route-6 |
 | spine tracks at the worst cut (own bound) | 80% | 60.3% (679 of 1,126) | top-place-9 floorplan, 3d720bf |
-| partition utilization at RTL freeze | 54% | 54.7% placed, 55.7% after the tree | partition-cts-5, 526ef02 |
+| partition utilization at RTL freeze | 54% | 56.1% after the tree at the 54% floorplan; the flow now sizes for 50% (51.1% placed, route-5u) to route, a miss | partition-route-6 and -5u |
 | plain channels between partitions | at most 12 um | 8.208 um, no cell inside | `make check-channels` on the placed top |
 | SLVT share of cells | at most 28% | 0% (RVT only) | `make check-slvt` on the placed databases |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global and detailed route | no overflow, no marker | 131,425 overflow over the inner macro columns; detailed route stops with DRT-0255 (open) | partition-route-1, 5f31d77 |
+| partition global and detailed route | no overflow, no marker | 13,681 overflow at 50% utilization, 28,924 at 54%; detailed route not started | partition-route-5u, -6 |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | not run to sign-off | |
 | static IR drop (top 2.0%, partition 1.0%) | per level | not run | |
 | flat timing across both levels | met | run on placed databases only (fails) | `make flat-timing CHECK_INPUTS=placed` |
@@ -72,21 +73,22 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's global route overflows over the six inner macro columns,
-  which no horizontal wire can cross below M5; write data fans out to rows
-  in different channels and the read mux sits in the band, so the band has
-  to carry both buses across the partition
-  (`runs/partition_cts_route.rst`).
-- The partition's input ports miss hold at FF by up to 65 ps: the 5% derates
-  act on the whole 560 ps clock latency, and the reference pin's clock path
-  gets no reconvergence credit, so hold buffers would break the 200 ps setup
-  share.
-- The top's own clock trunk along the spine band balances its registers
-  against the partitions' insertion (top-cts-6: func setup -0.060 ns at SS,
-  hold +0.009 ns at FF, against the views of a placed partition), and its
-  scan stitch
-  leaves port-named nets on partition 7's `scan_out`, which stops
-  `make scan-sim-top`.
+- The partition's global route still overflows (13,681 at 50% utilization),
+  over the back-to-back column pairs at mid-height and at the channels' tops,
+  where repeaters between the band and a channel are routed over a column
+  (`runs/partition_channels.rst`). A run with those repeaters placed in the
+  channel's top was started, not finished.
+- The partition is sized for 50% utilization to route, below the
+  specification's 54%.
+- The partition's input ports miss hold at FF: the 5% derates act on the
+  whole clock latency, and the reference pin's clock path gets no
+  reconvergence credit, so hold buffers would break the 200 ps setup share.
+  After the tree its setup misses by 0.238 ns on the check bits, which come
+  from the foot of the columns.
+- The top's own clock trunk was last balanced (top-cts-6: func setup -0.060
+  ns at SS, hold +0.009 ns at FF) against the views of the earlier placed
+  partition. On this session's RTL and partition it has not been rerun with
+  the long-wire repair.
 - No whole sign-off run has passed at either level; flat timing, IR and the
   port budgets have run only on placed databases or hand-made inputs.
 
