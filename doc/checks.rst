@@ -263,8 +263,8 @@ case only.
      - 52 of 5,152 pins. 22 inputs are over 200 ps (up to 430 ps), where
        top nets of up to 113 fF without buffers bring edges of 1.6 to
        2.8 ns and raise the registers' setup time. 14 ``scan_out`` outputs
-       are over (up to 228 ps). ``egr_grant``
-       drives nothing inside the partition in any placement. The eight
+       are over (up to 228 ps). ``egr_grant`` (since removed)
+       drove nothing inside the partition in any placement. The eight
        ``scan_out`` pins of placement 7 are crossed the wrong way.
 
 The wrong-way crossings come from the top's database. Eight nets that join

@@ -150,7 +150,7 @@ finds the pipeline registers that the plan places and holds them there:
      - 60 um of band centred on the channel between partitions 3 and 4
      - 26
      - page reports of partitions 0 to 3, credits of partitions 4 to 7, and
-       the beat credit and grant registers of partitions 0 to 2
+       the beat credit registers of partitions 0 to 2
    * - ``west_zone``
      - the whole west zone
      - 5,270
@@ -160,7 +160,7 @@ finds the pipeline registers that the plan places and holds them there:
    * - ``east_zone``
      - the whole east zone
      - 14,967
-     - ``u_arbiter``, ``arbiter_credit`` and ``arbiter_grant`` by name, the
+     - ``u_arbiter`` and ``arbiter_credit`` by name, the
        registers after the merged ``egr_`` pins of partitions 6 and 7, and
        the registers behind the east edge's outputs, with the logic in
        front of them

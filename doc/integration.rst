@@ -67,11 +67,6 @@ partition taps. "Own" signals are wired to one partition.
      - 10
      - shared
      - with the beat: ``[1:0]`` mode (1 single, 2 double), ``[9:2]`` bit
-   * - ``egr_grant``
-     - in
-     - 1
-     - own
-     - with ``egr_credit``: this credit is the first of a page
    * - ``egr_credit``
      - in
      - 1

@@ -235,7 +235,6 @@ the ready pages with their lengths and the buffered page tails. It picks a
 partition round-robin among those with a ready page while a request is
 outstanding, and then sends that partition one beat credit per cycle, 128 for
 each sector of the page, each against a reserved entry of the egress FIFO.
-``egr_grant`` marks the first credit of each page.
 
 The credit-to-east latency is the same for every partition: the credit lines
 of the nearer partitions are delayed to match partition 0's. The next page's

@@ -177,7 +177,6 @@ module beckum_wcb
 
   // DRAIN ARBITER
   logic [PARTITIONS-1:0]      arbiter_credit;
-  logic [PARTITIONS-1:0]      arbiter_grant;
   logic [PARTITIONS-1:0]      report_ready;
   logic [PARTITIONS-1:0][1:0] report_sectors;
   logic [PARTITIONS-1:0]      report_buffered;
@@ -192,7 +191,6 @@ module beckum_wcb
     .page_sectors  (report_sectors),
     .page_buffered (report_buffered),
     .credit        (arbiter_credit),
-    .grant         (arbiter_grant),
     .egress_valid  (east_bus[EGRESS_BITS-1]),
     .egress_first  (east_bus[EGRESS_BITS-2]),
     .egress_last   (east_bus[EGRESS_BITS-3]),
@@ -288,7 +286,6 @@ module beckum_wcb
     localparam int CREDIT_ZONE  = (i < 3) ? 1 : i / 2;
 
     logic                     ing_credit;
-    logic                     egr_grant;
     logic                     egr_credit;
     logic                     egr_page_ready;
     logic [1:0]               egr_page_sectors;
@@ -300,7 +297,6 @@ module beckum_wcb
     logic [EGR_DESC_BITS-1:0] egr_desc;
     logic [BEAT_BITS-1:0]     egr_data;
     logic [CREDIT_DELAY-1:0]  credit_line;
-    logic [CREDIT_DELAY-1:0]  grant_line;
 
     // Credit delay line. For partitions 0 to 2 its one flop sits at mid-strip
     // and takes the reset of the zone at partitions 2 and 3. The other lines
@@ -308,15 +304,12 @@ module beckum_wcb
     always_ff @(posedge clk) begin
       if (!rst_zone[CREDIT_ZONE]) begin
         credit_line <= '0;
-        grant_line  <= '0;
       end else begin
         credit_line <= CREDIT_DELAY'({credit_line, arbiter_credit[i]});
-        grant_line  <= CREDIT_DELAY'({grant_line, arbiter_grant[i]});
       end
     end
 
     assign egr_credit = credit_line[CREDIT_DELAY-1];
-    assign egr_grant  = grant_line[CREDIT_DELAY-1];
 
     // Page reports of the western half and ingress credits of the eastern
     // half cross the strip in two hops, through a mid-strip register.
@@ -369,7 +362,6 @@ module beckum_wcb
       .ing_credit        (ing_credit),
       .cfg_flush         (segment_flush[SEGMENT]),
       .cfg_inject        ({segment_shared[SEGMENT][INJECT_BITS-3:0], segment_inject_mode[SEGMENT]}),
-      .egr_grant         (egr_grant),
       .egr_credit        (egr_credit),
       .egr_page_ready    (egr_page_ready),
       .egr_page_sectors  (egr_page_sectors),

@@ -422,6 +422,25 @@ module wcb_directory
   assign idle            = state_q == IDLE && !flush_pending_q;
 
   // ASSERTIONS
+  // The checks start once a reset has been held for eight cycles. Until
+  // then the registers, the reset pipeline included, hold power-up values.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
+
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_cycles <= '0;
+    else if (reset_cycles != '1)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      checks_armed <= 1'b1;
+  end
+
   logic [1:0] resolving;
 
   always_comb begin
@@ -433,7 +452,7 @@ module wcb_directory
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!probe_valid || state_q == IDLE)
         else $error("descriptor reached the directory while it was busy");
       assert (!(state_q == MOVE && move_count_q > 6'(MOVE_LIMIT)))

@@ -16,7 +16,6 @@ module wcb_drain_arbiter
 
   // BEAT CREDITS
   output logic [PARTITIONS-1:0]             credit,
-  output logic [PARTITIONS-1:0]             grant,
 
   // EAST EGRESS STAGE
   input  logic                              egress_valid,
@@ -215,7 +214,6 @@ module wcb_drain_arbiter
       current     <= '0;
       remaining   <= 9'd0;
       credit      <= '0;
-      grant       <= '0;
     end else begin
       if (start) begin
         for (int p = 0; p < PARTITIONS; p++)
@@ -226,7 +224,6 @@ module wcb_drain_arbiter
         remaining <= remaining - 9'd1;
       end
       credit <= issue ? target : '0;
-      grant  <= start ? choice : '0;
     end
   end
 
@@ -380,8 +377,27 @@ module wcb_drain_arbiter
   assign out_data = out_payload[BEAT_BITS-1:0];
 
   // INVARIANTS
+  // The checks start once a reset has been held for eight cycles. Until
+  // then the registers, the reset pipeline included, hold power-up values.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
+
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != '1)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       no_place_overrun: assert (free_places <= 4'(PLACES));
       no_fifo_overflow: assert (!(fifo_push && !fifo_pop && fifo_count == 4'(FIFO_ENTRIES)));
       beat_was_credited: assert (!(egress_valid && reserved_count == 4'd0));

@@ -43,7 +43,6 @@ module wcb_page_assembler
   output logic                            read_waiting,
 
   input  logic                            egr_credit,
-  input  logic                            egr_grant,
   output logic                            egr_page_ready,
   output logic [1:0]                      egr_page_sectors,
   output logic                            egr_page_buffered,
@@ -327,15 +326,32 @@ module wcb_page_assembler
 
   // Each row puts its beat on its channel's bus only in the cycle after it
   // captured it, so the buses carry at most one beat between them and the
-  // mux is an OR of the buses.
+  // mux is an OR of the buses. The west and east halves are ORed apart and
+  // kept as nets, so that each half's gates can sit between its own two
+  // channels and only one bus per half runs to the middle of the band.
+  localparam int WEST_CHANNELS = (ROWS / 2 + 1) / 2;
+
+  (* keep *)
+  logic [1:0][BEAT_BITS-1:0]  half_data;
+  (* keep *)
+  logic [1:0][CHECK_BITS-1:0] half_check;
+
   always_comb begin
-    selected_data  = '0;
-    selected_check = '0;
+    half_data  = '0;
+    half_check = '0;
     for (int channel = 0; channel < ROWS / 2; channel++) begin
-      selected_data  = selected_data  | channel_read_data[channel];
-      selected_check = selected_check | channel_read_check[channel];
+      if (channel < WEST_CHANNELS) begin
+        half_data[0]  = half_data[0]  | channel_read_data[channel];
+        half_check[0] = half_check[0] | channel_read_check[channel];
+      end else begin
+        half_data[1]  = half_data[1]  | channel_read_data[channel];
+        half_check[1] = half_check[1] | channel_read_check[channel];
+      end
     end
   end
+
+  assign selected_data  = half_data[0] | half_data[1];
+  assign selected_check = half_check[0] | half_check[1];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
     wcb_ecc_decode u_decode (
@@ -454,8 +470,27 @@ module wcb_page_assembler
   end
 
   // ASSERTIONS
+  // The checks start once a reset has been held for eight cycles. Until
+  // then the registers, the reset pipeline included, hold power-up values.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
+
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset)
+      reset_cycles <= '0;
+    else if (reset_cycles != '1)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (!(beat_valid && target_count_q == 2'd0))
         else $error("ingress beat with no probed sector");
       assert (!(result_valid && target_count_q == 2'd2 && !sector_end))
@@ -464,8 +499,6 @@ module wcb_page_assembler
         else $error("read of a row that is being written");
       assert (!(buffer_write && buffered_q == 5'(BUFFER_BEATS)))
         else $error("read-ahead buffer overflow");
-      assert (!(egr_grant && !egr_credit))
-        else $error("page grant without a credit");
     end
   end
 

@@ -13,7 +13,6 @@ module wcb_partition
   output logic                     ing_credit,
   input  logic                     cfg_flush,
   input  logic [INJECT_BITS-1:0]   cfg_inject,
-  input  logic                     egr_grant,
   input  logic                     egr_credit,
   output logic                     egr_page_ready,
   output logic [1:0]               egr_page_sectors,
@@ -44,7 +43,6 @@ module wcb_partition
   logic                     bad_q;
   logic                     flush_q;
   logic [INJECT_BITS-1:0]   inject_q;
-  logic                     grant_q;
   logic                     credit_q;
 
   always_ff @(posedge clk) begin
@@ -57,7 +55,6 @@ module wcb_partition
     bad_q        <= ing_bad;
     flush_q      <= cfg_flush;
     inject_q     <= cfg_inject;
-    grant_q      <= egr_grant;
     credit_q     <= egr_credit;
   end
 
@@ -249,7 +246,6 @@ module wcb_partition
     .info_bad           (info_bad),
     .read_waiting       (read_waiting),
     .egr_credit         (credit_q),
-    .egr_grant          (grant_q),
     .egr_page_ready     (egr_page_ready),
     .egr_page_sectors   (egr_page_sectors),
     .egr_page_buffered  (egr_page_buffered),
@@ -262,8 +258,27 @@ module wcb_partition
   );
 
   // ASSERTIONS
+  // The checks start once a reset has been held for eight cycles. Until
+  // then the registers, the reset pipeline included, hold power-up values.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
+
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset)
+      reset_cycles <= '0;
+    else if (reset_cycles != '1)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (!(desc_valid_q && flush_q))
         else $error("descriptor and flush in one cycle");
       assert (ROWS >= 6 && ROWS <= 10)

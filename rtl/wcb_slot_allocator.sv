@@ -362,6 +362,25 @@ module wcb_slot_allocator
   end
 
   // ASSERTIONS
+  // The checks start once a reset has been held for eight cycles. Until
+  // then the registers, the reset pipeline included, hold power-up values.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
+
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_cycles <= '0;
+    else if (reset_cycles != '1)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      checks_armed <= 1'b1;
+  end
+
   logic choice_free;
 
   always_comb begin
@@ -372,7 +391,7 @@ module wcb_slot_allocator
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(credit_go && !reserved_valid_q && !choice_free))
         else $error("credit without a free slot");
       assert (!(queue_push && count_q == (QUEUE_BITS + 1)'(QUEUE_DEPTH)))

@@ -188,6 +188,7 @@ module wcb_tb;
 
   // Reset
   int        reset_edges;
+  bit        reset_acted;   // outputs are judged once the first reset has settled
   int        since_reset;
   int        resets_applied;
 
@@ -216,6 +217,7 @@ module wcb_tb;
       reset_edges++;
       since_reset = 0;
       if (reset_edges > RESET_SETTLE) begin
+        reset_acted = 1;
         if (in_ready !== 1'b0)
           model.report_error($sformatf("in_ready is %b at reset edge %0d", in_ready, reset_edges));
         if (drain_ready !== 1'b0)
@@ -235,6 +237,8 @@ module wcb_tb;
   endtask
 
   task egress_edge();
+    if (!reset_acted)
+      return;
     if (hold_pending && rst_n) begin
       if (out_valid !== 1'b1 || out_data !== hold_data || out_desc !== hold_desc
           || out_first !== hold_first || out_last !== hold_last || out_err !== hold_err)
@@ -301,7 +305,7 @@ module wcb_tb;
 
   task drain_edge();
     int target;
-    if (drain_valid && drain_ready === 1'b1) begin
+    if (reset_acted && drain_valid && drain_ready === 1'b1) begin
       drain_accepted++;
       last_progress = cycle;
       if (trace)
@@ -1804,6 +1808,7 @@ module wcb_tb;
   // MAIN
   initial begin
     rst_n = 0;
+    reset_acted = 0;
     scan_en = 0;
     scan_in = '0;
     in_valid = 0;

@@ -238,8 +238,8 @@ set stage_56 [concat $ingress_56 $egress_56]
 # The end zones hold the units whole: the router and the configuration
 # registers by name, with the router's output registers that feed partitions
 # 0 to 2 and the first spine stage, and the arbiter by name with its credit
-# and grant registers, the east egress stage and the registers behind the
-# east edge's outputs.
+# registers, the east egress stage and the registers behind the east edge's
+# outputs.
 proc registers_named {patterns} {
   global block
   set found {}
@@ -265,7 +265,7 @@ set west_stage [lsort -unique [concat $west_stage \
   [registers_named {u_router.* u_config.*}] \
   [registers_before [data_pins $ingress_23] $trace_depth]]]
 set east_stage [lsort -unique [concat $east_stage \
-  [registers_named {u_arbiter.* arbiter_credit* arbiter_grant*}] \
+  [registers_named {u_arbiter.* arbiter_credit*}] \
   [registers_before $east_ports $trace_depth]]]
 set mid_strip {}
 foreach index {0 1 2 3} {
@@ -275,7 +275,7 @@ foreach index {4 5 6 7} {
   lappend mid_strip {*}[registers_after [partition_pins [lindex $partitions $index] ing_credit] $trace_depth]
 }
 foreach index {0 1 2} {
-  lappend mid_strip {*}[registers_before [partition_pins [lindex $partitions $index] {egr_credit egr_grant}] $trace_depth]
+  lappend mid_strip {*}[registers_before [partition_pins [lindex $partitions $index] {egr_credit}] $trace_depth]
 }
 
 # STAGE REGIONS
@@ -396,10 +396,10 @@ preplace mid_strip [expr {[channel_centre 3] - $half_mid}] $band_rows \
 
 # RESET COPIES AND PARTITION DROPS
 # Left free, the placer pulled the zone copies of the reset to the west end
-# and the last credit and grant registers of partitions 3 to 7 to the
+# and the last credit registers of partitions 3 to 7 to the
 # arbiter, a millimetre from their pins. Each zone copy is set out midway
 # between the rst_n pins of its two partitions, each half copy midway between
-# its two zone copies, and the last credit and grant registers over their
+# its two zone copies, and the last credit registers over their
 # partition's pins.
 proc pin_x {iterms} {
   set sum 0.0
@@ -435,7 +435,7 @@ preplace_at reset_half_1 [expr {([lindex $zone_x 2] + [lindex $zone_x 3]) / 2.0}
 # the drop and the east zone, first stage nearest the arbiter.
 set east_zone_edge [expr {$last_x + $partition_width + $row_halo}]
 foreach index {3 4 5 6 7} {
-  set pins [partition_pins [lindex $partitions $index] {egr_credit egr_grant}]
+  set pins [partition_pins [lindex $partitions $index] {egr_credit}]
   set drop_x [pin_x $pins]
   preplace_at drop_$index $drop_x [registers_before $pins $trace_depth]
   set stages 0
@@ -444,8 +444,7 @@ foreach index {3 4 5 6 7} {
   }
   for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$east_zone_edge - ($stage + 1) * ($east_zone_edge - $drop_x) / ($stages + 1)}]
-    preplace_at line_${index}_$stage $x [registers_named [list "g_part*$index*.credit_line*$stage*_reg" \
-      "g_part*$index*.grant_line*$stage*_reg"]]
+    preplace_at line_${index}_$stage $x [registers_named [list "g_part*$index*.credit_line*$stage*_reg"]]
   }
 }
 

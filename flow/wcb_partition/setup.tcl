@@ -41,7 +41,7 @@ set pin_edge_clearance 4.0
 set pin_order {
   ing_desc_valid ing_desc ing_sel ing_data_valid ing_data ing_bad ing_credit
   cfg_flush cfg_inject
-  egr_grant egr_credit egr_page_ready egr_page_sectors egr_page_buffered
+  egr_credit egr_page_ready egr_page_sectors egr_page_buffered
   egr_valid egr_first egr_last egr_err egr_desc egr_data
   clk rst_n scan_en scan_in scan_out
 }
