@@ -13,9 +13,10 @@ check_placement -verbose
 check_supplies
 
 # NAMES
-# The fanout trees give a buffer and its output net one name, which the
-# Verilog netlist cannot hold: sign-off's netlist reader stopped on
-# fanout_tree_0_l0_0 (partition-route-14). Such nets take a suffix.
+# A net that shares a cell's name cannot be written to the Verilog netlist.
+# Sign-off's netlist reader stopped on fanout_tree_0_l0_0 in
+# partition-route-14, whose fanout trees named buffer and net alike. The
+# trees now name their nets apart, and any other such net takes a suffix.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -14,14 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # RAILS, STRAPS AND MESH
 # Rails and M5 straps feed the top's own rows in the end zones and the spine
 # band. The M8 and M9 mesh carries both supplies over the whole strip, and its
-# M9 stripes are the block's supply pins, where the chip's bumps land.
+# M9 stripes are the block's supply pins, where the chip's bumps land. M8 runs
+# at half the M9 pitch, because the drop along a partition's thin M5 straps
+# grows with the square of the distance between feeds (about 2% in the band
+# at a 50 um pitch).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $row_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $row_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_pair_gap \
-  -pitch $mesh_pitch -offset $mesh_offset_m8
+  -pitch $mesh_pitch_m8 -offset $mesh_offset_m8
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_pair_gap \
   -pitch $mesh_pitch -offset $mesh_offset_m9
 add_pdn_connect -grid top -layers {M1 M2}

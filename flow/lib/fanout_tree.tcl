@@ -85,7 +85,7 @@ proc build_fanout_tree {root_net prefix} {
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       foreach item $group {
         set iterm [lindex $item 0]
         if {[$iterm getNet] ne "NULL"} {

@@ -65,6 +65,13 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# MEMORY CLOCK BUFFERS
+# Each memory clock pin gets a buffer of its own beside the pin, driven from
+# the net above the nearest register leaf. The memory is then clocked at the
+# registers' depth, and its 25 fF pin stays off the leaf, whose far registers
+# saw 0.38 ns of slew with it.
+set memory_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set memory_buffers 0
 foreach entry $memory_clocks {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found x y
@@ -83,15 +90,92 @@ foreach entry $memory_clocks {
   if {$best eq ""} {
     utl::error FLW 601 "no register leaf of $net_name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $memory_buffer_master "memory_clock_buffer_$memory_buffers"]
+  set output [odb::dbNet_create $block "memory_clock_$memory_buffers"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr memory_buffers
 }
-utl::info FLW 602 "[llength $memory_clocks] memory clock pins put on register leaves"
+utl::info FLW 602 "$memory_buffers memory clock pins given their own buffers"
 
 # Tree buffers wired to more than one channel go up into the band, where
 # their wires can cross between channels; repair then meets what this moves.
 source [file join [file dirname [info script]] channels.tcl]
 utl::info FLW 603 "[lift_stray_cells] clock tree buffers lifted into the band or moved over their channel"
 utl::info FLW 605 "[split_channel_nets BUFx4_ASAP7_75t_R] buffers give nets into several channels a branch for each"
+# LONG LEAVES
+# Row registers stand in a line along their macros' pins, so one leaf can
+# run 200 um down a channel, with 0.3 ns of slew at its far end. Such a leaf
+# is cut into pieces no longer than the limit, and each piece after the first
+# gets a copy of the leaf buffer, driven from the net above the leaf.
+set leaf_span_limit [ord::microns_to_dbu 30.0]
+set leaf_pieces 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf_buffer [$driver getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$x_span <= $leaf_span_limit && $y_span <= $leaf_span_limit} continue
+
+  set axis [expr {$y_span >= $x_span ? 2 : 1}]
+  set pieces {}
+  set piece {}
+  set piece_start 0
+  foreach sink [lsort -integer -index $axis $sinks] {
+    set position [lindex $sink $axis]
+    if {[llength $piece] && $position - $piece_start > $leaf_span_limit} {
+      lappend pieces $piece
+      set piece {}
+    }
+    if {![llength $piece]} {
+      set piece_start $position
+    }
+    lappend piece $sink
+  }
+  lappend pieces $piece
+
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set first 1
+  foreach piece $pieces {
+    set centre_x [expr {round([tcl::mathop::+ {*}[lmap sink $piece { lindex $sink 1 }]] / double([llength $piece]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}[lmap sink $piece { lindex $sink 2 }]] / double([llength $piece]))}]
+    if {$first} {
+      $leaf_buffer setLocation $centre_x $centre_y
+      set first 0
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "leaf_piece_buffer_$leaf_pieces"]
+    set output [odb::dbNet_create $block "leaf_piece_$leaf_pieces"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    foreach sink $piece {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    incr leaf_pieces
+  }
+}
+utl::info FLW 606 "$leaf_pieces leaf buffers added where a leaf ran longer than 30 um"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
