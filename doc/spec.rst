@@ -203,8 +203,10 @@ row-local output register, the row mux, and the syndrome with the correction.
 The row mux is split by channel. A row's output register holds the captured
 beat for one cycle and is cleared at the next edge, for which the row clock
 gate stays open. The second row of a channel ORs its beat into the first
-row's bus, and the north band ORs the four channel buses. At most one row is enabled in a cycle, so each bus is
-zero except the read row's. Synthesis keeps each row a module, so these
+row's bus. The north band ORs the two western channel buses and the two
+eastern ones apart, as kept nets, and then the two halves, so that one bus
+per half runs to the middle of the band. At most one row is enabled in a
+cycle, so each bus is zero except the read row's. Synthesis keeps each row a module, so these
 gates stay in their row (the floorplan below gives the reason).
 Single errors are corrected. On a double error the beat is passed as read and
 marked with ``egr_err``.
@@ -316,6 +318,15 @@ There is one clock, ``clk``, and no asynchronous domain. The modes are
 Setup uncertainty is 35 ps and hold uncertainty 10 ps. Each slot row has one
 ``wcb_clock_gate`` (ICGx1_ASAP7_75t_R, SE on ``scan_en``), enabled while the
 row is written or read.
+
+In the partition's clock tree each memory clock pin (25 fF) has a BUFx4 of
+its own, driven from the net above the nearest register leaf, so that the
+memory is clocked at the registers' depth and adds no load to a leaf. No
+leaf spans more than 30 um. Row registers stand in a line along their
+macros' pins, and the tree builder's clusters ran up to 216 um down a
+channel, so the flow cuts such a leaf into pieces with a copy of the leaf
+buffer each. Both were found by sign-off's clock slew check (376 ps at TT
+against 60 ps, partition-signoff-1).
 
 Reset
 -----

@@ -195,6 +195,32 @@ set hold_margin 10.0
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# INPUT PORT HOLD
+# repair_timing leaves a path that starts at an input port alone, and the
+# pin registers missed hold by up to 28 ps at FF after it. Each port that
+# still misses gets one delay cell between its pin and its loads a round.
+proc port_hold_misses {margin} {
+  set ports {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set ports [get_full_name [get_property $path startpoint]] 1
+  }
+  return [dict keys $ports]
+}
+
+set port_hold_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  set ports [port_hold_misses $hold_margin]
+  if {![llength $ports]} break
+  foreach port $ports {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $port \
+      -buffer_name port_hold_$port_hold_cells -net_name port_hold_${port_hold_cells}_net
+    incr port_hold_cells
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 607 "$port_hold_cells delay cells on input ports, [llength [port_hold_misses $hold_margin]] ports still under the hold margin"
 utl::info FLW 604 "[lift_stray_cells] repair buffers lifted into the band or moved over their channel"
 detailed_placement
 optimize_mirroring
