@@ -52,7 +52,7 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
 set mesh_pitch 50.0             ;# M9, where the bumps land
-set mesh_pitch_m8 25.0          ;# feeds the partitions' M5 straps every 25 um
+set mesh_pitch_m8 12.5          ;# feeds the partitions' M5 straps every 12.5 um
 set mesh_width 1.6
 set mesh_pair_gap 2.4
 set mesh_offset_m8 14.0         ;# puts one VDD and VSS pair inside the spine band

@@ -15,7 +15,8 @@ set cts_cluster_diameter 25
 # The tree builder gives the memories a tree of their own and delays the
 # register tree to match it, by six buffers or 240 ps at SS in the first
 # build. Their clock pins are taken off for the build and each is put on the
-# nearest leaf of the register tree of its own clock afterwards.
+# nearest leaf of the register tree of its own clock afterwards. A pin with
+# a clock gate of its own (the directory tables') stays on its gate.
 set block [ord::get_db_block]
 set memory_clocks {}
 foreach inst [$block getInsts] {
@@ -24,6 +25,7 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] == 2} continue
     lappend memory_clocks [list $iterm [$net getName]]
     $iterm disconnect
   }
