@@ -461,6 +461,16 @@ markers.
      - 184 LVS shorts; drc, routing and electrical fail; IR 12.3% VDD, 15.8% VSS; gatesim fails from seed 2 and all ones
      - core 66,717 um2, cells 8,929.5 um2
      - SIGNOFF FAIL, 18 checks passed; each failure in ``signoff/pending``
+   * - partition-ir-1
+     - ``wcb_partition``
+     - ``signoff run --only ir`` on partition-route-14 with feed points every 25 um on each strap (the top's M8 at half its pitch), from a copy of the configuration (signoff 1.6d, 35 minutes)
+     - not timed
+     - not timed
+     - not timed
+     - 2,369
+     - IR 3.34% VDD and 5.69% VSS at the first directory table (12.3% and 15.8% with 50 um feeds); beyond x = 30 um 6.0 mV (0.86%) on VDD and 9.2 mV (1.3%) on VSS
+     - as partition-route-14
+     - this table; the tables draw 4.7 mW each in sign-off's power run (Liberty clock power on every edge), the specification's IR budget 0.3 mW
 
 The picture ``img/partition_routed.png`` is the partition after its detailed
 route (partition-route-14, ``8_drt.odb``, no fill), and

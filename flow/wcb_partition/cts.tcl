@@ -114,7 +114,9 @@ utl::info FLW 605 "[split_channel_nets BUFx4_ASAP7_75t_R] buffers give nets into
 # Row registers stand in a line along their macros' pins, so one leaf can
 # run 200 um down a channel, with 0.3 ns of slew at its far end. Such a leaf
 # is cut into pieces no longer than the limit, and each piece after the first
-# gets a copy of the leaf buffer, driven from the net above the leaf.
+# gets a copy of the leaf buffer, driven from the net above the leaf. Leaves
+# of the row clock gates are left to the tree builder, since a piece there
+# hung a far buffer on a net near the root.
 set leaf_span_limit [ord::microns_to_dbu 30.0]
 set leaf_pieces 0
 foreach net [$block getNets] {
@@ -123,11 +125,16 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set leaf_buffer [$driver getInst]
   set sinks {}
+  set gates 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
+  if {$gates} continue
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -201,7 +208,10 @@ repair_timing -hold -hold_margin $hold_margin
 # INPUT PORT HOLD
 # repair_timing leaves a path that starts at an input port alone, and the
 # pin registers missed hold by up to 28 ps at FF after it. Each port that
-# still misses gets one delay cell between its pin and its loads a round.
+# still misses gets one delay cell a round, put beside its load, because a
+# delay cell at the pin driving the wire to a far register cost 160 ps. A
+# port whose setup slack is under the reserve gets none, since the cells are
+# about four times slower at SS than at FF.
 proc port_hold_misses {margin} {
   set ports {}
   foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
@@ -212,11 +222,17 @@ proc port_hold_misses {margin} {
 }
 
 set port_hold_cells 0
+set port_setup_reserve 60.0    ;# SS setup slack that a port keeps, a delay cell and a margin
 for {set round 0} {$round < 6} {incr round} {
   set ports [port_hold_misses $hold_margin]
   if {![llength $ports]} break
   foreach port $ports {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $port \
+    set setup_path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+    if {$setup_path eq "" || [get_property $setup_path slack] < $port_setup_reserve} continue
+    set net [$block findNet $port]
+    set load [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    lassign [$load getAvgXY] found x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $port -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name port_hold_$port_hold_cells -net_name port_hold_${port_hold_cells}_net
     incr port_hold_cells
   }
