@@ -81,11 +81,13 @@ set control_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# In the flow scan_en is timed from the clock edge against the functional
-# period, which is tighter than its shift budget, so the tree that repair
-# builds for it across the strip also meets shift.
+# In the flow scan_en gets the slack that it has in shift mode, where it
+# arrives 4.0 ns into the 10 ns period: at the functional period that is a
+# delay of 4000 - (10000 - 1176) = -4824 ps. Sign-off never times it at the
+# functional period (case analysis in both modes), and timed from the edge
+# it read -2.5 ns at partition 3's pin and held up repair.
 if {![info exists ::SIGNOFF_MODE]} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max [expr {4000 - (10000 - 1176)}] [get_ports scan_en]
 }
 
 # SCAN CHAINS
