@@ -307,9 +307,9 @@ where the chip's bumps land.
    * - M8
      - east-west
      - 1.6 um
-     - 50 um
-     - y = 14.54 + 50 k um
-     - y = 18.54 + 50 k um
+     - 12.5 um
+     - y = 14.54 + 12.5 k um
+     - y = 18.54 + 12.5 k um
    * - M9
      - north-south
      - 1.6 um
@@ -317,9 +317,14 @@ where the chip's bumps land.
      - x = 20.0 + 50 k um
      - x = 24.0 + 50 k um
 
-VDD and VSS stripes run in pairs 4 um apart, so that one pair (y = 264.54 and
-268.54 um) lies inside the band and feeds its rows through the band's M5
-straps. Stacked vias join M5 to M8 wherever an M8 stripe crosses an M5 strap,
+VDD and VSS stripes run in pairs 4 um apart. M8 has a quarter of the M9
+pitch because the partition's IR run is fed only where M8 lands on its
+0.12 um M5 straps, and the drop along a strap between two feeds grows with
+the square of their distance. With a 50 um pitch the partition's band
+dropped 1.6 to 2.1% away from the directory tables (partition-signoff-1),
+and 0.9% on VDD and 1.3% on VSS with 25 um (partition-ir-1), against the
+partition's 1%. The pairs that lie inside the band feed its rows through the
+band's M5 straps. Stacked vias join M5 to M8 wherever an M8 stripe crosses an M5 strap,
 both over the end zones and band and over the partitions, whose supply pins
 are their M5 straps. Every via array above M5 uses a cut pitch of 0.114 um,
 which meets the V6 and V7 spacing (45 nm) and the V8 spacing (57 nm).
@@ -327,13 +332,15 @@ which meets the V6 and V7 spacing (45 nm) and the V8 spacing (57 nm).
 The M8 stripes land on each partition's straps at the same heights in all
 eight placements, measured from the partition's origin:
 
-* VSS at y = 14.0, 64.0, 114.0, 164.0 and 214.0 um
-* VDD at y = 18.0, 68.0, 118.0, 168.0 and 218.0 um
+* VSS at y = 14.0 + 12.5 k um, 21 heights up to 264.0 um
+* VDD at y = 18.0 + 12.5 k um, 21 heights up to 268.0 um
 
 These are the feed points of the partition's own IR-drop run.
 
-The via stacks under the two stripe pairs over the spine cost 102 M6 tracks,
-which is in the count above.
+The via stacks under the M8 pairs over the spine block M6 tracks. At a 50 um
+pitch two pairs cost 102 tracks, which is in the count above. The 12.5 um
+pitch puts about four times as many pairs over the spine, and the count has
+not been taken again.
 
 Known limits
 ------------
