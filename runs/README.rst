@@ -471,9 +471,49 @@ markers.
      - IR 3.34% VDD and 5.69% VSS at the first directory table (12.3% and 15.8% with 50 um feeds); beyond x = 30 um 6.0 mV (0.86%) on VDD and 9.2 mV (1.3%) on VSS
      - as partition-route-14
      - this table; the tables draw 4.7 mW each in sign-off's power run (Liberty clock power on every edge), the specification's IR budget 0.3 mW
+   * - partition-route-15
+     - ``wcb_partition``
+     - e4a097a: read buses ORed by halves, memory clock buffers, leaves cut at 30 um, input-port delay cells at the pins, gated directory tables; placed -0.100, tree -0.127 (egr_credit through a delay cell at its pin, -0.127; a leaf piece on row 2's gate input)
+     - -0.205 (7_grt)
+     - -30.1
+     - not read
+     - 60
+     - stopped after three passes: 24,303, 7,659, 6,452 markers (route-14: 40,227, 24,549, 25,329)
+     - 51.8% after the tree
+     - this table
+   * - partition-route-16
+     - ``wcb_partition``
+     - 14ba81e: route-15's placement; port delay cells beside their loads and only with 60 ps of setup kept (75 cells, 316 ports still under the hold margin), gate leaves left whole; tree -0.103 (TNS -1.7)
+     - -0.142 (7_grt)
+     - -4.4
+     - not read
+     - 167
+     - six passes: 23,708, 6,705, 6,140, 1,909, 1,272, 1,148 markers in 56 minutes; 994 of them in the band at x = 35 to 50 um, y = 215 to 230 um, above the first channel's mouth (EOL keep-out 466, short 337)
+     - 51.8% after the tree
+     - this table; ``img/partition_routed.png``
+   * - top-place-15
+     - ``beckum_wcb``
+     - views of partition-route-16's tree; scan_en timed from the edge at the functional period
+     - -2.500 (5_dpl)
+     - -4,054.9
+     - not read
+     - not run
+     - not run
+     - 80.7%
+     - this table; every failing path is scan_en (2.9 ns across the strip to partition 3, against a 0.51 ns setup at the pin), which sign-off never times at that period, so 991c965 gives it the shift budget in the flow
+   * - top-place-16
+     - ``beckum_wcb``
+     - 991c965, views of partition-route-16's tree, M8 at 12.5 um; placed -0.080 (TNS -0.129), after the tree -0.005 (TNS -0.017) with hold +0.010 at FF
+     - -0.117 (7_grt)
+     - -9.9
+     - +0.002 at FF
+     - 0
+     - see top-route-3
+     - 80.8%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its detailed
-route (partition-route-14, ``8_drt.odb``, no fill), and
+route (partition-route-16, ``8_drt.odb``, no fill), and
 ``img/partition_channels.png`` the partition after its clock tree
 (partition-route-11), both drawn by ``scripts/layout_image.py``: macros dark blue,
 standard cells shaded by density, signal pins red along the north edge.
