@@ -191,7 +191,7 @@ top-tracks-bad: $(TOP)/3_pdn.odb
 
 # EARLY SIGN-OFF
 top-early: $(TOP)/1_synth.v
-	$(SIGNOFF) run signoff/beckum_wcb.toml --early $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/beckum_wcb.toml --early $(TOP)/1_synth.v --out build/signoff/early_top
 
 top-clean:
 	rm -rf $(TOP) $(PARTITION_VIEWS)

@@ -128,7 +128,7 @@ partition-check-bad: $(PARTITION)/5_dpl.odb
 	@echo "the floorplan check failed the damaged floorplan, as it must"
 
 partition-early: $(PARTITION_DB)
-	$(SIGNOFF) run signoff/wcb_partition.toml --early $(PARTITION_DB)
+	$(SIGNOFF) run signoff/wcb_partition.toml --early $(PARTITION_DB) --out build/signoff/early_partition
 
 ci-partition: partition-place partition-check partition-check-bad partition-early
 ci: ci-partition
