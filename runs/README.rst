@@ -511,6 +511,16 @@ markers.
      - see top-route-3
      - 80.8%
      - this table
+   * - partition-signoff-2
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --record``, whole, on partition-route-16's GDS (signoff 1.6d, 40 minutes, 5714621)
+     - -0.199 (SS, 330 endpoints)
+     - -12.65
+     - -0.084 at SS, -0.045 at FF
+     - 167
+     - 65 LVS shorts; drc, routing and electrical (419 slew pins at SS) fail; IR 0.62% VDD, 0.76% VSS (limit 1%); gatesim, structure, clocks and IR pass (they failed in partition-signoff-1)
+     - core 66,657 um2, cells 8,808.6 um2, 47,401 synthesized cells, 63.4 mW
+     - SIGNOFF FAIL, 18 checks passed and the five pending rows that now pass removed; figures in ``signoff.csv``, written by this run
 
 The picture ``img/partition_routed.png`` is the partition after its detailed
 route (partition-route-16, ``8_drt.odb``, no fill), and

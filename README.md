@@ -11,21 +11,23 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 
 ![The routed partition](runs/img/partition_routed.png)
 
-The partition after its detailed route (run partition-route-14, commit
-8107c12), drawn from its routed database without fill: macros dark blue,
+The partition after its detailed route (run partition-route-16, commit
+14ba81e), drawn from its routed database without fill: macros dark blue,
 standard cells shaded by density, signal pins red on the north edge. The row
 registers stand beside their macros' pins in the four channels, the
 directory tables at the west end of the north band, and the rest of the
 logic spreads over the band.
 
-The design is **not signed off**. The partition is routed and has a GDS, but
-its detailed route leaves 18,152 markers after six passes, nearly all in the
-north band's middle, where the four channels' read buses meet the page
-assembler (partition-route-14, `runs/partition_channels.rst`). Its route got
-there once each fakeram stands with its pins on M4 and M5 tracks: between
-tracks the router found no path to 57 of them (DRT-0255, partition-route-12).
-The top is placed, has its clock tree and a global route with no overflow
-(top-grt-2); its detailed route is bounded to two passes.
+The design is **not signed off**. The partition is routed and has a GDS. Its
+detailed route leaves 1,148 markers after six passes (18,152 before the
+page assembler ORed the channels' read buses by halves), 994 of them in one
+spot above the first channel's mouth (partition-route-16). Its whole
+sign-off run passes 18 checks, gate-level simulation, structure, clock slew
+and IR drop among them, and fails on that spot (routing, drc, 65 LVS
+shorts), on setup at SS (-0.199 ns), on input-port hold and on slew at 419
+pins (partition-signoff-2). The top, on views of that partition's clock
+tree, has a global route with no overflow that reads -0.117 ns at SS; its
+detailed route is bounded to two passes, and it has had no sign-off run.
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ The top is placed, has its clock tree and a global route with no overflow
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
 | line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
 | top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12 |
-| top after its clock tree, `func` | slack at least 0 | setup -0.054 ns at SS, hold +0.010 ns at FF (top-place-14); on the global route estimate -0.166 ns, hold 0.000 ns (top-grt-2, long wires moved to M6 and M7; -0.339 before) | 8107c12, 5195655 |
+| top after its clock tree, `func` | slack at least 0 | setup -0.005 ns at SS, hold +0.010 ns at FF (top-place-16); on the global route estimate -0.117 ns, hold +0.002 ns, no overflow (top-place-16) | 991c965 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.049 at density 0.60, -0.075 at 0.45 (a miss) | partition-route-8, 5cd4910; partition-route-11, 5e3d6a0 |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.060 ns (density 0.60), -0.106 ns (0.45) at SS; input-port hold at FF -0.034 ns in the stage report | partition-route-8 and -11 |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
@@ -44,9 +46,11 @@ The top is placed, has its clock tree and a global route with no overflow
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
 | SLVT share of cells | at most 28% | 0% (RVT only) | `make check-slvt` on the placed databases |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global and detailed route | no overflow, no marker | 2,369 overflow; 18,152 markers after six detailed-router passes, 17,607 of them in the band's middle | partition-route-14, 8107c12 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.485 ns at SS, hold -0.115 ns at SS and -0.057 ns at FF; top not run | partition's first whole sign-off run on partition-route-14, f582717 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 12.3% VDD, 15.8% VSS, at a directory table; top not run | same run |
+| partition global and detailed route | no overflow, no marker | 167 overflow; 1,148 markers after six detailed-router passes, 994 of them at x = 35 to 50 um in the band | partition-route-16, 14ba81e |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.199 ns at SS, -0.054 ns at TT; hold -0.084 ns at SS and -0.045 ns at FF (input ports); top not run | partition-signoff-2 on partition-route-16, 5714621 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.62% VDD, 0.76% VSS, fed at the top's M8 landing points every 12.5 um; top not run | same run |
+| partition clock slew at TT | at most 60 ps | passes (376 ps at 348 pins in partition-signoff-1) | same run |
+| partition power, workload at TT | none | 63.4 mW (macros 44.8 mW) | same run |
 | flat timing across both levels | met | run on placed databases only (fails) | `make flat-timing CHECK_INPUTS=placed` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
@@ -64,7 +68,8 @@ Closed:
   outside CI), each adopted rule switched off once to show its error.
 - RTL of both levels, a reference model and a self-checking testbench of
   twelve runs, passing signoff's bench, coverage and mutant checks at both
-  levels (partition 30 of 30 and 18 of 20 in control, top 27 of 30 and 19 of
+  levels, and gate-level simulation of the partition's netlists from
+  random starts and from all ones (partition 30 of 30 and 18 of 20 in control, top 27 of 30 and 19 of
   20; survivors analysed in `doc/testbench.rst`).
 - The partition's flow to GDS (`make partition-gds`), with the macros' pins
   on routing tracks.
@@ -78,23 +83,23 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's route is not clean: 18,152 router markers after six
-  passes, 17,607 of them in the north band's middle, where the four channel
-  read buses meet the page assembler; its global route overflows by 2,369
-  (partition-route-14, `runs/partition_channels.rst`). Its first whole
-  sign-off run fails drc, lvs (shorts), slack, electrical, clocks, structure
-  and gatesim (see `runs/README.rst`).
-- Gate-level simulation of the partition fails from a random start and from
-  all ones: the arbiter's credit assertion fires, so state that the reset
-  leaves alone reaches it. The RTL bench, which starts from zeros, does not
-  show it.
+- The partition's route is not clean: 1,148 router markers after six
+  passes, 994 of them in one spot of the band above the first channel's
+  mouth (x = 35 to 50 um, y = 215 to 230 um); its whole sign-off run fails
+  routing, drc, lvs (65 shorts) and electrical there and on long repair
+  wires (partition-signoff-2).
+- Partition timing: no repair follows its global route, and sign-off reads
+  setup -0.199 ns at SS and output setup -0.110 ns. Its input ports miss
+  hold at every corner (-0.084 ns at SS), because the pin registers are
+  clocked after the mean arrival from which the port budgets count.
+- The tree stage's port delay cells also went on `scan_en` and `scan_in`
+  (a TT setup miss on `scan_in[1]`); they should skip the scan ports.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- Partition timing: no repair follows its global route, and sign-off reads
-  setup -0.485 ns at SS; its input ports miss hold at every corner.
-- The top's detailed route has not finished, so it has no GDS and no whole
-  sign-off run; its routed estimate misses setup by 0.166 ns (top-grt-2).
-- Flat timing, IR per level and the port budgets have run only on placed
+- The top's detailed route has not finished on the new partition, so it has
+  no GDS and no whole sign-off run; its views are of the partition's clock
+  tree, not of its routed database.
+- Flat timing, the IR sum and the port budgets have run only on placed
   databases or hand-made inputs.
 
 ## Building and testing
