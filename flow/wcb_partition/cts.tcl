@@ -211,12 +211,17 @@ repair_timing -hold -hold_margin $hold_margin
 # still misses gets one delay cell a round, put beside its load, because a
 # delay cell at the pin driving the wire to a far register cost 160 ps. A
 # port whose setup slack is under the reserve gets none, since the cells are
-# about four times slower at SS than at FF.
+# about four times slower at SS than at FF. The scan ports get none: the
+# flow gives them their shift budget, so they took cells that broke their
+# functional setup at sign-off (scan_in[1] -0.054 ns at TT, partition-signoff-2).
 proc port_hold_misses {margin} {
   set ports {}
   foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
-    dict set ports [get_full_name [get_property $path startpoint]] 1
+    set port [get_full_name [get_property $path startpoint]]
+    if {![string match scan* $port]} {
+      dict set ports $port 1
+    }
   }
   return [dict keys $ports]
 }

@@ -93,7 +93,8 @@ Open, listed in `signoff/pending` with their figures:
   hold at every corner (-0.084 ns at SS), because the pin registers are
   clocked after the mean arrival from which the port budgets count.
 - The tree stage's port delay cells also went on `scan_en` and `scan_in`
-  (a TT setup miss on `scan_in[1]`); they should skip the scan ports.
+  in partition-route-16 (a TT setup miss on `scan_in[1]`). The stage now
+  skips the scan ports, which no run has tried yet.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top's detailed route has not finished on the new partition, so it has
