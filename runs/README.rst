@@ -521,6 +521,16 @@ markers.
      - 65 LVS shorts; drc, routing and electrical (419 slew pins at SS) fail; IR 0.62% VDD, 0.76% VSS (limit 1%); gatesim, structure, clocks and IR pass (they failed in partition-signoff-1)
      - core 66,657 um2, cells 8,808.6 um2, 47,401 synthesized cells, 63.4 mW
      - SIGNOFF FAIL, 18 checks passed and the five pending rows that now pass removed; figures in ``signoff.csv``, written by this run
+   * - top-route-3
+     - ``beckum_wcb``
+     - detailed route of top-place-16 bounded at two passes (``-droute_end_iter 1``), beside the partition's sign-off run
+     - -0.117 (7_grt)
+     - -9.9
+     - +0.002 at FF
+     - 0
+     - 14,882 after the first pass, 1,659 after the second (top-route-2: 8,160 and 1,282)
+     - 80.8%
+     - this table; no final stage, GDS or sign-off run followed in this session
 
 The picture ``img/partition_routed.png`` is the partition after its detailed
 route (partition-route-16, ``8_drt.odb``, no fill), and

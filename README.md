@@ -27,7 +27,8 @@ and IR drop among them, and fails on that spot (routing, drc, 65 LVS
 shorts), on setup at SS (-0.199 ns), on input-port hold and on slew at 419
 pins (partition-signoff-2). The top, on views of that partition's clock
 tree, has a global route with no overflow that reads -0.117 ns at SS; its
-detailed route is bounded to two passes, and it has had no sign-off run.
+detailed route, bounded to two passes, leaves 1,659 markers (top-route-3),
+and it has had no sign-off run.
 
 ## Targets and results
 
@@ -115,9 +116,9 @@ gates (an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply stops it), the floorplan check and its
 damaged case, and `signoff run --early` on the placed partition and on the
 top's synthesized netlist. A dry run of `.ci/run` on a fresh clone, with an
-empty HOME and only the tool paths in its environment, passed in 3,415 s (57
-minutes, commit fc6b633, with a partition route running beside it), over the
-20-minute aim: the top's mutant run takes 15 minutes and the partition's
+empty HOME and only the tool paths in its environment, passed in 3,265 s (54
+minutes, commit e882734, with the top's detailed route running beside it),
+over the 20-minute aim: the top's mutant run takes 15 minutes and the partition's
 repair at detailed placement about 14.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
