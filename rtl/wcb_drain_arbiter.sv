@@ -76,7 +76,11 @@ module wcb_drain_arbiter
   logic [8:0]                 remaining;
   logic [3:0]                 free_places;
   logic [PARTITIONS-1:0][1:0] queue_count;
-  logic [1:0]                 queue_sectors [PARTITIONS][QUEUE_DEPTH];
+  // Sector counts of each partition's two queued pages: the oldest (head)
+  // and the one behind it (next). Two packed vectors rather than one
+  // unpacked array, so that every tool names their bits alike.
+  logic [PARTITIONS-1:0][1:0] queue_head_sectors;
+  logic [PARTITIONS-1:0][1:0] queue_next_sectors;
   logic [PARTITIONS-1:0][1:0] tails_owed;
   logic                       page_active;
   logic                       tails_clear;
@@ -152,7 +156,7 @@ module wcb_drain_arbiter
       if (target[p])
         target_index = target_index | 3'(p);
       if (choice[p])
-        choice_sectors = choice_sectors | queue_sectors[p][0];
+        choice_sectors = choice_sectors | queue_head_sectors[p];
     end
   end
 
@@ -200,10 +204,17 @@ module wcb_drain_arbiter
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
+      // A page that becomes ready joins the queue at its first free place,
+      // counted after this cycle's pop; that write takes precedence over the
+      // pop's move into the head.
       if (page_pop[p])
-        queue_sectors[p][0] <= queue_sectors[p][1];
-      if (ready_seen[p])
-        queue_sectors[p][1'(queue_count[p] - 2'(page_pop[p]))] <= sectors_seen[p];
+        queue_head_sectors[p] <= queue_next_sectors[p];
+      if (ready_seen[p]) begin
+        if (1'(queue_count[p] - 2'(page_pop[p])) == 1'b0)
+          queue_head_sectors[p] <= sectors_seen[p];
+        else
+          queue_next_sectors[p] <= sectors_seen[p];
+      end
     end
   end
 

@@ -39,7 +39,19 @@ sdc = ["constraints/beckum_wcb.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are inserted into the partitions' chains after synthesis"
+reason = "the top's scan flops are inserted into the partitions' chains after synthesis, and the stitch joins each partition's scan inputs to the chain before it"
+
+# STRUCTURE
+# Bits that the interface specification leaves out of every field.
+[[allow]]
+what = "constant_output"
+names = ["out_desc[52]", "out_desc[53]", "out_desc[54]", "out_desc[55]", "out_desc[56]", "out_desc[57]", "out_desc[58]", "out_desc[59]", "out_desc[60]", "out_desc[61]", "out_desc[62]", "out_desc[63]"]
+reason = "out_desc[63:52] are zero by the interface specification (Egress descriptor)"
+
+[[allow]]
+what = "unread_input"
+names = ["in_desc[46]", "in_desc[47]", "in_desc[48]", "in_desc[49]", "in_desc[50]", "in_desc[51]", "in_desc[52]", "in_desc[53]", "in_desc[54]", "in_desc[55]", "in_desc[56]", "in_desc[57]", "in_desc[58]", "in_desc[59]", "in_desc[60]", "in_desc[61]"]
+reason = "in_desc[61:46] are ignored by the interface specification (Ingress descriptor)"
 
 # COVERAGE
 [[coverage.exclude]]
