@@ -1,5 +1,8 @@
 include = "signoff/beckum_wcb.limits.toml"
 design = "designs/beckum_wcb.json"
+# The strip is about 0.63 mm2 with 208 macros under it; the layout checks of
+# its first whole run had not ended after 80 minutes.
+patience = 4
 
 [files]
 synth = "build/beckum_wcb/1_synth.v"
