@@ -80,3 +80,15 @@ if {$mode eq "flow"} {
   set_input_delay -max $shift_budget {*}$outside [get_ports {scan_en scan_in[*]}]
   set_output_delay -max $shift_budget {*}$outside [get_ports {scan_out[*]}]
 }
+
+# SCAN INPUTS IN FUNCTIONAL MODE
+# With scan_en at 0, every scan_in port reaches only the SI pin of its
+# chain's first scan flop, whose SE comes from scan_en through buffers, and a
+# scan flop's next state does not depend on SI while SE is 0 (its Liberty
+# function). make check-scan-func proves the three on the routed partition.
+# The port's functional budget would otherwise hold the chain's first link,
+# which hold repair lengthens for shift, to 200 ps (partition-signoff-3:
+# -0.154 ns at SS on all eight).
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+}

@@ -6,7 +6,7 @@ to the project are covered by our own scripts: the partition's utilization,
 the plain channels between placements, the SLVT share, one pin order for the
 eight placements, the IR drop of both levels added up for each placement,
 flat timing across both levels and the partition's port budgets in flat
-timing.
+timing. One more proves what a timing exception of the partition rests on.
 
 Each check is a make target. It prints a ``PASS`` line with its figures, or a
 ``FAIL`` line for each miss and exits non-zero. A missing or unreadable
@@ -57,6 +57,14 @@ its input and must see the check fail on that damage.
        ``func`` at SS
      - as ``flat-timing``
      - ``flat_timing_report.py``
+   * - ``check-scan-func``
+     - the proof under the partition's functional false path from
+       ``scan_in``: each port reaches only SI pins of scan flops, each such
+       flop's SE comes from ``scan_en`` through buffers and an even number
+       of inverters, and the flop's Liberty next state ignores SI with SE
+       at 0
+     - ``PARTITION_ODB``, the kit's SS sequential Liberty (RVT and LVT)
+     - ``check_scan_func.tcl``
 
 ``make checks`` runs them all and ``make checks-bad`` runs every damaged
 case. The scripts are in ``scripts/`` and the damaged cases in

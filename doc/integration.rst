@@ -214,5 +214,10 @@ output drives 10 fF. The ``shift`` period is 10 ns.
 input besides ``clk`` that reaches logic without a pin register, because it
 drives the scan enables of every flop and the test enables of the row clock
 gates. The scan ports (``scan_in``, ``scan_out``) carry the same budgets as
-the functional ports in ``func``, so each chain starts and ends at the flops
-nearest its pins.
+the functional ports, and each chain starts and ends at the flops nearest
+its pins. In ``func`` the partition's SDC sets a false path from
+``scan_in``: with ``scan_en`` at 0 a scan input has no functional reader,
+which ``make check-scan-func`` proves on the routed partition (each
+``scan_in`` reaches only the SI pin of its chain's first flop, whose SE comes
+from ``scan_en``, and the flop ignores SI while SE is 0). The top's shift
+timing of the chain links between partitions is unchanged.

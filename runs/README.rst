@@ -583,12 +583,12 @@ markers.
      - SIGNOFF FAIL, 21 checks passed; figures in ``signoff.csv``, written by this run
    * - top-signoff-1
      - ``beckum_wcb``
-     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-4's GDS, with views, GDS and netlist of partition-route-18 (started at 036ed94's parent, still running at this commit)
+     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-4's GDS, with views, GDS and netlist of partition-route-18 (started at 036ed94's parent; stopped with the session in its layout checks, about 80 minutes in, so no layout figure)
      - -0.109 in the flow's final stage (extracted)
      - -19.83
      - -0.028 in the flow's final stage
      - 0
-     - at this commit: bench, coverage, gatesim, design, size pass; structure (12 constant outputs, 16 unread inputs), equiv and rtl (41 partition scan inputs; 6 arbiter registers in rtl) fail; the layout checks had not ended
+     - bench, coverage, gatesim, design, size pass; structure (12 constant outputs, 16 unread inputs), equiv and rtl (41 partition scan inputs; 6 arbiter registers in rtl) fail; the layout checks did not end
      - 80.8%
      - this table
 

@@ -46,11 +46,13 @@ CHECK_OPENROAD = $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
 	check-utilization check-utilization-bad check-channels check-channels-bad \
 	check-slvt check-slvt-bad check-pin-order check-pin-order-bad \
 	check-ir-sum check-ir-sum-bad flat-timing flat-timing-bad \
-	check-port-budgets check-port-budgets-bad flat-bad-session
+	check-port-budgets check-port-budgets-bad flat-bad-session \
+	check-scan-func check-scan-func-bad
 
-checks: check-utilization check-channels check-slvt check-pin-order check-ir-sum flat-timing check-port-budgets
+checks: check-utilization check-channels check-slvt check-pin-order check-ir-sum flat-timing check-port-budgets \
+	check-scan-func
 checks-bad: check-utilization-bad check-channels-bad check-slvt-bad check-pin-order-bad check-ir-sum-bad \
-	flat-timing-bad check-port-budgets-bad
+	flat-timing-bad check-port-budgets-bad check-scan-func-bad
 
 # PLACED INPUTS
 check-inputs-placed:
@@ -112,6 +114,26 @@ check-slvt-bad:
 	  grep -q "^FAIL slvt block" $(CHECK_BAD)/slvt_check.log || \
 	  { echo "the SLVT check missed the partition or the block"; exit 1; }
 	@echo "the SLVT check failed the damaged netlist, as it must"
+
+# SCAN INPUTS IN FUNCTIONAL MODE
+# Proves what the partition's functional false path from scan_in rests on.
+SCAN_FUNC_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+check-scan-func:
+	DB=$(PARTITION_ODB) LIBERTY_FILES="$(SCAN_FUNC_LIBERTY)" $(CHECK_OPENROAD) scripts/check_scan_func.tcl
+
+# scan_in[3] is made to drive the D pin of data_q[16]_reg: the check must
+# name that pin.
+check-scan-func-bad:
+	@mkdir -p $(CHECK_BAD)
+	@if DB=$(PARTITION_ODB) LIBERTY_FILES="$(SCAN_FUNC_LIBERTY)" DAMAGE=tests/cases/scan_func_damage.tcl \
+	    $(CHECK_OPENROAD) scripts/check_scan_func.tcl > $(CHECK_BAD)/scan_func.log 2>&1; then \
+	  echo "the scan input check passed scan_in[3] into a D pin"; exit 1; \
+	fi
+	@grep "^FAIL scan-func" $(CHECK_BAD)/scan_func.log
+	@grep -qF 'FAIL scan-func: scan_in[3] reaches data_q\[16\]_reg/D' $(CHECK_BAD)/scan_func.log || \
+	  { echo "the scan input check failed for another reason"; exit 1; }
+	@echo "the scan input check failed the damaged database, as it must"
 
 # PIN ORDER
 check-pin-order:
