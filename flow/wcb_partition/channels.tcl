@@ -90,6 +90,27 @@ proc reached_channels {inst} {
   return $reached
 }
 
+# Once the clock tree is built, a register or clock gate stays where the
+# tree found it: in partition-route-18 the global-route stage moved
+# row_write_select[5]_reg 45 um east over its channel, away from its leaf
+# buffer, and sign-off read 81 ps of clock slew at its pin against 60
+# (partition-signoff-3).
+proc clock_sink_on_tree {inst} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc lift_stray_cells {} {
   global channel_block column_top channel_west channel_east
   set lift_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
@@ -102,6 +123,7 @@ proc lift_stray_cells {} {
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     if {[row_cell $inst]} continue
+    if {[clock_sink_on_tree $inst]} continue
     lassign [$inst getLocation] x y
     set home [channel_of $x $y]
     if {$home eq ""} {

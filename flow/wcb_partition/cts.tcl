@@ -205,6 +205,18 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
+# INPUT PORT BUFFERS
+# Sign-off wants a buffer or pad behind every digital port, and found 207
+# inputs that met logic or a register directly (cfg_flush, cfg_inject and
+# on; partition-signoff-3); the inputs that passed had a hold delay cell of
+# this stage. Every input now gets a BUFx2 at its pin, ahead of the hold
+# delay cells below, which then go between the pin and that buffer.
+# buffer_ports leaves out the clock.
+set port_buffers_before [llength [get_cells -quiet input*]]
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+utl::info FLW 609 "[expr {[llength [get_cells -quiet input*]] - $port_buffers_before}] input ports buffered at their pins"
+estimate_parasitics -placement
+
 # INPUT PORT HOLD
 # repair_timing leaves a path that starts at an input port alone, and the
 # pin registers missed hold by up to 28 ps at FF after it. Each port that
@@ -246,7 +258,7 @@ for {set round 0} {$round < 6} {incr round} {
 utl::info FLW 607 "$port_hold_cells delay cells on input ports, [llength [port_hold_misses $hold_margin]] ports still under the hold margin"
 utl::info FLW 604 "[lift_stray_cells] repair buffers lifted into the band or moved over their channel"
 source [file join [file dirname [info script]] spread.tcl]
-lassign [pad_crowded_cells $crowding_limit $crowding_bin $macro_halo $crowding_pad_limit] bins cells
+lassign [pad_crowded_cells $crowding_limit $crowding_bin $macro_halo $crowding_pad_limit $crowding_pins] bins cells
 utl::info FLW 608 "$cells cells in $bins crowded bins padded before legalization"
 detailed_placement
 optimize_mirroring

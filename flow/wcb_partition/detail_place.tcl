@@ -22,7 +22,7 @@ repair_design
 # band first.
 utl::info FLW 242 "[lift_stray_cells] buffers lifted into the band or moved over their channel"
 source [file join [file dirname [info script]] spread.tcl]
-lassign [pad_crowded_cells $crowding_limit $crowding_bin $macro_halo $crowding_pad_limit] bins cells
+lassign [pad_crowded_cells $crowding_limit $crowding_bin $macro_halo $crowding_pad_limit $crowding_pins] bins cells
 utl::info FLW 244 "$cells cells in $bins crowded bins padded before legalization"
 detailed_placement
 optimize_mirroring

@@ -14,11 +14,22 @@
 # On partition-route-16's tree stage, a limit of 0.50 and 6 sites took the
 # densest bin of the band from 95% to 65% and the worst in the band to 69%,
 # for 3% more wire length; the stages use 0.55.
+# Area is not the whole of it. On partition-route-18 the padded band held
+# 8 to 10 signal pins a square micron in most 5 um bins, and 14 to 21 in the
+# bins of the ingress cluster above the first channel (the write-bus
+# registers, the injection decode and the ECC encoders: XNOR2 and AND3
+# gates), which stood at 60% of their area; the detailed router left 369 of
+# its 1,218 markers in the 25 um2 bin with 521 pins, and about 1,000 in the
+# six bins over 12 a square micron. A bin is therefore also crowded when
+# its signal pins exceed crowding_pins a square micron of free area, and
+# its cells are padded to bring whichever of the two is further over its
+# limit down to it.
 set crowding_limit 0.55
+set crowding_pins 12.0
 set crowding_bin 5.0
 set crowding_pad_limit 6
 
-proc pad_crowded_cells {limit bin_microns halo_microns {max_sites 4}} {
+proc pad_crowded_cells {limit bin_microns halo_microns {max_sites 4} {pin_limit 0}} {
   set block [ord::get_db_block]
   set bin [ord::microns_to_dbu $bin_microns]
   set halo [ord::microns_to_dbu $halo_microns]
@@ -62,6 +73,7 @@ proc pad_crowded_cells {limit bin_microns halo_microns {max_sites 4}} {
 
   # Cell area of each bin, fixed cells such as taps included.
   array set used {}
+  array set pins {}
   array set movable {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -74,6 +86,15 @@ proc pad_crowded_cells {limit bin_microns halo_microns {max_sites 4}} {
       set used($key) 0.0
     }
     set used($key) [expr {$used($key) + double([$master getWidth]) * [$master getHeight]}]
+    if {![info exists pins($key)]} {
+      set pins($key) 0
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        incr pins($key)
+      }
+    }
     if {[$master getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
       lappend movable($key) $inst
     }
@@ -84,9 +105,14 @@ proc pad_crowded_cells {limit bin_microns halo_microns {max_sites 4}} {
   foreach key [array names used] {
     if {![info exists free($key)] || $free($key) <= 0 || ![info exists movable($key)]} continue
     set utilization [expr {$used($key) / $free($key)}]
-    if {$utilization <= $limit} continue
-    incr bins
     set growth [expr {$utilization / $limit - 1.0}]
+    if {$pin_limit > 0} {
+      set dbu [$block getDbUnitsPerMicron]
+      set density [expr {$pins($key) / ($free($key) / double($dbu) / $dbu)}]
+      set growth [expr {max($growth, $density / $pin_limit - 1.0)}]
+    }
+    if {$growth <= 0} continue
+    incr bins
     foreach inst $movable($key) {
       set width_sites [expr {[[$inst getMaster] getWidth] / $site_width}]
       set pad [expr {min($max_sites, max(1, int(ceil($width_sites * $growth / 2.0))))}]

@@ -1,0 +1,133 @@
+Partition routing spot: pin crowding over the first channel
+============================================================
+
+What partition-route-18 left
+----------------------------
+
+Read from partition-route-18's reports and databases (``8_drt_drc.rpt``,
+``7_grt_congestion.rpt``, ``8_eco.odb``) with small OpenROAD and Python
+scripts in this session.
+
+- The detailed router's last pass left 1,218 markers. 369 of them fall in
+  the 5 um bin at x = 40 to 45 um, y = 230 to 235 um; 206, 201, 138 and 77
+  in the four bins around it (x = 35 to 50 um, y = 225 to 235 um). Most are
+  end-of-line keep-out, shorts and spacing on M2, M3 and M4 (151, 138 and
+  133 end-of-line keep-out markers on M4, M2 and M3 in that spot, 119 and
+  112 shorts on M3 and M2), and cut spacing on V3.
+- The spot lies 8 to 18 um above the top of the macro columns (214.7 um),
+  over the first channel's mouth, and under the ingress data pins
+  (``ing_data`` at x = 13 to 61 um on the north edge). It is not at the
+  mouth itself: the buffers that split nets for each channel stand 1 um
+  above the columns, below the spot.
+- The global router saw 155 overflowing gcells, 119 of them clock leaf
+  nets over the gaps between stacked macros (capacity 0), and about 20
+  in the spot (horizontal, capacity 17, usage 18).
+- Cells in the spot (x = 35 to 50 um, y = 220 to 240 um, 300 um2): 1,392,
+  among them 302 long-wire repeaters, 239 XNOR2x2 and 228 AND3x1 gates
+  (the injection mask decode and the ECC encoders of the write stage), 90
+  write-bus registers, 72 hold buffers. The nets named most often in the
+  spot's markers are the write-bus nets (``row_write_data``), the decode's
+  internal nets and the two injection decode trees (``fanout_tree_9``,
+  ``fanout_tree_10``).
+- Signal pins per 5 um bin of the band near the spot, from ``8_eco.odb``:
+  200 to 250 in most bins (8 to 10 a square micron), 345 to 521 in the
+  spot's bins (14 to 21 a square micron). The bins' cell area stood at
+  about 60% after the area-based padding of partition-route-18, which had
+  taken the worst bin down from 95% without moving the markers.
+
+Cause, as read
+--------------
+The markers follow the pin density, not the cell area: the write stage
+packs many small gates with three pins each and many local nets into the
+spot, and the global router's share of M2 and M3 (75% and 90% of their
+tracks) is far more than is left there once pin access and the local nets
+take theirs, so its guides crowd the spot with through-routes that the
+detailed router cannot place.
+
+Changes for partition-route-19
+------------------------------
+- The padding before each legalization (detailed placement and the tree
+  stage) also counts signal pins: a 5 um bin whose pins exceed 12 a square
+  micron of free area is padded as far as the pins ask, like a bin over
+  55% of its area. At detailed placement this padded 11,583 cells in 177
+  bins (8,802 in 144 on partition-route-18), at the tree stage 18,308 in
+  248 (13,398 in 193).
+- Every input port gets a BUFx2 at its pin in the tree stage, ahead of the
+  hold delay cells (sign-off's port_buffers item: 207 inputs met logic
+  directly on partition-route-18). 316 were added.
+- Once the tree is built, the stages no longer move registers and clock
+  gates over their channel: partition-route-18's global-route stage had moved
+  ``row_write_select[5]_reg`` 45 um from its leaf buffer (its clock slew of
+  81 ps at TT in partition-signoff-3).
+
+partition-route-19 starts from partition-route-18's global placement, so the
+RTL, synthesis, floorplan and chains are the same.
+
+A first global route with half of M2 and M3 held back in the 113 bins over
+12 pins a square micron (set_global_routing_region_adjustment) was stopped:
+the router then counted 17.9 million M2 resources against 1.1 million
+without it, reported 1,730 overflowing gcells against 216, and the estimate
+before repair read -0.533 ns against -0.201 ns. The call does not do here
+what its name says, and it was taken out; the global route runs as on
+partition-route-18.
+
+partition-route-19 through global route
+---------------------------------------
+- Detailed placement: -0.042 ns at SS (partition-route-18: -0.044 ns).
+- Tree stage: -0.045 ns, TNS -0.386 ns (-0.012 and -0.170 ns): the worst
+  paths are inputs through the new pin buffers (``egr_credit`` to
+  ``credit_q_reg``, a BUFx2 driving 14.6 fF, and ``ing_data`` into
+  ``data_q``). No hold delay cell could be added on an input (117 on
+  partition-route-18): none kept the 60 ps of setup slack that one asks.
+- Global route before repair: -0.193 ns, hold -0.048 ns (-0.201 and
+  -0.071 ns), 209 overflowing gcells (216); after repair -0.060 ns on two
+  endpoints (ECC decode check registers, TNS -0.091 ns), hold -0.056 ns
+  (-0.003 and -0.063 ns), 148 overflowing gcells (162).
+
+partition-route-19 detailed route and ECO
+-----------------------------------------
+Markers after each of the six passes, and in the spot (x = 25 to 55 um,
+y = 210 to 245 um), against partition-route-18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - route-18
+     - route-18 in the spot
+     - route-19
+     - route-19 in the spot
+   * - 0
+     - 27,845
+     - 
+     - 27,613
+     - 
+   * - 1
+     - 7,663
+     - 2,100
+     - 7,369
+     - 1,884
+   * - 2
+     - 6,694
+     - 2,399
+     - 6,730
+     - 2,071
+   * - 3
+     - 2,103
+     - 1,480
+     - 1,762
+     - 1,203
+   * - 4
+     - 1,645
+     - 1,277
+     - 891
+     - 728
+   * - 5
+     - 1,218
+     - 1,015
+     - 612
+     - 509
+
+The spot still holds most of the markers, at half the count. The ECO stage
+read -0.096 ns (TNS -0.93 ns) and hold -0.063 ns on the extracted layout and
+swapped 420 cells to LVT, after which setup read +0.005 ns.
