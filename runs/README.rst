@@ -561,6 +561,16 @@ markers.
      - six passes: 27,845, 7,663, 6,694, 2,103, 1,645, 1,218 markers; about 1,015 of them at x = 30 to 50 um, y = 220 to 240 um, where 425 of pass 3's markers there touched ``row_write_data`` nets
      - 51.9%
      - this table, ``partition_eco.rst``; ``img/partition_routed.png``
+   * - partition-route-19
+     - ``wcb_partition``
+     - e92d54f's flow (run from a worktree at ead56a0 with those changes) from partition-route-18's global placement: padding by area and by signal pins (11,583 cells in 177 bins at 5_dpl, 18,308 in 248 at the tree stage), a BUFx2 at each of 316 input pins, no clock sink moved after the tree; placed -0.042, tree -0.045 (TNS -0.386, no port delay cell fitted), global route -0.193 before repair and -0.060 after (two endpoints, TNS -0.091), hold -0.056; 420 cells swapped to LVT
+     - +0.005 (extracted, SS, after the swaps; -0.096 before them)
+     - 0.000 (-0.93 before the swaps)
+     - -0.063 (extracted, input ports)
+     - 148
+     - six passes: 27,613, 7,369, 6,730, 1,762, 891, 612 markers; 509 in the spot at x = 25 to 55 um, y = 210 to 245 um (1,015 on route-18)
+     - 51.9%
+     - ``partition_crowding.rst``
    * - top-route-4
      - ``beckum_wcb``
      - b7f69ce to ff29bb2 on views of partition-route-16's routed database (``9_final``): placed -0.079, tree -0.049 with hold -0.008, global route -0.093 (TNS -7.54) with hold -0.001 and no overflow; swaps of 4,509 cells to LVT on the extracted layout
@@ -569,6 +579,16 @@ markers.
      - -0.028 (extracted, final stage)
      - 0
      - five passes at 8 threads: 14,717, 1,698, 769, 19, 6 markers in 78 minutes
+     - 80.8%
+     - this table
+   * - top-route-5
+     - ``beckum_wcb``
+     - ead56a0 (arbiter queue as packed vectors) on views of partition-route-18's routed database, rebuilt from synthesis: placed -0.064 (TNS -0.228), tree -0.028 with hold +0.005, global route -0.068 (TNS -6.89) with hold +0.002 and no overflow; the ECO read -0.256 (TNS -55.8) on the extracted layout and swapped 6,861 cells to LVT in two rounds
+     - -0.023 (extracted, final stage)
+     - -0.061
+     - -0.020 (extracted, final stage)
+     - 0
+     - five passes at 8 threads: 16,268, 1,943, 815, 23, 3 markers in 75 minutes
      - 80.8%
      - this table
    * - partition-signoff-3
