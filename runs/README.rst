@@ -600,6 +600,16 @@ markers.
      - 162
      - 79 LVS shorts and 6 database wires missing from the GDS; drc, routing and electrical (186 slew pins at SS, 207 ports with no buffer) fail; clock slew 81 ps at one pin (fails, passed in signoff-2); IR 0.50% VDD, 0.82% VSS
      - core 66,657 um2, cells 8,882 um2, 63.5 mW
+     - SIGNOFF FAIL, 21 checks passed; its figures were in ``signoff.csv`` until partition-signoff-4
+   * - partition-signoff-4
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --record -j 6``, whole, on partition-route-19's GDS, from the worktree with deff969's SDC and sign-off files (signoff 1.6d, 57 minutes)
+     - -0.013 (SS, output scan_out[7]; every register path and every other port met)
+     - -0.013
+     - -0.064 at SS, -0.043 at TT, -0.032 at FF (316 to 399 input-port endpoints)
+     - 148
+     - 58 LVS shorts and 9 database wires missing from the GDS; drc (M2 and M3 corner spacing 584 and 2,965, V1 enclosure 20,353), routing (160 shorts) and electrical (226 slew pins at SS, 8 scan_out ports with no buffer) open; clock slew 48.75 ps at TT (passes; the check fails only on its stale pending row); IR 0.48% VDD, 0.79% VSS
+     - core 66,657 um2, cells 8,903 um2, 63.7 mW
      - SIGNOFF FAIL, 21 checks passed; figures in ``signoff.csv``, written by this run
    * - top-signoff-1
      - ``beckum_wcb``
