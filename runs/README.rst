@@ -621,6 +621,16 @@ markers.
      - bench, coverage, gatesim, design, size pass; structure (12 constant outputs, 16 unread inputs), equiv and rtl (41 partition scan inputs; 6 arbiter registers in rtl) fail; the layout checks did not end
      - 80.8%
      - this table
+   * - top-signoff-2
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS, with views, GDS and netlist of partition-route-18 (90df4b4, patience 4); stopped by the kernel's out-of-memory killer 46 minutes in, during its layout checks (the check's Python process held 18.6 GB while partition-signoff-4 and a CI dry run ran beside it)
+     - -0.023 in the flow's final stage (extracted)
+     - -0.061
+     - -0.020 in the flow's final stage
+     - 0
+     - structure passes (the descriptor bits listed with the interface's reasons); rtl fails only on the 41 partition scan inputs (every register matches, the arbiter's included); equiv the same 41; design, size, bench, coverage, gatesim and mutants pass; no layout figure
+     - 80.8%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its detailed
 route (partition-route-18, ``8_drt.odb``, no fill), and

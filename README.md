@@ -11,26 +11,33 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 
 ![The routed partition](runs/img/partition_routed.png)
 
-The partition after its detailed route (run partition-route-18, commits
-d8d77a0 to ff29bb2), drawn from its routed database without fill: macros
+The partition after its detailed route (run partition-route-19, the flow of
+e92d54f), drawn from its routed database without fill: macros
 dark blue, standard cells shaded by density, signal pins red on the north
 edge. The row registers stand beside their macros' pins in the four
 channels, the directory tables at the west end of the north band, the
 output registers under their pins, and the rest of the logic spreads over
 the band.
 
-The design is **not signed off**. The partition is routed and has a GDS.
-Since this round its flow repairs on the global route and swaps
-failing-path cells to LVT on the extracted layout, and every
-register-to-register path meets setup at SS; its whole sign-off run
-(partition-signoff-3) passes 21 checks and fails on eight `scan_in` paths
-(-0.154 ns at SS), on input-port hold (-0.087 ns at SS), on one clock slew
-pin, on slew at 186 pins, and on one routing spot above the first channel's
-mouth that carries the routing, drc and LVS failures (1,218 router
-markers). The top routes to 6 markers (top-route-4) but its final stage
-reads -0.109 ns at SS, because its ECO worked on a clock trunk without wire
-parasitics (fixed, not run again); its first whole sign-off run fails
-structure, equivalence and RTL checks among others (top-signoff-1).
+The design is **not signed off**. Both levels are routed and have a GDS.
+The partition's flow now pads crowded spots by signal pins as well as by
+area, buffers every input pin and keeps clock sinks where the tree found
+them; its whole sign-off run (partition-signoff-4, on partition-route-19)
+passes 21 checks, and every register path and every port but `scan_out[7]`
+(-0.013 ns at SS) meets setup. It fails on input-port hold (-0.064 ns at
+SS, -0.032 ns at FF), on slew at 226 pins, and on one routing spot above the
+first channel's mouth, under the ingress pins, which holds most of the
+routing, drc and LVS failures (612 router markers, half of route-18's; 58
+LVS shorts); the deck's corner-spacing and V1-enclosure counts did not fall
+with them. The top (top-route-5, on partition-route-18's views) routes to 3
+markers with no overflow and reads -0.023 ns at SS and hold -0.020 ns in its
+final stage, after 6,861 post-route LVT swaps. Its structure check now
+passes, and its RTL comparison fails only on the partitions' scan inputs
+that the top's stitch rewires, which the command cannot be told of (a
+`tool:` row, see below), in top-signoff-2, which the kernel's out-of-memory
+killer stopped during its layout checks while the partition's sign-off and
+a CI dry run shared the machine. Its next whole run (top-signoff-3) was
+still running at this commit.
 
 ## Targets and results
 
@@ -40,21 +47,21 @@ structure, equivalence and RTL checks among others (top-signoff-1).
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, af4c3ad |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
 | line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
-| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12 |
-| top after its clock tree, `func` | slack at least 0 | setup -0.005 ns at SS, hold +0.010 ns at FF (top-place-16); on the global route estimate -0.117 ns, hold +0.002 ns, no overflow (top-place-16) | 991c965 |
-| partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.049 at density 0.60, -0.075 at 0.45 (a miss) | partition-route-8, 5cd4910; partition-route-11, 5e3d6a0 |
-| partition setup and hold after the clock tree | slack at least 0 | setup -0.060 ns (density 0.60), -0.106 ns (0.45) at SS; input-port hold at FF -0.034 ns in the stage report | partition-route-8 and -11 |
+| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064 (a miss) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0 |
+| top after its clock tree, `func` | slack at least 0 | setup -0.028 ns at SS, hold +0.005 ns at FF; on the global route estimate -0.068 ns (TNS -6.89 ns), hold +0.002 ns, no overflow | top-route-5, ead56a0 |
+| partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
+| partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
-| partition utilization at RTL freeze | 54% | 56.1% after the tree at the 54% floorplan; the flow now sizes for 50% (51.1% placed, route-5u) to route, a miss | partition-route-6 and -5u |
+| partition utilization at RTL freeze | 54% | 51.9% routed: the flow sizes for 50% to route, a miss | partition-route-19 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 226 partition cells, 4,509 top cells) | partition-route-18, top-route-4 netlists |
+| SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 420 partition cells, 6,861 top cells) | partition-route-19, top-route-5 netlists |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global and detailed route | no overflow, no marker | 162 overflow; 1,218 markers after six detailed-router passes, about 1,015 of them at x = 30 to 50 um in the band | partition-route-18, ff29bb2 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.154 ns at SS on 8 `scan_in` endpoints (register paths met), -0.052 ns at TT; hold -0.087 ns at SS and -0.047 ns at FF (input ports); top: -0.109 ns at SS, hold -0.028 ns in its final stage (top-route-4) | partition-signoff-3 on partition-route-18, 036ed94 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.50% VDD, 0.82% VSS, fed at the top's M8 landing points every 12.5 um | partition-signoff-3 |
-| partition clock slew at TT | at most 60 ps | 81 ps at one pin, `row_write_select[5]_reg/CLK` (passed in partition-signoff-2) | partition-signoff-3 |
-| partition power, workload at TT | none | 63.5 mW | partition-signoff-3 |
-| flat timing across both levels | met | run on placed databases only (fails) | `make flat-timing CHECK_INPUTS=placed` |
+| partition global and detailed route | no overflow, no marker | 148 overflow; 612 markers after six detailed-router passes, 509 of them at x = 25 to 55 um in the band (1,218 and 1,015 on route-18) | partition-route-19, e92d54f |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.013 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.064 ns at SS, -0.043 ns at TT, -0.032 ns at FF (input ports); top: -0.023 ns at SS, hold -0.020 ns in its final stage | partition-signoff-4 on partition-route-19, e92d54f; top-route-5, ead56a0 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: in top-signoff-3 | partition-signoff-4 |
+| partition clock slew at TT | at most 60 ps | 48.75 ps (81 ps in partition-signoff-3, before the flow stopped moving clock sinks after the tree) | partition-signoff-4 |
+| partition power, workload at TT | none | 63.7 mW | partition-signoff-4 |
+| flat timing across both levels | met | on placed databases only (fails); the routed run reads top-signoff-3's outputs | `make flat-timing CHECK_INPUTS=placed` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -76,7 +83,8 @@ Closed:
   20; survivors analysed in `doc/testbench.rst`).
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
-  padding of crowded spots, repair on the global route and a post-route ECO
+  padding of crowded spots by area and by signal pins, a buffer at every
+  partition input pin, repair on the global route and a post-route ECO
   stage (`8_eco`) that swaps failing-path cells to LVT on the extracted
   layout without moving a wire (`runs/partition_eco.rst`).
 - Both levels' flows through detailed placement, with the top's reset copies
@@ -85,32 +93,46 @@ Closed:
 - Own checks, each seen to fail on a damaged input: the floorplan check, a
   four-state Icarus check, scan shift simulations of the partition and of the
   top, partition utilization, channel widths, SLVT share, pin order, IR sum,
-  flat timing and port budgets (`doc/checks.rst`).
+  flat timing, port budgets, and the proof under the partition's functional
+  false path from `scan_in` (`doc/checks.rst`).
+- The top's structure check (the descriptor bits that the interface leaves
+  zero or ignored are listed with its reasons) and its RTL comparison of
+  every register (the arbiter's page queue is two packed vectors, which
+  every tool names alike), both on top-signoff-2.
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's route is not clean: 1,218 router markers after six
-  passes, about 1,015 of them above the first channel's mouth (x = 30 to
-  50 um, y = 220 to 240 um). Padding took the spot's cell density from 95%
-  to about 60% and the markers stayed; the write-bus registers, whose 288
-  nets fan out to all four channels, stand there. Sign-off fails routing,
-  drc and LVS (79 shorts) there (partition-signoff-3).
-- Partition timing: eight `scan_in` paths into SI pins miss setup (-0.154 ns
-  at SS), and the input ports miss hold at every corner (-0.087 ns at SS):
-  the hold check takes the mean clock arrival, from which the budgets
-  count, early-derated with no common-path credit. One clock pin is at
-  81 ps of slew, and 186 pins over 0.32 ns at SS.
+- The partition's route is not clean: 612 router markers after six passes,
+  509 of them above the first channel's mouth under the ingress pins
+  (x = 25 to 55 um, y = 210 to 245 um), where the write stage's gates crowd
+  14 to 21 signal pins a square micron (`runs/partition_crowding.rst`).
+  Sign-off's routing (160 shorts), drc and LVS (58 shorts) fail there. The
+  deck's M2 and M3 corner-to-corner spacing (584 and 2,965) and V1
+  enclosure (20,353, over the whole band) counts, and the routing check's
+  corner-spacing and minimum-area counts, did not fall with the router's
+  markers; their cause has not been looked into.
+- Partition timing: the input ports miss hold at every corner (-0.064 ns at
+  SS, -0.032 ns at FF): the hold check takes the mean clock arrival, from
+  which the budgets count, early-derated with no common-path credit.
+  `scan_out[7]` misses setup by 0.013 ns, and 226 pins exceed 0.32 ns of
+  slew at SS, most on channel branch buffers' long nets.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- The top routes to 6 markers on views of partition-route-16's routed
-  database, but reads -0.109 ns at SS and hold -0.028 ns in its final
-  stage: its ECO timed the clock trunk without wires (fixed in the flow, not
-  run again). Its first whole sign-off run (top-signoff-1) fails structure
-  (12 constant outputs, 16 unread inputs of the descriptor buses),
-  equivalence and RTL comparison of 41 partition scan inputs, and the RTL
-  comparison of 6 arbiter registers, which has not been looked into.
-- Flat timing, the IR sum and the port budgets have run only on placed
-  databases or hand-made inputs.
+- The top reads -0.023 ns at SS and hold -0.020 ns in its final stage
+  (top-route-5): its worst paths are the egress merge through three
+  partitions' slices in one cycle, launched and captured on opposite
+  branches of the clock trunk, where the derates act on about 1.3 ns of
+  insertion on each side.
+- `tool:` rows. The top's equivalence and RTL checks fail on the 41
+  partition `scan_in` pins that the top's scan stitch joins to the top's
+  flops after synthesis: `[[inserted]]` names only the top's own ports, so
+  the command cannot be told of scan rewired between hardened partitions.
+  Standing in for it: the partition's own RTL check, which passes with
+  `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
+  change a partition's function, and `make scan-sim-top`, which shifts
+  through every chain.
+- Flat timing, the IR sum and the port budgets on routed inputs read the
+  top's sign-off outputs (top-signoff-3).
 
 ## Building and testing
 
@@ -143,7 +165,7 @@ Other targets:
 | `make xcheck`, `make xcheck-bad` | four-state check of the top and its damaged cases |
 | `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition (Icarus, about 7 minutes each) |
 | `make scan-sim-top`, `make scan-sim-top-bad` | scan shift through the top's eight chains and all partitions (Verilator, about 4 minutes) |
-| `make checks`, `make checks-bad` | utilization, channels, SLVT, pin order, IR sum, flat timing and port budgets; `CHECK_INPUTS=placed` runs them on the placed databases |
+| `make checks`, `make checks-bad` | utilization, channels, SLVT, pin order, IR sum, flat timing, port budgets and the proof under the partition's functional false path from `scan_in` (`check-scan-func`); `CHECK_INPUTS=placed` runs them on the placed databases |
 
 ## Tools
 
