@@ -472,7 +472,18 @@ failure that a run showed (records in ``runs/``):
   filled over 55% of its free area get up to six sites of padding a side.
   The band above the first channel's mouth stood at 95% (write-bus
   registers with their long-wire and hold buffers) and held 994 of the
-  router's 1,148 markers in partition-route-16.
+  router's 1,148 markers in partition-route-16. A bin is crowded too when
+  its signal pins exceed 12 a square micron of free area: the spot's bins
+  held 14 to 21 at 60% of their area, where most bins hold 8 to 10, and
+  padding by pins halved the router's markers there (partition-route-19,
+  ``runs/partition_crowding.rst``).
+* A buffer at every input pin. Sign-off wants a buffer or pad behind every
+  digital port; the tree stage puts a BUFx2 at each input pin, ahead of the
+  hold delay cells.
+* Clock sinks stay put once the tree is built. The stages that lift stray
+  cells into the band leave registers and clock gates where the tree found
+  them; one register moved 45 um from its leaf buffer had 81 ps of clock
+  slew.
 * Repair on the global route. The stage repairs design rules, setup with a
   40 ps margin and hold on the global route's estimate, legalizes, and
   routes again. That estimate read 57 ps better than the extracted layout
@@ -485,6 +496,27 @@ failure that a run showed (records in ``runs/``):
   their implant layers, so no wire moves. A repair with new cells needed a
   new detailed route of the whole partition. LVT cells do not count against
   the 28% SLVT limit.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ead56a0. Both levels' RTL checks compare
+every register of the routed netlists with it and pass (partition-signoff-4;
+top-signoff-2, whose only failing items are the 41 partition scan inputs
+that the top's stitch rewires, a ``tool:`` row). The open timing items,
+input-port hold in the partition and the top's egress merge across three
+partitions, are to be closed in the flows; an RTL change after this point
+gets an entry here with the report line that calls for it.
+
+The partition's cell area at freeze is 8,903 um2 (partition-signoff-4 on
+partition-route-19, taps included, fill not), with 25,485 um2 of macros. At
+the specification's 54% the core is 63,681 um2: 231.7 x 274.9 um at today's
+height, a die of 233.8 x 277.0 um (64,780 um2). The strip of eight
+placements, seven 8.262 um channels and 170.3 um of end zones is then
+2,098.9 um long and, at 7:1, 299.8 um tall (629,345 um2), which leaves
+22.8 um above the partitions for the spine band and margins, against 34.6 um
+today. The flow still sizes the partition for 50% so that it routes
+(242.5 x 274.9 um core).
 
 Cell counts and ROWS
 --------------------

@@ -70,6 +70,12 @@ estimate.
 
 Closed:
 
+- RTL freeze, declared at commit ead56a0 (`doc/spec.rst`, section RTL
+  freeze): both levels' RTL checks pass on the routed netlists but for the
+  top's `tool:` row. The partition's cell area at freeze is 8,903 um2; at
+  54% its core would be 231.7 x 274.9 um (63,681 um2) and the strip
+  2,098.9 x 299.8 um at 7:1.
+
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`),
   integration notes with the partition's port budgets (`doc/integration.rst`),
   the top floorplan notes and the project's review table
