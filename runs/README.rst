@@ -611,6 +611,26 @@ markers.
      - 58 LVS shorts and 9 database wires missing from the GDS; drc (M2 and M3 corner spacing 584 and 2,965, V1 enclosure 20,353), routing (160 shorts) and electrical (226 slew pins at SS, 8 scan_out ports with no buffer) open; clock slew 48.75 ps at TT (passes; the check fails only on its stale pending row); IR 0.48% VDD, 0.79% VSS
      - core 66,657 um2, cells 8,903 um2, 63.7 mW
      - SIGNOFF FAIL, 21 checks passed; figures in ``signoff.csv``, written by this run
+   * - top-signoff-3
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS with partition-route-18's views, GDS and netlist (1f781da's configuration); still running at 86f4b1d's successor, its drc in about 440 windows
+     - -0.023 in the flow's final stage (extracted)
+     - -0.061
+     - -0.020 in the flow's final stage
+     - 0
+     - so far: structure, design, size, bench, coverage, gatesim, mutants, crossings, grid, macros pass; equiv and rtl open on the 41 partition scan inputs (tool row); lvs fails: one VDD-to-VSS short, 3 database wires on M2 missing from the GDS
+     - 80.8%
+     - this table
+   * - flat-1
+     - both
+     - ``make flat-timing`` and ``make check-port-budgets`` on top-signoff-3's netlist and SPEF with partition-signoff-3's (partition-route-18) in all eight placements, 1,493 unannotated drivers
+     - func SS -0.029 (reset from ``g_reset_zone[0]`` into ``g_part[1].u_part/rst_n_q_reg``); func FF +0.218
+     - -0.874 at SS
+     - func SS +0.000; func FF -0.010 (TNS -0.251, top scan link ``out_desc[49]_reg`` to ``out_data[2]_reg/SI``)
+     - 
+     - shift sessions not run: the OOM killer stopped shift-SS beside top-signoff-3; port budgets 450 of 5,144 pins over 200 ps
+     - 
+     - this table
    * - top-signoff-1
      - ``beckum_wcb``
      - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-4's GDS, with views, GDS and netlist of partition-route-18 (started at 036ed94's parent; stopped with the session in its layout checks, about 80 minutes in, so no layout figure)

@@ -37,7 +37,8 @@ that the top's stitch rewires, which the command cannot be told of (a
 `tool:` row, see below), in top-signoff-2, which the kernel's out-of-memory
 killer stopped during its layout checks while the partition's sign-off and
 a CI dry run shared the machine. Its next whole run (top-signoff-3) was
-still running at this commit.
+still running at this commit (its drc check had covered about 176 of some
+440 windows); it fails LVS on one VDD-to-VSS short.
 
 ## Targets and results
 
@@ -61,7 +62,7 @@ still running at this commit.
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: in top-signoff-3 | partition-signoff-4 |
 | partition clock slew at TT | at most 60 ps | 48.75 ps (81 ps in partition-signoff-3, before the flow stopped moving clock sinks after the tree) | partition-signoff-4 |
 | partition power, workload at TT | none | 63.7 mW | partition-signoff-4 |
-| flat timing across both levels | met | on placed databases only (fails); the routed run reads top-signoff-3's outputs | `make flat-timing CHECK_INPUTS=placed` |
+| flat timing across both levels | met | func at SS: setup -0.029 ns (TNS -0.874 ns, the reset into partition 1), hold +0.000 ns; func at FF: setup +0.218 ns, hold -0.010 ns (a top scan link); shift not run (stopped by the OOM killer); port budgets: 450 of 5,144 pins over 200 ps | flat-1: `make flat-timing`, `make check-port-budgets` on top-route-5 and partition-signoff-3's outputs |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -137,8 +138,13 @@ Open, listed in `signoff/pending` with their figures:
   `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
   change a partition's function, and `make scan-sim-top`, which shifts
   through every chain.
-- Flat timing, the IR sum and the port budgets on routed inputs read the
-  top's sign-off outputs (top-signoff-3).
+- Flat timing of both levels (flat-1) misses setup at SS by 0.029 ns on the
+  reset into partition 1 and hold at FF by 0.010 ns on a top scan link; its
+  shift sessions did not run. 450 of 5,144 partition pins take more than
+  200 ps inside the partition in flat timing. The IR sum reads the top's
+  IR outputs, which top-signoff-3 had not written at this commit.
+- The top's LVS finds one VDD-to-VSS short and 3 missing M2 wires
+  (top-signoff-3), not yet located.
 
 ## Building and testing
 
