@@ -613,7 +613,7 @@ markers.
      - SIGNOFF FAIL, 21 checks passed; figures in ``signoff.csv``, written by this run
    * - top-signoff-3
      - ``beckum_wcb``
-     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS with partition-route-18's views, GDS and netlist (1f781da's configuration); still running at 86f4b1d's successor, its drc in about 440 windows
+     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS with partition-route-18's views, GDS and netlist (1f781da's configuration); still running at this commit, its drc in about 440 windows
      - -0.023 in the flow's final stage (extracted)
      - -0.061
      - -0.020 in the flow's final stage
