@@ -614,11 +614,11 @@ markers.
    * - top-signoff-3
      - ``beckum_wcb``
      - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS with partition-route-18's views, GDS and netlist (1f781da's configuration); still running at this commit, its drc in about 440 windows
-     - -0.023 in the flow's final stage (extracted)
+     - -0.023 (SS, sign-off)
      - -0.061
-     - -0.020 in the flow's final stage
+     - -0.015 at FF, -0.003 at TT (sign-off)
      - 0
-     - so far: structure, design, size, bench, coverage, gatesim, mutants, crossings, grid, macros pass; equiv and rtl open on the 41 partition scan inputs (tool row); lvs fails: one VDD-to-VSS short, 3 database wires on M2 missing from the GDS
+     - so far: structure, design, size, bench, coverage, gatesim, mutants, crossings, grid, macros, parasitics, corners, placement, exceptions, constrained, sdc pass; equiv and rtl open on the 41 partition scan inputs (tool row); lvs fails (one VDD-to-VSS short, 3 database wires on M2 missing from the GDS); slack fails (setup -0.023 ns at SS on 6 endpoints, hold -0.015 ns at FF on 72 and -0.003 ns at TT on 11); clocks fail (117 ps slew at TT on 3 pins); electrical fails (1,327 slew pins at SS, 19 ports without a buffer)
      - 80.8%
      - this table
    * - flat-1

@@ -37,8 +37,10 @@ that the top's stitch rewires, which the command cannot be told of (a
 `tool:` row, see below), in top-signoff-2, which the kernel's out-of-memory
 killer stopped during its layout checks while the partition's sign-off and
 a CI dry run shared the machine. Its next whole run (top-signoff-3) was
-still running at this commit (its drc check had covered about 176 of some
-440 windows); it fails LVS on one VDD-to-VSS short.
+still running at this commit, in its drc check; so far it fails LVS on one
+VDD-to-VSS short, slack (setup -0.023 ns at SS, hold -0.015 ns at FF), clock
+slew (117 ps on a reset zone register) and electrical (1,327 slew pins at SS
+on the egress merge).
 
 ## Targets and results
 
@@ -58,7 +60,7 @@ still running at this commit (its drc check had covered about 176 of some
 | SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 420 partition cells, 6,861 top cells) | partition-route-19, top-route-5 netlists |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | partition global and detailed route | no overflow, no marker | 148 overflow; 612 markers after six detailed-router passes, 509 of them at x = 25 to 55 um in the band (1,218 and 1,015 on route-18) | partition-route-19, e92d54f |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.013 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.064 ns at SS, -0.043 ns at TT, -0.032 ns at FF (input ports); top: -0.023 ns at SS, hold -0.020 ns in its final stage | partition-signoff-4 on partition-route-19, e92d54f; top-route-5, ead56a0 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.013 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.064 ns at SS, -0.043 ns at TT, -0.032 ns at FF (input ports); top: setup -0.023 ns at SS (6 endpoints, the egress merge), hold -0.015 ns at FF (72 endpoints, the reset's port register) and -0.003 ns at TT | partition-signoff-4 on partition-route-19, e92d54f; top-signoff-3 on top-route-5, ead56a0 |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: in top-signoff-3 | partition-signoff-4 |
 | partition clock slew at TT | at most 60 ps | 48.75 ps (81 ps in partition-signoff-3, before the flow stopped moving clock sinks after the tree) | partition-signoff-4 |
 | partition power, workload at TT | none | 63.7 mW | partition-signoff-4 |
@@ -144,7 +146,9 @@ Open, listed in `signoff/pending` with their figures:
   200 ps inside the partition in flat timing. The IR sum reads the top's
   IR outputs, which top-signoff-3 had not written at this commit.
 - The top's LVS finds one VDD-to-VSS short and 3 missing M2 wires
-  (top-signoff-3), not yet located.
+  (top-signoff-3), not yet located. Its clock slew reaches 117 ps at TT on
+  3 pins (reset zone registers), its slew 0.543 ns at SS on the egress
+  merge's OR inputs (1,327 pins), and 19 input ports have no buffer.
 
 ## Building and testing
 
