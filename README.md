@@ -145,6 +145,10 @@ Open, listed in `signoff/pending` with their figures:
   shift sessions did not run. 450 of 5,144 partition pins take more than
   200 ps inside the partition in flat timing. The IR sum reads the top's
   IR outputs, which top-signoff-3 had not written at this commit.
+- The top's power and IR checks stop on the locked limits' macro powers
+  for the three SRAMs, which at the top stand only inside the partition, so
+  the top has no power or IR figure, and the IR sum of both levels has no
+  top input (pending rows beckum_wcb:power and beckum_wcb:ir).
 - The top's LVS finds one VDD-to-VSS short and 3 missing M2 wires
   (top-signoff-3), not yet located. Its clock slew reaches 117 ps at TT on
   3 pins (reset zone registers), its slew 0.543 ns at SS on the egress
