@@ -611,9 +611,19 @@ markers.
      - 58 LVS shorts and 9 database wires missing from the GDS; drc (M2 and M3 corner spacing 584 and 2,965, V1 enclosure 20,353), routing (160 shorts) and electrical (226 slew pins at SS, 8 scan_out ports with no buffer) open; clock slew 48.75 ps at TT (passes; the check fails only on its stale pending row); IR 0.48% VDD, 0.79% VSS
      - core 66,657 um2, cells 8,903 um2, 63.7 mW
      - SIGNOFF FAIL, 21 checks passed; figures in ``signoff.csv``, written by this run
+   * - top-signoff-4
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --record -j 10``, whole, on the same inputs as top-signoff-3 (8467966's configuration), alone on the machine; SIGNOFF FAIL in 2 h 39 min, 18 checks pass
+     - -0.023 (SS, sign-off)
+     - -0.061
+     - -0.015 at FF, -0.003 at TT (sign-off)
+     - 0
+     - as top-signoff-3, and now: routing fails (67,673 markers, 36,200 of them M2 minimum area and 7,441 corner spacing on M2 to M7, on wires that had lost the router's patches to the ECO stage's extraction, as the check's own note says); drc fails in its 1,402 of 7,008 windows (V1 enclosure 95,574, M3 and M2 corner spacing 7,646 and 1,108, M6 width 4,017 on the M5-to-M8 supply stacks, and 150 spacing and bend markers, most in partition 3's copy of the partition's crowded spot); levels fails (the partition's own run is FAIL); power and ir stop on the locked SRAM macro powers (pending)
+     - 80.8%
+     - this table
    * - top-signoff-3
      - ``beckum_wcb``
-     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS with partition-route-18's views, GDS and netlist (1f781da's configuration); still running at this commit, its drc in about 440 windows
+     - ``signoff run signoff/beckum_wcb.toml --record -j 8``, whole, on top-route-5's GDS with partition-route-18's views, GDS and netlist (1f781da's configuration); ended with the session at 459 of 1,402 drc windows, no report
      - -0.023 (SS, sign-off)
      - -0.061
      - -0.015 at FF, -0.003 at TT (sign-off)

@@ -36,12 +36,14 @@ passes, and its RTL comparison fails only on the partitions' scan inputs
 that the top's stitch rewires, which the command cannot be told of (a
 `tool:` row, see below), in top-signoff-2, which the kernel's out-of-memory
 killer stopped during its layout checks while the partition's sign-off and
-a CI dry run shared the machine. Its next whole run (top-signoff-3) was
-still running at this commit, its drc check at 459 of 1,402 windows;
-so far it fails LVS on one
-VDD-to-VSS short, slack (setup -0.023 ns at SS, hold -0.015 ns at FF), clock
-slew (117 ps on a reset zone register) and electrical (1,327 slew pins at SS
-on the egress merge).
+a CI dry run shared the machine. Its whole run top-signoff-4 (on
+top-route-5, 2 h 39 min alone on the machine) fails routing, drc and levels
+and leaves lvs (one VDD-to-VSS short), slack (setup -0.023 ns at SS, hold
+-0.015 ns at FF), clock slew (117 ps on a reset zone register) and
+electrical (1,327 slew pins at SS on the egress merge) open. Most of its
+routing and drc markers stand where the router had put minimum-area and
+corner patches that the ECO stage's extraction dropped from the database
+before it was saved.
 
 ## Targets and results
 
