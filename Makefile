@@ -20,6 +20,8 @@ ASAP7_RVT_LEF := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 ASAP7_RVT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 ASAP7_LVT_LEF := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
 ASAP7_LVT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+ASAP7_SLVT_LEF := $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+ASAP7_SLVT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 ASAP7_KLAYOUT_TECH := $(ASAP7_DIR)/KLayout/asap7.lyt
 
 .PHONY: help ci FORCE

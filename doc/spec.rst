@@ -488,14 +488,26 @@ failure that a run showed (records in ``runs/``):
   40 ps margin and hold on the global route's estimate, legalizes, and
   routes again. That estimate read 57 ps better than the extracted layout
   on partition-route-16.
-* Post-route ECO by threshold-voltage swaps. The routed database is
-  extracted with the kit's rules (OpenRCX), which gave sign-off's setup and
-  hold figures to the picosecond, and every RVT cell on a path within 5 ps
-  of failing setup becomes its LVT twin, unless a hold path through it has
-  less than 25 ps. The LVT cells' layouts differ from the RVT ones only in
-  their implant layers, so no wire moves. A repair with new cells needed a
-  new detailed route of the whole partition. LVT cells do not count against
-  the 28% SLVT limit.
+* Extraction after the save. The route stage saves its database and only
+  then extracts it with the kit's rules (OpenRCX), since the extraction
+  encodes every wire again and drops the router's minimum-area and corner
+  patches. Route-19 lost all 95,633 of them, and its sign-off found about
+  20,000 V1 enclosure and 21,000 M2 minimum-area errors where they had stood
+  (``runs/route_patches.rst``). The final stage stops when its DEF holds no
+  patch.
+* Post-route ECO with new cells. On the route stage's parasitics, the ECO
+  stage repairs slew and capacitance, buffers the ports that sign-off wants
+  buffered, repairs hold with the typical corner loaded beside SS and FF,
+  legalizes only the new and changed cells, and routes the level again on
+  guides that the global router updates for the changed nets. A detailed
+  route in a new session routes every net, so the stage removes the old
+  signal wires first.
+* Threshold-voltage swaps. On the ECO's extracted layout, every RVT cell on
+  a path within 5 ps of failing setup becomes its LVT twin, and every LVT
+  cell on a path that still fails its SLVT twin, unless a hold path through
+  it has less than 25 ps. The twins' layouts differ only in their implant
+  layers, so no wire moves. LVT cells do not count against the 28% SLVT
+  limit.
 
 RTL freeze
 ----------

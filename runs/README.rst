@@ -611,6 +611,26 @@ markers.
      - 58 LVS shorts and 9 database wires missing from the GDS; drc (M2 and M3 corner spacing 584 and 2,965, V1 enclosure 20,353), routing (160 shorts) and electrical (226 slew pins at SS, 8 scan_out ports with no buffer) open; clock slew 48.75 ps at TT (passes; the check fails only on its stale pending row); IR 0.48% VDD, 0.79% VSS
      - core 66,657 um2, cells 8,903 um2, 63.7 mW
      - SIGNOFF FAIL, 21 checks passed; figures in ``signoff.csv``, written by this run
+   * - partition-route-19b
+     - ``wcb_partition``
+     - route-19's ``8_drt.odb``, saved again with its nets renamed and then extracted (the route stage's new end), the swap stage on its SPEF (no ECO edits), the final stage and the GDS, with the flow of this commit
+     - +0.005 (flow, extracted)
+     - 0.000
+     - -0.063
+     - 148
+     - 612 router markers as route-19; 95,633 router patches in the DEF (0 in route-19's); 420 LVT swaps, as route-19; no KLayout path-joining warning in the stream (9 in route-19's)
+     - as route-19
+     - ``route_patches.rst``
+   * - partition-signoff-5
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml -j 5``, whole, on partition-route-19b (8467966's configuration, 48 minutes); two earlier starts were stopped by the OOM killer beside top-signoff-4
+     - -0.013 (SS, output scan_out[7])
+     - -0.013
+     - -0.064 at SS, -0.043 at TT, -0.032 at FF (input ports, as partition-signoff-4)
+     - 148
+     - SIGNOFF OPEN: everything that fails is on the pending list. drc 50 markers in 140 of 700 windows, all but one in the crowded spot (V1 enclosure and corner spacing gone); routing 622 markers, 166 shorts, no minimum-area or corner-spacing marker; LVS 57 shorts and no missing wire; slack and electrical as partition-signoff-4
+     - core 66,657 um2, cells 8,903 um2, 63.7 mW
+     - SIGNOFF OPEN, 23 checks passed; ``route_patches.rst``
    * - top-signoff-4
      - ``beckum_wcb``
      - ``signoff run signoff/beckum_wcb.toml --record -j 10``, whole, on the same inputs as top-signoff-3 (8467966's configuration), alone on the machine; SIGNOFF FAIL in 2 h 39 min, 18 checks pass

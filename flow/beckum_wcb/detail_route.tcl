@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
+source flow/lib/extract.tcl
 add_partition_views
 
 open_stage 7_grt 1
@@ -32,4 +33,15 @@ if {$violations} {
   utl::warn FLW 801 "detailed routing left $violations violations, listed in $build_dir/reports/8_drt_drc.rpt"
 }
 
+# PARASITICS
+# OpenRCX encodes every net's wire again in the open database and drops the
+# router's patches, the minimum-area and corner fills that the router had
+# counted clean (95,633 on partition-route-19, whose sign-off then found
+# about 20,000 V1 enclosure and M2 minimum-area errors on their spots). The
+# database is saved first, so the extraction only writes the SPEF that the
+# ECO reads.
+utl::info FLW 902 "[rename_nets_sharing_cell_names] nets that shared a name with a cell renamed"
 save_stage 8_drt
+set_propagated_clock [all_clocks]
+extract_layout $build_dir/8_drt.spef
+utl::info FLW 810 "extracted: [slack_summary]"

@@ -2,37 +2,107 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
-source flow/lib/vt_swap.tcl
+source flow/lib/eco.tcl
 add_partition_views
 
 # POST-ROUTE ECO
-# As in the partition (runs/partition_eco.rst): the routed top is extracted
-# with the kit's rules, the partitions entering through their timing views,
-# and each RVT cell on a path within the margin of failing setup becomes its
-# LVT twin, unless a hold path through it keeps less than the guard. No wire
-# moves. The top's global route read -0.093 ns at SS on its estimate, with
-# no repair after it (top-route-4).
-set eco_vt L
-lappend vts $eco_vt
+# Sign-off on top-route-5 (top-signoff-3) failed slew on 1,327 pins, on nets
+# that repair had cut at 200 um on the placement estimate and that the router
+# then laid on M2 and M3; hold at FF on the reset port and at TT on top scan
+# links; clock slew on reset zone registers that hang alone from a tap 120 um
+# away; and 19 input ports that meet logic. This stage adds and moves cells
+# for those on the routed layout, with the route stage's parasitics, and
+# routes the top again. The typical corner is loaded as well, since
+# sign-off judges hold there too. Setup follows in the swap stage.
+set corners {ss ff tt}
 open_stage 8_drt 1
-read_lef -library [lindex [cell_lefs $eco_vt] 0]
 set_propagated_clock [all_clocks]
+set ::extracted_spef $build_dir/8_drt.spef
+restore_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+utl::info FLW 810 "before the ECO: [slack_summary]"
+utl::info FLW 813 "before the ECO: [eco_electrical_violations $build_dir/reports/8_eco_electrical_before.rpt] slew and capacitance violations"
 
-set eco_setup_margin 5.0
-set eco_hold_guard 25.0
-set eco_rounds 8
+# INCREMENTAL ROUTE
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
+set placed [eco_begin]
 
-utl::info FLW 902 "[rename_nets_sharing_cell_names] nets that shared a name with a cell renamed"
-extract_layout $build_dir/8_drt.spef
-utl::info FLW 810 "extracted before the ECO: [slack_summary]"
-set swapped [swap_failing_paths $eco_vt $eco_setup_margin $eco_hold_guard $eco_rounds]
+# ELECTRICAL REPAIR
+repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
+
+# CLOCK TAPS OF LONE REGISTERS
+# A tap that drives one register stands at its trunk leaf, up to 120 um from
+# it. It moves to the midpoint, which halves the wire that it drives.
+set moved_taps 0
+foreach inst [$block getInsts] {
+  if {![string match clk_tap_regs_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $sinks] != 1} continue
+  lassign [$inst getLocation] tap_x tap_y
+  lassign [[[lindex $sinks 0] getInst] getLocation] sink_x sink_y
+  if {abs($sink_x - $tap_x) < 40 * $dbu} continue
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {($tap_x + $sink_x) / 2}] $tap_y
+  incr moved_taps
+}
+utl::info FLW 814 "$moved_taps clock taps of lone registers moved"
+
+# INPUT PORT BUFFERS
+# Sign-off wants a buffer between each input port and its logic.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} continue
+  set net [[$block findBTerm $name] getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name input_buffer_$port_buffers -net_name input_buffer_${port_buffers}_net
+  incr port_buffers
+}
+utl::info FLW 815 "$port_buffers input ports buffered"
+
+# HOLD
+# As in the clock tree stage, the two larger delay cells stay out.
+set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 8.0
+utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
+
+# PLACE AND ROUTE THE CHANGES
+# The detailed route runs at its stage's thread count and number of passes.
+set changed [eco_legalize $placed]
+set violations [eco_reroute $changed 8 5 $build_dir/reports/8_eco_drc.rpt -congestion_iterations 50 -resistance_aware]
 
 # GATES
+if {$violations} {
+  utl::warn FLW 801 "detailed routing left $violations violations, listed in $build_dir/reports/8_eco_drc.rpt"
+}
 global_connect
 check_supplies
+save_stage 8_eco
+
+# PARASITICS
+# Extracted after the save, since the extraction drops the router's patches
+# from the open database.
+extract_layout $build_dir/8_eco.spef
+utl::info FLW 810 "extracted after the ECO: [slack_summary]"
+utl::info FLW 813 "after the ECO: [eco_electrical_violations $build_dir/reports/8_eco_electrical_after.rpt] slew and capacitance violations"
 report_stage 8_eco
 report_functional_timing 8_eco
 set handle [open $build_dir/reports/8_eco.summary a]
-puts $handle "eco_swapped_cells $swapped"
+puts $handle "router_violations $violations"
 close $handle
-save_stage 8_eco

@@ -4,14 +4,14 @@ source flow/lib/report.tcl
 source flow/lib/extract.tcl
 add_partition_views
 
-# The post-route ECO swapped cells to LVT.
-lappend vts L
-open_stage 8_eco 1
+# The post-route ECO swapped cells to LVT and SLVT.
+lappend vts L SL
+open_stage 8_vt 1
 
 # FILL
 # Fill of each flavour, since the filler next to a cell must match its
 # implant layer (DPL-0050 with RVT fill alone next to the ECO's LVT cells).
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -41,6 +41,19 @@ utl::info FLW 902 "$renamed nets that shared a name with a cell renamed"
 # The DEF feeds the GDS stream and the netlist the hand-off views.
 save_stage 9_final
 write_def $build_dir/9_final.def
+
+# ROUTER PATCHES
+# The router's minimum-area and corner patches must reach the DEF. An
+# extraction in a session that saved the database afterwards dropped all
+# 95,633 of partition-route-19's, and sign-off found about 20,000 V1
+# enclosure and 21,000 M2 minimum-area errors where they had stood.
+set handle [open $build_dir/9_final.def]
+set patches [regexp -all {\) RECT \(} [read $handle]]
+close $handle
+if {!$patches} {
+  utl::error FLW 907 "$build_dir/9_final.def holds no router patch"
+}
+utl::info FLW 906 "$patches router patches in the DEF"
 write_verilog $build_dir/9_final.v
 write_verilog -include_pwr_gnd $build_dir/9_final_pg.v
 

@@ -32,7 +32,7 @@ top-place: $(TOP)/5_dpl.odb
 top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_drt.odb
-top-eco: $(TOP)/8_eco.odb
+top-eco: $(TOP)/8_vt.odb
 top-final: $(TOP)/9_final.odb
 top-gds: $(TOP)/9_final.gds
 
@@ -149,23 +149,32 @@ $(TOP)/7_grt.odb: $(TOP)/stamps/7_grt
 	$(call top_stage,$(TOP_FLOW)/global_route.tcl,7_grt)
 	@cat $(TOP)/reports/7_grt.summary $(TOP)/reports/7_grt_func.summary
 
-$(TOP)/stamps/8_drt: $(TOP)/7_grt.odb $(TOP_COMMON) $(TOP_FLOW)/detail_route.tcl FORCE
+$(TOP)/stamps/8_drt: $(TOP)/7_grt.odb $(TOP_COMMON) $(TOP_FLOW)/detail_route.tcl flow/lib/extract.tcl FORCE
 	$(top_stamp)
 
 $(TOP)/8_drt.odb: $(TOP)/stamps/8_drt
 	$(call top_stage,$(TOP_FLOW)/detail_route.tcl,8_drt)
 	@cat $(TOP)/reports/8_drt.summary
 
-# POST-ROUTE ECO: swaps to LVT on the extracted layout.
+# POST-ROUTE ECO: new cells on the routed layout, their nets routed again.
 $(TOP)/stamps/8_eco: $(TOP)/8_drt.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl flow/lib/extract.tcl \
-		flow/lib/vt_swap.tcl FORCE
+		flow/lib/eco.tcl FORCE
 	$(top_stamp)
 
 $(TOP)/8_eco.odb: $(TOP)/stamps/8_eco
 	$(call top_stage,$(TOP_FLOW)/eco.tcl,8_eco)
 	@cat $(TOP)/reports/8_eco.summary $(TOP)/reports/8_eco_func.summary
 
-$(TOP)/stamps/9_final: $(TOP)/8_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/lib/extract.tcl FORCE
+# THRESHOLD-VOLTAGE SWAPS: setup on the ECO's extracted layout.
+$(TOP)/stamps/8_vt: $(TOP)/8_eco.odb $(TOP_COMMON) $(TOP_FLOW)/vt_swap.tcl flow/lib/extract.tcl \
+		flow/lib/vt_swap.tcl FORCE
+	$(top_stamp)
+
+$(TOP)/8_vt.odb: $(TOP)/stamps/8_vt
+	$(call top_stage,$(TOP_FLOW)/vt_swap.tcl,8_vt)
+	@cat $(TOP)/reports/8_vt.summary $(TOP)/reports/8_vt_func.summary
+
+$(TOP)/stamps/9_final: $(TOP)/8_vt.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/lib/extract.tcl FORCE
 	$(top_stamp)
 
 $(TOP)/9_final.odb: $(TOP)/stamps/9_final
@@ -177,8 +186,8 @@ $(TOP)/9_final.odb: $(TOP)/stamps/9_final
 $(TOP)/9_final.gds: $(TOP)/9_final.odb build/wcb_partition/9_final.gds flow/lib/stream_gds.py
 	@rm -f $@
 	$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --tech $(ASAP7_KLAYOUT_TECH) --def $(TOP)/9_final.def \
-	  --top beckum_wcb --lef $(ASAP7_TECH_LEF) $(ASAP7_RVT_LEF) $(ASAP7_LVT_LEF) $(PARTITION_VIEWS)/wcb_partition.lef \
-	  --gds $(ASAP7_RVT_GDS) $(ASAP7_LVT_GDS) build/wcb_partition/9_final.gds --allow-empty 'fakeram.*|fakeregfile.*' \
+	  --top beckum_wcb --lef $(ASAP7_TECH_LEF) $(ASAP7_RVT_LEF) $(ASAP7_LVT_LEF) $(ASAP7_SLVT_LEF) $(PARTITION_VIEWS)/wcb_partition.lef \
+	  --gds $(ASAP7_RVT_GDS) $(ASAP7_LVT_GDS) $(ASAP7_SLVT_GDS) build/wcb_partition/9_final.gds --allow-empty 'fakeram.*|fakeregfile.*' \
 	  --out $@ > $(TOP)/logs/9_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/9_gds.log; exit 1; }
 	@tail -n 1 $(TOP)/logs/9_gds.log
 

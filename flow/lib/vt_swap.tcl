@@ -8,7 +8,7 @@
 # skip. Hold slack is read only once the paths are walked: a min-delay query
 # updates the search, which frees the paths (a crash in a trial on
 # partition-route-16).
-proc swap_candidates {vt margin_ps hold_guard_ps skip} {
+proc swap_candidates {vt margin_ps hold_guard_ps skip {from R}} {
   set outputs [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $margin_ps \
       -group_path_count 20000 -endpoint_path_count 1] {
@@ -24,13 +24,13 @@ proc swap_candidates {vt margin_ps hold_guard_ps skip} {
     set inst [$pin instance]
     set inst_name [get_full_name $inst]
     if {[dict exists $skip $inst_name]} continue
-    if {![regexp {^(.*)_R$} [get_property $inst ref_name] -> stem]} continue
+    if {![regexp "^(.*)_${from}\$" [get_property $inst ref_name] -> stem]} continue
     # Registers, latches and clock gates stay: their clock pins load the
     # tree, and on a trial of the top's swaps the clock arrivals moved and
     # hold went from -55.0 to -73.9 ps on a path with no swapped cell on it.
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $stem]} continue
     set twin [get_lib_cells -quiet */${stem}_$vt]
-    set original [get_lib_cells -quiet */${stem}_R]
+    set original [get_lib_cells -quiet */${stem}_$from]
     if {![llength $twin] || ![llength $original]} continue
     set slack [get_property $pin slack_min]
     if {$slack ne "INF" && $slack < $hold_guard_ps} {
@@ -62,17 +62,17 @@ proc hold_breakers {swapped} {
   return [dict keys $found]
 }
 
-# Swaps RVT cells on failing paths to flavour vt, round by round, until no
-# candidate is left or the rounds run out. After each round, every swapped
-# cell on a path that fails hold goes back to RVT and is not tried again.
+# Swaps cells of flavour from on failing paths to flavour vt, round by round,
+# until no candidate is left or the rounds run out. After each round, every
+# swapped cell on a path that fails hold goes back and is not tried again.
 # Stops the stage if hold still got worse. Returns the number of cells that
 # stay swapped.
-proc swap_failing_paths {vt margin_ps hold_guard_ps rounds} {
+proc swap_failing_paths {vt margin_ps hold_guard_ps rounds {from R}} {
   set hold_before [sta::worst_slack_cmd min]
   set swapped [dict create]
   set banned [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
-    lassign [swap_candidates $vt $margin_ps $hold_guard_ps [dict merge $swapped $banned]] candidates held
+    lassign [swap_candidates $vt $margin_ps $hold_guard_ps [dict merge $swapped $banned] $from] candidates held
     if {![llength $candidates]} break
     foreach entry $candidates {
       lassign $entry name inst twin original

@@ -1,45 +1,79 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] routed.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
-source flow/lib/vt_swap.tcl
+source flow/lib/eco.tcl
 
 # POST-ROUTE ECO
-# The flow's estimates and the routed layout part: partition-route-16's
-# global route read -0.142 ns at SS, and its extracted layout -0.199 ns (the
-# kit's extraction rules in OpenRCX gave sign-off's setup and hold figures
-# at SS to the picosecond). This stage extracts the routed database and
-# repairs setup on it by threshold-voltage swaps only: an RVT cell on a
-# failing path becomes its LVT twin, whose LEF differs from it only in the
-# implant layers, so no wire moves and the route stays as it is.
-# A full repair with new cells was tried first (runs/partition_eco.rst, on
-# partition-route-16): repair_timing took the extracted WNS from -0.199 to
-# -0.110 ns with 610 new or resized cells, but the detailed router, given
-# the 1,165 nets that those touched, routed the whole partition again and
-# stood at 2.2 million markers and 36 GB half-way through its first pass.
+# Sign-off on partition-route-19 (partition-signoff-4) failed slew on 226
+# pins, mostly long channel branch nets, and found the 8 scan_out ports
+# driven straight from a chain's last flop. This stage adds cells for those
+# on the routed layout, with the route stage's parasitics, repairs hold with
+# them, and routes the partition again. The typical corner is loaded as
+# well, since sign-off judges hold there too. Setup follows in the swap stage.
+set corners {ss ff tt}
 open_stage 8_drt 1
-read_lef -library [lindex [cell_lefs $eco_vt] 0]
 set_propagated_clock [all_clocks]
+set ::extracted_spef $build_dir/8_drt.spef
+restore_parasitics
 set block [ord::get_db_block]
+utl::info FLW 810 "before the ECO: [slack_summary]"
+utl::info FLW 813 "before the ECO: [eco_electrical_violations $build_dir/reports/8_eco_electrical_before.rpt] slew and capacitance violations"
 
-# A cell is swapped only if every path through it keeps this much hold
-# slack, since the faster cell shortens the hold paths through it too.
-set eco_setup_margin 5.0
-set eco_hold_guard 25.0
-set eco_rounds 8
+# INCREMENTAL ROUTE
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.10
+set placed [eco_begin]
 
-utl::info FLW 902 "[rename_nets_sharing_cell_names] nets that shared a name with a cell renamed"
-extract_layout $build_dir/8_drt.spef
-utl::info FLW 810 "extracted before the ECO: [slack_summary]"
+# ELECTRICAL REPAIR
+repair_design -slew_margin 10 -cap_margin 10
 
-set swapped [swap_failing_paths $eco_vt $eco_setup_margin $eco_hold_guard $eco_rounds]
+# OUTPUT PORT BUFFERS
+# Sign-off wants a buffer between a register and its output port.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} continue
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {min([$core yMax], ([$box yMin] + [$box yMax]) / 2)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name output_buffer_$port_buffers -net_name output_buffer_${port_buffers}_net
+  incr port_buffers
+}
+utl::info FLW 815 "$port_buffers output ports buffered"
+
+# HOLD
+set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 8.0
+utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
+
+# PLACE AND ROUTE THE CHANGES
+# The detailed route runs at its stage's thread count and number of passes.
+set changed [eco_legalize $placed]
+set violations [eco_reroute $changed 6 6 $build_dir/reports/8_eco_drc.rpt -congestion_iterations 5 -allow_congestion]
 
 # GATES
+if {$violations} {
+  utl::warn FLW 801 "detailed routing left $violations violations, listed in $build_dir/reports/8_eco_drc.rpt"
+}
 global_connect
 check_supplies
+save_stage 8_eco
+
+# PARASITICS
+# Extracted after the save, since the extraction drops the router's patches
+# from the open database.
+extract_layout $build_dir/8_eco.spef
+utl::info FLW 810 "extracted after the ECO: [slack_summary]"
+utl::info FLW 813 "after the ECO: [eco_electrical_violations $build_dir/reports/8_eco_electrical_after.rpt] slew and capacitance violations"
 report_stage 8_eco
 set handle [open $build_dir/reports/8_eco.summary a]
-puts $handle "eco_swapped_cells $swapped"
+puts $handle "router_violations $violations"
 close $handle
-save_stage 8_eco

@@ -18,7 +18,7 @@ partition-place: $(PARTITION)/5_dpl.odb
 partition-cts: $(PARTITION)/6_cts.odb
 partition-grt: $(PARTITION)/7_grt.odb
 partition-route: $(PARTITION)/8_drt.odb
-partition-eco: $(PARTITION)/8_eco.odb
+partition-eco: $(PARTITION)/8_vt.odb
 partition-final: $(PARTITION)/9_final.odb
 partition-gds: $(PARTITION)/9_final.gds
 
@@ -83,23 +83,33 @@ $(PARTITION)/7_grt.odb: $(PARTITION)/stamps/7_grt
 	$(call openroad_stage,$(PARTITION_FLOW)/global_route.tcl,7_grt)
 	@cat $(@D)/reports/7_grt.summary
 
-$(PARTITION)/stamps/8_drt: $(PARTITION)/7_grt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_route.tcl FORCE
+$(PARTITION)/stamps/8_drt: $(PARTITION)/7_grt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/detail_route.tcl \
+		flow/lib/extract.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/8_drt.odb: $(PARTITION)/stamps/8_drt
 	$(call openroad_stage,$(PARTITION_FLOW)/detail_route.tcl,8_drt)
 	@cat $(@D)/reports/8_drt.summary
 
-# POST-ROUTE ECO: repair on the extracted layout, routed again.
+# POST-ROUTE ECO: new cells on the routed layout, their nets routed again.
 $(PARTITION)/stamps/8_eco: $(PARTITION)/8_drt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/eco.tcl \
-		$(PARTITION_FLOW)/routed.tcl flow/lib/extract.tcl flow/lib/vt_swap.tcl FORCE
+		flow/lib/extract.tcl flow/lib/eco.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/8_eco.odb: $(PARTITION)/stamps/8_eco
 	$(call openroad_stage,$(PARTITION_FLOW)/eco.tcl,8_eco)
 	@cat $(@D)/reports/8_eco.summary
 
-$(PARTITION)/stamps/9_final: $(PARTITION)/8_eco.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/final.tcl \
+# THRESHOLD-VOLTAGE SWAPS: setup on the ECO's extracted layout.
+$(PARTITION)/stamps/8_vt: $(PARTITION)/8_eco.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/vt_swap.tcl \
+		$(PARTITION_FLOW)/routed.tcl flow/lib/extract.tcl flow/lib/vt_swap.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/8_vt.odb: $(PARTITION)/stamps/8_vt
+	$(call openroad_stage,$(PARTITION_FLOW)/vt_swap.tcl,8_vt)
+	@cat $(@D)/reports/8_vt.summary
+
+$(PARTITION)/stamps/9_final: $(PARTITION)/8_vt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/final.tcl \
 		$(PARTITION_FLOW)/routed.tcl flow/lib/extract.tcl FORCE
 	$(content_stamp)
 
@@ -114,8 +124,8 @@ $(PARTITION)/9_final.odb: $(PARTITION)/stamps/9_final
 $(PARTITION)/9_final.gds: $(PARTITION)/9_final.odb flow/lib/stream_gds.py
 	@rm -f $@
 	$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --tech $(ASAP7_KLAYOUT_TECH) --def $(PARTITION)/9_final.def \
-	  --top wcb_partition --lef $(ASAP7_TECH_LEF) $(ASAP7_RVT_LEF) $(ASAP7_LVT_LEF) $(PARTITION_MACRO_LEFS) \
-	  --gds $(ASAP7_RVT_GDS) $(ASAP7_LVT_GDS) --allow-empty 'fakeram.*|fakeregfile.*' --out $@ > $(@D)/logs/9_gds.log 2>&1 || \
+	  --top wcb_partition --lef $(ASAP7_TECH_LEF) $(ASAP7_RVT_LEF) $(ASAP7_LVT_LEF) $(ASAP7_SLVT_LEF) $(PARTITION_MACRO_LEFS) \
+	  --gds $(ASAP7_RVT_GDS) $(ASAP7_LVT_GDS) $(ASAP7_SLVT_GDS) --allow-empty 'fakeram.*|fakeregfile.*' --out $@ > $(@D)/logs/9_gds.log 2>&1 || \
 	  { tail -n 20 $(@D)/logs/9_gds.log; exit 1; }
 	@tail -n 1 $(@D)/logs/9_gds.log
 

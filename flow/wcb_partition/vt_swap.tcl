@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+source flow/lib/design.tcl
+source flow/lib/report.tcl
+source flow/lib/extract.tcl
+source flow/lib/vt_swap.tcl
+
+# SETUP BY THRESHOLD-VOLTAGE SWAPS
+# The partition-route-16 trials (runs/partition_eco.rst) chose swaps over
+# new cells for setup after the route: each RVT cell on a path within the
+# margin of failing setup becomes its LVT twin, unless a hold path through it
+# keeps less than the guard, and LVT cells on paths that still fail become
+# SLVT. The twins share their LEF geometry, so no wire moves and the ECO
+# stage's parasitics hold.
+set corners {ss ff tt}
+open_stage 8_eco 1
+foreach vt {L SL} {
+  read_lef -library [lindex [cell_lefs $vt] 0]
+}
+set_propagated_clock [all_clocks]
+set ::extracted_spef $build_dir/8_eco.spef
+restore_parasitics
+utl::info FLW 810 "before the swaps: [slack_summary]"
+
+# A cell is swapped only if every path through it keeps this much hold
+# slack, since the faster cell shortens the hold paths through it too.
+set eco_setup_margin 5.0
+set eco_hold_guard 25.0
+set eco_rounds 8
+set swapped [swap_failing_paths L $eco_setup_margin $eco_hold_guard $eco_rounds]
+incr swapped [swap_failing_paths SL $eco_setup_margin $eco_hold_guard $eco_rounds L]
+
+# GATES
+global_connect
+check_supplies
+report_stage 8_vt
+set handle [open $build_dir/reports/8_vt.summary a]
+puts $handle "swapped_cells $swapped"
+close $handle
+save_stage 8_vt

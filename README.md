@@ -20,16 +20,18 @@ output registers under their pins, and the rest of the logic spreads over
 the band.
 
 The design is **not signed off**. Both levels are routed and have a GDS.
-The partition's flow now pads crowded spots by signal pins as well as by
-area, buffers every input pin and keeps clock sinks where the tree found
-them; its whole sign-off run (partition-signoff-4, on partition-route-19)
-passes 21 checks, and every register path and every port but `scan_out[7]`
-(-0.013 ns at SS) meets setup. It fails on input-port hold (-0.064 ns at
-SS, -0.032 ns at FF), on slew at 226 pins, and on one routing spot above the
-first channel's mouth, under the ingress pins, which holds most of the
-routing, drc and LVS failures (612 router markers, half of route-18's; 58
-LVS shorts); the deck's corner-spacing and V1-enclosure counts did not fall
-with them. The top (top-route-5, on partition-route-18's views) routes to 3
+The partition's latest whole sign-off run (partition-signoff-5, on
+partition-route-19's route taken again through the flow's new route, swap
+and final stages) ends SIGNOFF OPEN: 23 checks pass and everything that
+fails stands on the pending list. What fails is input-port hold (-0.064 ns
+at SS, -0.032 ns at FF), `scan_out[7]` setup (-0.013 ns at SS), slew at 226
+pins, and one routing spot above the first channel's mouth, under the
+ingress pins, which holds nearly all of the routing, drc and LVS markers
+(622 router markers, 50 drc markers, 57 LVS shorts). The tens of thousands
+of V1-enclosure, corner-spacing and minimum-area errors of earlier runs came
+from the router's patches, which the ECO stage's extraction had dropped
+from the database before it saved it (`runs/route_patches.rst`).
+The top (top-route-5, on partition-route-18's views) routes to 3
 markers with no overflow and reads -0.023 ns at SS and hold -0.020 ns in its
 final stage, after 6,861 post-route LVT swaps. Its structure check now
 passes, and its RTL comparison fails only on the partitions' scan inputs
@@ -62,7 +64,7 @@ before it was saved.
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
 | SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 420 partition cells, 6,861 top cells) | partition-route-19, top-route-5 netlists |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global and detailed route | no overflow, no marker | 148 overflow; 612 markers after six detailed-router passes, 509 of them at x = 25 to 55 um in the band (1,218 and 1,015 on route-18) | partition-route-19, e92d54f |
+| partition global and detailed route | no overflow, no marker | 148 overflow; 612 markers after six detailed-router passes, 509 of them at x = 25 to 55 um in the band (1,218 and 1,015 on route-18); sign-off's routing check 622 markers and its deck 50, nearly all in that spot | partition-route-19, e92d54f; partition-signoff-5 on partition-route-19b |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.013 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.064 ns at SS, -0.043 ns at TT, -0.032 ns at FF (input ports); top: setup -0.023 ns at SS (6 endpoints, the egress merge), hold -0.015 ns at FF (72 endpoints, the reset's port register) and -0.003 ns at TT | partition-signoff-4 on partition-route-19, e92d54f; top-signoff-3 on top-route-5, ead56a0 |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: in top-signoff-3 | partition-signoff-4 |
 | partition clock slew at TT | at most 60 ps | 48.75 ps (81 ps in partition-signoff-3, before the flow stopped moving clock sinks after the tree) | partition-signoff-4 |
@@ -96,9 +98,13 @@ Closed:
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
   padding of crowded spots by area and by signal pins, a buffer at every
-  partition input pin, repair on the global route and a post-route ECO
-  stage (`8_eco`) that swaps failing-path cells to LVT on the extracted
-  layout without moving a wire (`runs/partition_eco.rst`).
+  partition input pin, repair on the global route, a post-route ECO stage
+  (`8_eco`) that repairs slew, hold and port buffers with new cells and
+  routes the level again, and a swap stage (`8_vt`) that turns
+  failing-path cells into their LVT and SLVT twins without moving a wire
+  (`runs/partition_eco.rst`). The route stage saves its database before it
+  extracts it, since the extraction drops the router's patches, and the
+  final stage stops on a DEF without them (`runs/route_patches.rst`).
 - Both levels' flows through detailed placement, with the top's reset copies
   kept apart and set out by the floorplan, the round-robin choice registered,
   one merge slice per partition, and buffer trees for the scan enable.
@@ -118,11 +124,8 @@ Open, listed in `signoff/pending` with their figures:
   509 of them above the first channel's mouth under the ingress pins
   (x = 25 to 55 um, y = 210 to 245 um), where the write stage's gates crowd
   14 to 21 signal pins a square micron (`runs/partition_crowding.rst`).
-  Sign-off's routing (160 shorts), drc and LVS (58 shorts) fail there. The
-  deck's M2 and M3 corner-to-corner spacing (584 and 2,965) and V1
-  enclosure (20,353, over the whole band) counts, and the routing check's
-  corner-spacing and minimum-area counts, did not fall with the router's
-  markers; their cause has not been looked into.
+  Sign-off's routing (166 shorts), drc (50 markers) and LVS (57 shorts)
+  fail there (partition-signoff-5).
 - Partition timing: the input ports miss hold at every corner (-0.064 ns at
   SS, -0.032 ns at FF): the hold check takes the mean clock arrival, from
   which the budgets count, early-derated with no common-path credit.
