@@ -29,14 +29,18 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_pair_gap \
   -pitch $mesh_pitch -offset $mesh_offset_m9
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
+# A full stack under a 1.6 um M8 stripe leaves M6 pads 1.5 um tall, and the
+# deck allows M6 640 nm (M6.W.2, 4,017 markers in top-signoff-4's sample of
+# the die). Five rows of cuts keep the pads near 0.5 um.
+set mesh_stack_rows 5
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch] -max_rows $mesh_stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
 # PARTITION STRAPS
 # Every M8 stripe lands on every M5 strap of the partition below it through
 # stacked vias, at the same points in all eight placements.
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch] -max_rows $mesh_stack_rows
 
 pdngen
 
