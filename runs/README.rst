@@ -651,6 +651,16 @@ markers.
      - so far: structure, design, size, bench, coverage, gatesim, mutants, crossings, grid, macros, parasitics, corners, placement, exceptions, constrained, sdc pass; equiv and rtl open on the 41 partition scan inputs (tool row); lvs fails (one VDD-to-VSS short, 3 database wires on M2 missing from the GDS); slack fails (setup -0.023 ns at SS on 6 endpoints, hold -0.015 ns at FF on 72 and -0.003 ns at TT on 11); clocks fail (117 ps slew at TT on 3 pins); electrical fails (1,327 slew pins at SS, 19 ports without a buffer)
      - 80.8%
      - this table
+   * - flat-2
+     - both
+     - ``make flat-timing`` and ``make check-port-budgets`` on top-signoff-4's netlist and SPEF (top-route-5) with partition-signoff-5's (partition-route-19b) in all eight placements; the top was balanced to partition-route-18's views; 1,493 unannotated drivers
+     - func SS -0.039 (out of partition 0, ``egr_data[125]`` into ``merged_in[1349]``); func FF +0.219; shift SS and FF pass setup
+     - -0.728 at SS
+     - func SS +0.000; func and shift FF -0.033 (TNS -10.66; the directory table's read enable inside each partition, as in the partition's own run)
+     - 
+     - port budgets 820 of 5,144 pins over 200 ps (334 egr_data, 244 ing_data); the shift sessions ran this time, with the machine free of sign-off runs
+     - 
+     - this table
    * - flat-1
      - both
      - ``make flat-timing`` and ``make check-port-budgets`` on top-signoff-3's netlist and SPEF with partition-signoff-3's (partition-route-18) in all eight placements, 1,493 unannotated drivers

@@ -66,10 +66,10 @@ before it was saved.
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | partition global and detailed route | no overflow, no marker | 148 overflow; 612 markers after six detailed-router passes, 509 of them at x = 25 to 55 um in the band (1,218 and 1,015 on route-18); sign-off's routing check 622 markers and its deck 50, nearly all in that spot | partition-route-19, e92d54f; partition-signoff-5 on partition-route-19b |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.013 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.064 ns at SS, -0.043 ns at TT, -0.032 ns at FF (input ports); top: setup -0.023 ns at SS (6 endpoints, the egress merge), hold -0.015 ns at FF (72 endpoints, the reset's port register) and -0.003 ns at TT | partition-signoff-4 on partition-route-19, e92d54f; top-signoff-3 on top-route-5, ead56a0 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: in top-signoff-3 | partition-signoff-4 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-4; top-signoff-4 |
 | partition clock slew at TT | at most 60 ps | 48.75 ps (81 ps in partition-signoff-3, before the flow stopped moving clock sinks after the tree) | partition-signoff-4 |
 | partition power, workload at TT | none | 63.7 mW | partition-signoff-4 |
-| flat timing across both levels | met | func at SS: setup -0.029 ns (TNS -0.874 ns, the reset into partition 1), hold +0.000 ns; func at FF: setup +0.218 ns, hold -0.010 ns (a top scan link); shift not run (stopped by the OOM killer); port budgets: 450 of 5,144 pins over 200 ps | flat-1: `make flat-timing`, `make check-port-budgets` on top-route-5 and partition-signoff-3's outputs |
+| flat timing across both levels | met | func at SS: setup -0.039 ns (TNS -0.728 ns, out of partition 0 into the egress merge), hold +0.000 ns; func at FF: setup +0.219 ns, hold -0.033 ns (the directory table's read enable inside each partition); shift at SS passes, at FF the same hold miss; port budgets: 820 of 5,144 pins over 200 ps | flat-2: `make flat-timing`, `make check-port-budgets` on top-signoff-4 (top-route-5) with partition-signoff-5's partitions (partition-route-19b) |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -130,7 +130,11 @@ Open, listed in `signoff/pending` with their figures:
   SS, -0.032 ns at FF): the hold check takes the mean clock arrival, from
   which the budgets count, early-derated with no common-path credit.
   `scan_out[7]` misses setup by 0.013 ns, and 226 pins exceed 0.32 ns of
-  slew at SS, most on channel branch buffers' long nets.
+  slew at SS, most on channel branch buffers' long nets. At FF the directory
+  table's read enable misses the fakeregfile's 50 ps hold by 0.032 ns. The
+  new ECO stage repairs slew, hold and the scan_out buffers, but has not
+  been run on the partition to the end: its detailed route needs about
+  30 GB, which the machine did not have beside the top's sign-off.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top reads -0.023 ns at SS and hold -0.020 ns in its final stage
@@ -146,11 +150,13 @@ Open, listed in `signoff/pending` with their figures:
   `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
   change a partition's function, and `make scan-sim-top`, which shifts
   through every chain.
-- Flat timing of both levels (flat-1) misses setup at SS by 0.029 ns on the
-  reset into partition 1 and hold at FF by 0.010 ns on a top scan link; its
-  shift sessions did not run. 450 of 5,144 partition pins take more than
-  200 ps inside the partition in flat timing. The IR sum reads the top's
-  IR outputs, which top-signoff-3 had not written at this commit.
+- Flat timing of both levels (flat-2, with partition-route-19b's partitions
+  in top-route-5, which was balanced to route-18's views) misses setup at SS
+  by 0.039 ns out of partition 0 into the egress merge, and hold at FF by
+  0.033 ns on the directory table's read enable inside every partition; its
+  shift sessions pass at SS and show the same hold miss at FF. 820 of 5,144
+  partition pins take more than 200 ps inside the partition. The IR sum has
+  no top input (next item).
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
