@@ -19,6 +19,14 @@ channels, the directory tables at the west end of the north band, the
 output registers under their pins, and the rest of the logic spreads over
 the band.
 
+![The routed top](runs/img/top_routed.png)
+
+The top after its detailed route and post-route swaps (run top-route-5,
+drawn from its `8_eco` database without fill by `scripts/layout_image.py`):
+the eight partitions dark blue under the spine band, the west zone with the
+ingress router and configuration registers, the east zone with the drain
+arbiter and egress FIFO, pins red.
+
 The design is **not signed off**. Both levels are routed and have a GDS.
 The partition's latest whole sign-off run (partition-signoff-5, on
 partition-route-19's route taken again through the flow's new route, swap
