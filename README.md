@@ -170,7 +170,11 @@ Open, listed in `signoff/pending` with their figures:
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power and beckum_wcb:ir).
 - The top's LVS finds one VDD-to-VSS short and 3 missing M2 wires
-  (top-signoff-3), not yet located. Its clock slew reaches 117 ps at TT on
+  (top-signoff-4). The 3 wires are where KLayout joined path segments of
+  re-encoded wires in the stream, which the new route stage avoids; the
+  short is not in the top's database, and the partition GDS that it places
+  holds VDD and VSS in one short group in its crowded spot, the likely
+  source (not confirmed). Its clock slew reaches 117 ps at TT on
   3 pins (reset zone registers), its slew 0.543 ns at SS on the egress
   merge's OR inputs (1,327 pins), and 19 input ports have no buffer.
 
