@@ -137,11 +137,21 @@ foreach group $groups {
 set groups $cut
 
 set register_nets {}
+set halfway_taps 0
 foreach group $groups {
   set x [expr {([pin_x [lindex $group 0]] + [pin_x [lindex $group end]]) / 2}]
   set name clk_tap_regs_[expr {[llength $taps] - [llength $partition_pins]}]
   lassign [nearest_leaf $x] leaf_x leaf_net
-  set net [clock_buffer $name $tap_cell $leaf_x $tap_y $leaf_net]
+  # A lone register (a reset zone's copy, set out by the floorplan) can
+  # stand up to 120 um from its leaf, and its tap's wire then broke the
+  # clock slew limit (117 ps at TT in top-signoff-3): its tap stands
+  # halfway, so that the leaf's strong driver takes half the wire.
+  set tap_x $leaf_x
+  if {[llength $group] == 1 && abs($x - $leaf_x) >= 40 * $dbu} {
+    set tap_x [expr {($leaf_x + $x) / 2}]
+    incr halfway_taps
+  }
+  set net [clock_buffer $name $tap_cell $tap_x $tap_y $leaf_net]
   set sinks {}
   foreach iterm $group {
     $iterm disconnect
@@ -154,6 +164,7 @@ foreach group $groups {
   }
 }
 utl::info FLW 441 "clock trunk with [llength $leaves] leaves for [llength $partition_pins] partitions and [llength $groups] register groups"
+utl::info FLW 443 "$halfway_taps taps of lone registers stand halfway to their register"
 
 # The tree builder clones a tap buffer whose registers lie apart unless the
 # buffer is fixed, so the trunk and the taps are legalized and then fixed.

@@ -9,10 +9,10 @@ add_partition_views
 # Sign-off on top-route-5 (top-signoff-3) failed slew on 1,327 pins, on nets
 # that repair had cut at 200 um on the placement estimate and that the router
 # then laid on M2 and M3; hold at FF on the reset port and at TT on top scan
-# links; clock slew on reset zone registers that hang alone from a tap 120 um
-# away; and 19 input ports that meet logic. This stage adds and moves cells
-# for those on the routed layout, with the route stage's parasitics, and
-# routes the top again. The typical corner is loaded as well, since
+# links; clock slew on reset zone registers that hung alone from a tap 120 um
+# away (the tree stage now sets such taps halfway); and 19 input ports that
+# meet logic. This stage adds cells for those on the routed layout, with the
+# route stage's parasitics, and routes the top again. The typical corner is loaded as well, since
 # sign-off judges hold there too. Setup follows in the swap stage.
 set corners {ss ff tt}
 open_stage 8_drt 1
@@ -32,24 +32,6 @@ set placed [eco_begin]
 
 # ELECTRICAL REPAIR
 repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
-
-# CLOCK TAPS OF LONE REGISTERS
-# A tap that drives one register stands at its trunk leaf, up to 120 um from
-# it. It moves to the midpoint, which halves the wire that it drives.
-set moved_taps 0
-foreach inst [$block getInsts] {
-  if {![string match clk_tap_regs_* [$inst getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $sinks] != 1} continue
-  lassign [$inst getLocation] tap_x tap_y
-  lassign [[[lindex $sinks 0] getInst] getLocation] sink_x sink_y
-  if {abs($sink_x - $tap_x) < 40 * $dbu} continue
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {($tap_x + $sink_x) / 2}] $tap_y
-  incr moved_taps
-}
-utl::info FLW 814 "$moved_taps clock taps of lone registers moved"
 
 # INPUT PORT BUFFERS
 # Sign-off wants a buffer between each input port and its logic.
