@@ -31,6 +31,12 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 set placed [eco_begin]
 
 # ELECTRICAL REPAIR
+# The delay cells are no repair buffers. The nets that repair_design splits
+# have no parasitics in this session (EST-0027), so it sees no wire on them,
+# and in partition-route-20's first ECO it put HB1xp67 cells on long nets
+# (wire8902 and wire8999 on the worst path): slew reached 1.2 ns and setup
+# -0.567 ns at SS on the extracted layout.
+set_dont_use $hold_cells
 repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
 
 # INPUT PORT BUFFERS
@@ -60,7 +66,7 @@ utl::info FLW 815 "$port_buffers input ports buffered"
 
 # HOLD
 # As in the clock tree stage, the two larger delay cells stay out.
-set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8.0
 utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
 

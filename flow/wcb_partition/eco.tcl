@@ -28,6 +28,12 @@ set_global_routing_layer_adjustment M5 0.10
 set placed [eco_begin]
 
 # ELECTRICAL REPAIR
+# The delay cells are no repair buffers. The nets that repair_design splits
+# have no parasitics in this session (EST-0027), so it sees no wire on them,
+# and in partition-route-20's first ECO it put HB1xp67 cells on long nets
+# (wire8902 and wire8999 on the worst path): slew reached 1.2 ns and setup
+# -0.567 ns at SS on the extracted layout.
+set_dont_use $hold_cells
 repair_design -slew_margin 10 -cap_margin 10
 
 # OUTPUT PORT BUFFERS
@@ -50,7 +56,7 @@ foreach port [get_ports -filter "direction == output"] {
 utl::info FLW 815 "$port_buffers output ports buffered"
 
 # HOLD
-set_dont_use {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8.0
 utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
 
