@@ -189,12 +189,13 @@ at both levels, the partition's flow through detailed placement with its
 gates (an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply stops it), the floorplan check and its
 damaged case, and `signoff run --early` on the placed partition and on the
-top's synthesized netlist. A dry run of `.ci/run` on a fresh clone of e92d54f (the later commits
-change only documents, run records and `signoff/pending`), with an empty
-HOME and only the tool paths in its environment, passed in 3,144 s
-(52 minutes, beside the partition's and the top's sign-off runs), over the
-20-minute aim: the top's mutant run and the partition's repair at detailed
-placement take most of it.
+top's synthesized netlist. A dry run of `.ci/run` on a fresh clone of 45fc98d
+(the later commits change only flow stages after detailed placement, which CI
+does not run, documents and run records), with an empty HOME and only the
+tool paths in its environment, passed in 2,294 s (38 minutes, beside the
+partition's detailed route on a fresh machine), over the 20-minute aim: the
+top's mutant run and the partition's repair at detailed placement take most
+of it.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
