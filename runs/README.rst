@@ -692,6 +692,27 @@ markers.
      - 80.8%
      - this table
 
+   * - partition-route-20
+     - ``wcb_partition``
+     - the whole flow again on a new machine (45fc98d's flow to the route stage, 400d7a2's ECO): route stage six passes, ECO twelve passes, 297 LVT swaps, final, GDS
+     - +0.005 (final stage, extracted; -0.165 after the ECO, -0.083 after the route stage)
+     - 0.000
+     - -0.055 (input ports)
+     - 158
+     - 849 router markers after the route stage (539 in the crowded spot), 275 after the ECO's route (243 in the spot); the first ECO attempt (b6a5f71) reached 123 but put HB1xp67 cells on long nets (-0.567 ns extracted) and was stopped; 96,268 router patches in the DEF
+     - 52.0%
+     - ``partition_route_20.rst``
+   * - top-route-6
+     - ``beckum_wcb``
+     - through global route, on views of partition-route-20's routed database before its ECO (b6a5f71's tree stage: lone-register taps halfway; 8df781a's grid)
+     - -0.076 at global route (-0.017 after the tree, -0.071 placed)
+     - -4.96
+     - +0.002 at FF (+0.004 after the tree)
+     - 0
+     - detailed route not started (memory beside the partition's ECO, and time)
+     - 80.8%
+     - ``partition_route_20.rst``
+
 The picture ``img/partition_routed.png`` is the partition after its detailed
 route (partition-route-18, ``8_drt.odb``, no fill), and
 ``img/partition_channels.png`` the partition after its clock tree

@@ -76,3 +76,28 @@ of lone registers halfway (b6a5f71).
 The top's detailed route was not started: it needs about 23 GB, which the
 machine did not have beside the partition's ECO route (32 to 35 GB), and it
 could not have ended before this session's hand-in.
+
+Partition ECO, second attempt (400d7a2)
+---------------------------------------
+With the delay cells kept out of electrical repair, repair_design inserted
+367 buffers in 281 nets (BUFx cells), 8 output ports got a BUFx2 and hold
+repair added 44 delay cells; 426 cells were legalized and all 61,767 signal
+nets routed again in twelve passes (90 minutes): 29,090, 7,572, 6,435,
+1,476, 855, 734, 619, 498, 479, 417, 333, 275 markers. 243 of the 275 lie
+in the crowded spot (169 in the 10 um bin at x = 40 to 50 um, y = 230 to
+240 um): 102 end-of-line keep-out, 96 shorts, 37 spacing. The first
+attempt's route ended at 123 on nearly the same cells, so the count after
+twelve passes moves by about a factor of two between routes of one
+placement.
+
+On the extracted layout the stage reads setup -0.165 ns at SS (TNS
+-1.83 ns; -0.083 ns before the ECO), hold -0.055 ns (input ports, which
+hold repair leaves alone), and 68 slew and capacitance violations (203
+before). The worst path is a row's read bus through a new repair buffer,
+wire9006, which stands at y = 121 um in the channel, halfway between the
+existing buffers wire1645 (y = 62 um) and wire1644 (y = 218 um); after the
+new route its net carries 68 fF and 413 ps of wire delay to wire1644, about
+three times what a straight 96 um wire would carry, which points to a long
+detour in the new route (inferred from the load; the route itself was not
+read). Every net is routed anew in this stage, and channel nets can
+come out longer than in the route that the repair was computed on.
