@@ -11,8 +11,9 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 
 ![The routed partition](runs/img/partition_routed.png)
 
-The partition after its detailed route (run partition-route-19, the flow of
-e92d54f), drawn from its routed database without fill: macros
+The partition after its post-route ECO and swaps (run partition-route-20,
+the flow of 400d7a2), drawn from its `8_vt` database without fill by
+`scripts/layout_image.py`: macros
 dark blue, standard cells shaded by density, signal pins red on the north
 edge. The row registers stand beside their macros' pins in the four
 channels, the directory tables at the west end of the north band, the
