@@ -713,8 +713,8 @@ markers.
      - 80.8%
      - ``partition_route_20.rst``
 
-The picture ``img/partition_routed.png`` is the partition after its detailed
-route (partition-route-18, ``8_drt.odb``, no fill), and
+The picture ``img/partition_routed.png`` is the partition after its post-route
+ECO and swaps (partition-route-20, ``8_vt.odb``, no fill), and
 ``img/partition_channels.png`` the partition after its clock tree
 (partition-route-11), both drawn by ``scripts/layout_image.py``: macros dark blue,
 standard cells shaded by density, signal pins red along the north edge.
