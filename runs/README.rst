@@ -702,6 +702,16 @@ markers.
      - 849 router markers after the route stage (539 in the crowded spot), 275 after the ECO's route (243 in the spot); the first ECO attempt (b6a5f71) reached 123 but put HB1xp67 cells on long nets (-0.567 ns extracted) and was stopped; 96,268 router patches in the DEF
      - 52.0%
      - ``partition_route_20.rst``
+   * - partition-signoff-6
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --record -j 12``, whole, on partition-route-20's GDS (dd122f0's configuration, 32 minutes)
+     - -0.005 (SS, output scan_out[7], 3 endpoints; every register path and every other port met)
+     - -0.005
+     - -0.062 at SS, -0.041 at TT, -0.030 at FF (316 input-port endpoints); the directory table's read-enable miss at FF is gone
+     - 158
+     - SIGNOFF OPEN: everything that fails is on the pending list. routing 283 markers (104 shorts), drc 26 markers in 140 of 700 windows, LVS 18 shorts, all in the crowded spot; slew 63 pins at SS (worst 1.195 ns at wire1644/A, a rerouted ECO net); scan_out ports buffered; clocks pass; IR 0.55% VDD, 0.82% VSS
+     - core 66,657 um2, cells 8,928 um2, 63.7 mW
+     - SIGNOFF OPEN, 22 checks passed; figures in ``signoff.csv``, written by this run
    * - top-route-6
      - ``beckum_wcb``
      - through global route, on views of partition-route-20's routed database before its ECO (b6a5f71's tree stage: lone-register taps halfway; 8df781a's grid)
