@@ -101,3 +101,17 @@ three times what a straight 96 um wire would carry, which points to a long
 detour in the new route (inferred from the load; the route itself was not
 read). Every net is routed anew in this stage, and channel nets can
 come out longer than in the route that the repair was computed on.
+
+Partition-signoff-6
+-------------------
+``signoff run signoff/wcb_partition.toml --record -j 12``, whole, on
+partition-route-20's GDS: SIGNOFF OPEN, 22 checks pass, open routing, drc,
+lvs, slack and electrical, each on its pending row. Against
+partition-signoff-5 (route-19b, no ECO edits): routing 622 to 283 markers
+(166 to 104 shorts), drc 50 to 26 markers in the same 140 windows, LVS 57
+to 18 shorts, all in the crowded spot; slew 226 to 63 pins at SS, the
+worst now wire1644/A at 1.195 ns; the 8 scan_out ports buffered;
+``scan_out[7]`` setup -0.013 to -0.005 ns; the directory table's read
+enable meets hold at FF; input-port hold -0.062 ns at SS, -0.041 ns at TT,
+-0.030 ns at FF (316 endpoints); clocks, power (63.7 mW) and IR (0.55% VDD,
+0.82% VSS) pass.

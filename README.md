@@ -28,33 +28,27 @@ the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
 arbiter and egress FIFO, pins red.
 
-The design is **not signed off**. Both levels are routed and have a GDS.
-The partition's latest whole sign-off run (partition-signoff-5, on
-partition-route-19's route taken again through the flow's new route, swap
-and final stages) ends SIGNOFF OPEN: 23 checks pass and everything that
-fails stands on the pending list. What fails is input-port hold (-0.064 ns
-at SS, -0.032 ns at FF), `scan_out[7]` setup (-0.013 ns at SS), slew at 226
-pins, and one routing spot above the first channel's mouth, under the
-ingress pins, which holds nearly all of the routing, drc and LVS markers
-(622 router markers, 50 drc markers, 57 LVS shorts). The tens of thousands
-of V1-enclosure, corner-spacing and minimum-area errors of earlier runs came
-from the router's patches, which the ECO stage's extraction had dropped
-from the database before it saved it (`runs/route_patches.rst`).
-The top (top-route-5, on partition-route-18's views) routes to 3
-markers with no overflow and reads -0.023 ns at SS and hold -0.020 ns in its
-final stage, after 6,861 post-route LVT swaps. Its structure check now
-passes, and its RTL comparison fails only on the partitions' scan inputs
-that the top's stitch rewires, which the command cannot be told of (a
-`tool:` row, see below), in top-signoff-2, which the kernel's out-of-memory
-killer stopped during its layout checks while the partition's sign-off and
-a CI dry run shared the machine. Its whole run top-signoff-4 (on
-top-route-5, 2 h 39 min alone on the machine) fails routing, drc and levels
-and leaves lvs (one VDD-to-VSS short), slack (setup -0.023 ns at SS, hold
--0.015 ns at FF), clock slew (117 ps on a reset zone register) and
-electrical (1,327 slew pins at SS on the egress merge) open. Most of its
-routing and drc markers stand where the router had put minimum-area and
-corner patches that the ECO stage's extraction dropped from the database
-before it was saved.
+The design is **not signed off**. Both levels have been routed and have had
+a GDS. The machine was replaced between sessions, so the latest runs rebuilt
+everything from the committed files. The partition's latest whole sign-off
+run (partition-signoff-6, on partition-route-20, which went through the new
+post-route ECO, swap and final stages) ends SIGNOFF OPEN: 22 checks pass, and
+everything that fails is on the pending list. What fails is input-port hold
+(-0.062 ns at SS, -0.030 ns at FF), `scan_out[7]` setup (-0.005 ns at SS),
+slew at 63 pins (the worst on a net that the ECO's new route made long), and
+one routing spot above the first channel's mouth, under the ingress pins,
+which holds nearly all of the routing, drc and LVS markers (283 router
+markers, 26 drc markers, 18 LVS shorts; 622, 50 and 57 before the ECO).
+The top was rebuilt through global route (top-route-6, on partition-route-20's
+routed views from before its ECO): -0.017 ns at SS after the tree, and
+-0.076 ns with no overflow at global route. Its detailed route, ECO and
+sign-off were not run again this time. The last routed top (top-route-5,
+on partition-route-18's views) reads -0.023 ns at SS and hold -0.020 ns
+in its final stage. Its whole run top-signoff-4 (2 h 39 min alone on the
+machine) fails routing, drc and levels, and leaves lvs, slack, clock slew
+and electrical open. Most of its routing and drc markers stand where the
+router had put patches that the old ECO stage's extraction dropped, which
+the flow now avoids (`runs/route_patches.rst`).
 
 ## Targets and results
 
@@ -69,15 +63,15 @@ before it was saved.
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
-| partition utilization at RTL freeze | 54% | 51.9% routed: the flow sizes for 50% to route, a miss | partition-route-19 |
+| partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-20 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 420 partition cells, 6,861 top cells) | partition-route-19, top-route-5 netlists |
+| SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 297 partition cells, 6,861 top cells) | partition-route-20, top-route-5 netlists |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global and detailed route | no overflow, no marker | 148 overflow; 612 markers after six detailed-router passes, 509 of them at x = 25 to 55 um in the band (1,218 and 1,015 on route-18); sign-off's routing check 622 markers and its deck 50, nearly all in that spot | partition-route-19, e92d54f; partition-signoff-5 on partition-route-19b |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.013 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.064 ns at SS, -0.043 ns at TT, -0.032 ns at FF (input ports); top: setup -0.023 ns at SS (6 endpoints, the egress merge), hold -0.015 ns at FF (72 endpoints, the reset's port register) and -0.003 ns at TT | partition-signoff-4 on partition-route-19, e92d54f; top-signoff-3 on top-route-5, ead56a0 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.48% VDD, 0.79% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-4; top-signoff-4 |
-| partition clock slew at TT | at most 60 ps | 48.75 ps (81 ps in partition-signoff-3, before the flow stopped moving clock sinks after the tree) | partition-signoff-4 |
-| partition power, workload at TT | none | 63.7 mW | partition-signoff-4 |
+| partition global and detailed route | no overflow, no marker | 158 overflow; 849 markers after the route stage's six passes, 275 after the ECO stage's twelve, 243 of them at x = 25 to 55 um in the band; sign-off's routing check 283 markers and its deck 26, nearly all in that spot | partition-route-20, dd122f0; partition-signoff-6 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.005 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.062 ns at SS, -0.041 ns at TT, -0.030 ns at FF (input ports); top: setup -0.023 ns at SS (6 endpoints, the egress merge), hold -0.015 ns at FF (72 endpoints, the reset's port register) and -0.003 ns at TT | partition-signoff-6 on partition-route-20, dd122f0; top-signoff-3 on top-route-5, ead56a0 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.55% VDD, 0.82% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-6; top-signoff-4 |
+| partition clock slew at TT | at most 60 ps | passes (clocks check, 10 of 10 items) | partition-signoff-6 |
+| partition power, workload at TT | none | 63.7 mW | partition-signoff-6 |
 | flat timing across both levels | met | func at SS: setup -0.039 ns (TNS -0.728 ns, out of partition 0 into the egress merge), hold +0.000 ns; func at FF: setup +0.219 ns, hold -0.033 ns (the directory table's read enable inside each partition); shift at SS passes, at FF the same hold miss; port budgets: 820 of 5,144 pins over 200 ps | flat-2: `make flat-timing`, `make check-port-budgets` on top-signoff-4 (top-route-5) with partition-signoff-5's partitions (partition-route-19b) |
 
 Every figure that rests on the fakeram macros' typical-only views is an
@@ -129,21 +123,20 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's route is not clean: 612 router markers after six passes,
-  509 of them above the first channel's mouth under the ingress pins
-  (x = 25 to 55 um, y = 210 to 245 um), where the write stage's gates crowd
-  14 to 21 signal pins a square micron (`runs/partition_crowding.rst`).
-  Sign-off's routing (166 shorts), drc (50 markers) and LVS (57 shorts)
-  fail there (partition-signoff-5).
-- Partition timing: the input ports miss hold at every corner (-0.064 ns at
-  SS, -0.032 ns at FF): the hold check takes the mean clock arrival, from
+- The partition's route is not clean: 275 router markers after the ECO
+  stage's twelve passes (849 after the route stage's six), 243 of them
+  above the first channel's mouth under the ingress pins (x = 25 to 55 um,
+  y = 210 to 245 um), where the write stage's gates crowd 14 to 21 signal
+  pins a square micron (`runs/partition_crowding.rst`). Sign-off's routing
+  (283 markers, 104 shorts), drc (26 markers) and LVS (18 shorts) fail
+  there (partition-signoff-6).
+- Partition timing: the input ports miss hold at every corner (-0.062 ns at
+  SS, -0.030 ns at FF): the hold check takes the mean clock arrival, from
   which the budgets count, early-derated with no common-path credit.
-  `scan_out[7]` misses setup by 0.013 ns, and 226 pins exceed 0.32 ns of
-  slew at SS, most on channel branch buffers' long nets. At FF the directory
-  table's read enable misses the fakeregfile's 50 ps hold by 0.032 ns. The
-  new ECO stage repairs slew, hold and the scan_out buffers, but has not
-  been run on the partition to the end: its detailed route needs about
-  30 GB, which the machine did not have beside the top's sign-off.
+  `scan_out[7]` misses setup by 0.005 ns. 63 pins exceed 0.32 ns of slew at
+  SS: the ECO stage repairs slew on the route stage's parasitics and then
+  routes every net again, and some channel nets come out longer (worst
+  1.195 ns at wire1644/A, `runs/partition_route_20.rst`).
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top reads -0.023 ns at SS and hold -0.020 ns in its final stage
