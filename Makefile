@@ -68,7 +68,7 @@ bench-partition:
 bench-top:
 	$(SIGNOFF) run signoff/beckum_wcb.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench_top -j 4
 
-ci: bench-partition bench-top
+ci-strands: bench-partition bench-top
 
 # The top's early run reads the partition's views, written from the placed
 # partition that ci-partition has just built.
@@ -77,7 +77,15 @@ ci-top: ci-partition
 	$(MAKE) top-views
 	$(MAKE) top-early
 
-ci: ci-top
+ci-strands: ci-top
+
+# CI runs its three strands side by side: the partition's flow to detailed
+# placement and the top's early run (6 threads), and each level's bench and
+# mutants (4 jobs each), 14 of the machine's 15 cores. Each strand's output
+# is printed whole when it ends.
+.PHONY: ci-strands
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-strands
 
 # FULL SIGN-OFF
 # Both levels are rebuilt to GDS, the partition is signed off before the top

@@ -154,7 +154,7 @@ partition-early: $(PARTITION_DB)
 	$(SIGNOFF) run signoff/wcb_partition.toml --early $(PARTITION_DB) --out build/signoff/early_partition
 
 ci-partition: partition-place partition-check partition-check-bad partition-early
-ci: ci-partition
+ci-strands: ci-partition
 
 partition-clean:
 	rm -rf $(PARTITION)
