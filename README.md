@@ -183,13 +183,15 @@ at both levels, the partition's flow through detailed placement with its
 gates (an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply stops it), the floorplan check and its
 damaged case, and `signoff run --early` on the placed partition and on the
-top's synthesized netlist. A dry run of `.ci/run` on a fresh clone of 45fc98d
-(the later commits change only flow stages after detailed placement, which CI
-does not run, documents and run records), with an empty HOME and only the
-tool paths in its environment, passed in 2,294 s (38 minutes, beside the
-partition's detailed route on a fresh machine), over the 20-minute aim: the
-top's mutant run and the partition's repair at detailed placement take most
-of it.
+top's synthesized netlist. `make ci` runs three strands side by side (the
+partition's flow with the top's early run at 6 threads, and each level's
+bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
+dry run of `.ci/run` on a fresh clone of 782ee24, with an empty HOME and
+only the tool paths in its environment, passed in 1,438 s (24 minutes; the
+sequential run of 45fc98d took 38), beside the top's flow at 4 threads. It
+misses the 20-minute aim: the partition's strand sets the time (global placement 12 and
+detailed placement 7.5 minutes in this run), with the top's mutant
+run (14 minutes) beside it.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
