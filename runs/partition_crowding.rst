@@ -131,3 +131,45 @@ y = 210 to 245 um), against partition-route-18:
 The spot still holds most of the markers, at half the count. The ECO stage
 read -0.096 ns (TNS -0.93 ns) and hold -0.063 ns on the extracted layout and
 swapped 420 cells to LVT, after which setup read +0.005 ns.
+
+What each stage adds to the spot (partition-route-20)
+-----------------------------------------------------
+Read from partition-route-20's databases (``5_dpl`` to ``8_vt``) with small
+OpenROAD scripts in this session: signal pins and cell area in each 5 um bin
+of the band over the first channel, and the cells that each stage adds to the
+region x = 30 to 55 um, y = 220 to 240 um.
+
+- After detailed placement the worst bin there (x = 40 to 45 um,
+  y = 230 to 235 um) holds 13.0 signal pins a square micron and 37% of its
+  area. After the tree stage it holds 20.7 and 64%, and 21.4 and 67% in the
+  final database; its neighbour at x = 35 um, y = 225 um goes from 13.4 and
+  40% to 18.8 and 62%. Global route and the ECO add almost nothing there.
+- The tree stage adds 330 cells to the region: 190 long-wire buffers
+  (``wire*``, 183 of them BUFx3), 96 hold delay cells (HB4xp67), 9 leaf
+  clock buffers and 24 other cells; in the worst bin alone 41 new long-wire
+  buffers, and 30 cells moved up from the bin below.
+- The long-wire buffers are the corners of nets that climb the first
+  channel from repeaters at y = 80 to 177 um and turn east in the band to
+  loads at x = 64 to 101 um (``wire2386``: driver ``wire2387`` at
+  38.6, 109.4 um, load ``wire2385`` at 77, 218 um). Each such buffer is
+  wired into one channel only, so the band rule of ``lift_stray_cells``
+  moves it over that channel, and the detailed placer packs them all over
+  the channel's mouth.
+
+Trial partition-route-21a, to global route
+------------------------------------------
+From a worktree at 782ee24, the partition's flow from its grid stage
+(partition-route-20's synthesis, floorplan and grid) with one change: a cell
+lifted out of a channel into the band goes to the median x of its signal
+pins, not to its own x. Detailed placement -0.044 ns (route-20: -0.042 ns),
+tree stage -0.041 ns (-0.045 ns), global route -0.015 ns (-0.018 ns) with
+140 overflowing gcells (158). The spot did not change: 20.5 pins a square
+micron and 63% in the worst bin after the tree stage. The corner buffers
+stand in the band already when the rule runs, and the band rule, not the
+lift, puts them over the mouth. The change was not taken into the flow, and
+the trial was not routed.
+
+A fix for the spot therefore has to let such corner buffers stay east of the
+mouth (or give the band over the first channel more room), and keep the
+reason for the band rule: on partition-route-5 the global router took such
+wires down over the column and then across.
