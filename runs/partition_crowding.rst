@@ -158,7 +158,8 @@ region x = 30 to 55 um, y = 220 to 240 um.
 
 Trial partition-route-21a, to global route
 ------------------------------------------
-From a worktree at 782ee24, the partition's flow from its grid stage
+From a worktree at 782ee24 (stage times at 6 threads beside the top's
+detailed route), the partition's flow from its grid stage
 (partition-route-20's synthesis, floorplan and grid) with one change: a cell
 lifted out of a channel into the band goes to the median x of its signal
 pins, not to its own x. Detailed placement -0.044 ns (route-20: -0.042 ns),
@@ -166,10 +167,31 @@ tree stage -0.041 ns (-0.045 ns), global route -0.015 ns (-0.018 ns) with
 140 overflowing gcells (158). The spot did not change: 20.5 pins a square
 micron and 63% in the worst bin after the tree stage. The corner buffers
 stand in the band already when the rule runs, and the band rule, not the
-lift, puts them over the mouth. The change was not taken into the flow, and
-the trial was not routed.
+lift, puts them over the mouth.
 
-A fix for the spot therefore has to let such corner buffers stay east of the
-mouth (or give the band over the first channel more room), and keep the
+Trial partition-route-21b, to global route
+------------------------------------------
+As 21a, and the band rule leaves out a corner buffer: a cell that is not on
+the clock and whose signal pins have their median x more than 5 um outside
+its channel goes to that median x instead of over the channel. Detailed
+placement -0.004 ns, tree stage -0.043 ns (TNS -0.341 ns), global route
+-0.044 ns (TNS -0.097 ns).
+
+- The spot emptied: after the tree stage the worst bin over the first
+  channel holds 13.6 signal pins a square micron and 41% of its area (20.5
+  and 63% in 21a), and no bin from x = 20 to 70 um holds more than 17.2
+  pins a square micron. The bins east of it, at x = 50 to 65 um,
+  y = 225 um, went to 63 to 74% of their area.
+- Global route overflowed in 242 gcells (140 in 21a, 158 in route-20), 122
+  of them the clock leaves' crossings of the gaps between stacked macros as
+  before. The spot's share fell from 12 gcells to 8, but 56 new ones stand
+  at x = 140 to 200 um, y = 210 to 230 um, over the read side's channels,
+  on repair buffer nets, channel split nets and the assembler's half data:
+  corner buffers of those channels, moved along the band, now crowd the
+  band's horizontal tracks there.
+
+Neither change was taken into the flow, and neither trial was routed. A fix
+for the spot has to move corner buffers off the mouth only where the mouth
+is crowded (or give the band over the first channel more room), and keep the
 reason for the band rule: on partition-route-5 the global router took such
 wires down over the column and then across.
