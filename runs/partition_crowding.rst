@@ -190,8 +190,29 @@ placement -0.004 ns, tree stage -0.043 ns (TNS -0.341 ns), global route
   corner buffers of those channels, moved along the band, now crowd the
   band's horizontal tracks there.
 
-Neither change was taken into the flow, and neither trial was routed. A fix
-for the spot has to move corner buffers off the mouth only where the mouth
-is crowded (or give the band over the first channel more room), and keep the
-reason for the band rule: on partition-route-5 the global router took such
-wires down over the column and then across.
+Trial partition-route-21c, to global route, taken into the flow
+----------------------------------------------------------------
+As route-20's flow (21a's lift reverted), and the band rule leaves a corner
+buffer (as in 21b) off its channel only when the 5 um bin over the channel
+that it would go to already holds more signal pins than the padding's limit
+of 12 a square micron (300 in the bin), counting the cells moved so far.
+Detailed placement -0.043 ns, tree stage -0.045 ns (TNS -0.364 ns), global
+route -0.014 ns (TNS -0.014 ns; route-20: -0.018 and -0.035 ns) with 145
+overflowing gcells (158), 117 of them the clock leaves' crossings of the
+gaps between stacked macros.
+
+- After the tree stage the worst bin over the first channel holds 13.5
+  signal pins a square micron and 41% of its area (20.7 and 64% on
+  route-20); no bin from x = 20 to 70 um, y = 205 to 250 um holds more than
+  17.9 (x = 40 um, y = 225 um).
+- Of the 24 overflowing gcells that are not clock crossings (30 on
+  route-20), 8 lie in the 20 by 10 um area over the first channel's mouth
+  (12 on route-20), and none of 21b's new ones over the read side's
+  channels appear.
+
+The rule is in ``channels.tcl`` from this commit on. It was judged at global
+route: the trial's detailed route did not run in this session, since the
+route needs about 32 GB and the top's ECO and sign-off held the memory, so
+its marker count is still to be seen. The reason for the band rule stays:
+on partition-route-5 the global router took such wires down over the column
+and then across.

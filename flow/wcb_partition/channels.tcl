@@ -111,6 +111,75 @@ proc clock_sink_on_tree {inst} {
   return 0
 }
 
+# CORNER BUFFERS
+# A net that climbs a channel and runs along the band to loads further east
+# or west gets its repair buffer at its corner, and the band rule below
+# moves that buffer over the channel, so that the detailed placer packs every
+# such buffer into the band over the channel's mouth. In partition-route-20
+# the tree stage added 190 long-wire buffers and 96 delay cells over the first
+# channel's mouth, which took its worst 5 um bin from 13 signal pins a square
+# micron and 37% of its area to 21 and 64%, and the router left 169 of its
+# 275 markers in that 10 um square. A corner buffer, whose other pins have
+# their median x more than corner_reach outside its channel, therefore stays
+# off the mouth once the bin over the channel would pass crowding_pins: it
+# goes along the band to that median x, where it splits the band leg of its
+# net and adds no wire. Leaving every corner buffer off its channel
+# (trial partition-route-21b) overflowed the band over the read side's
+# channels at global route; with the limit (partition-route-21c) the worst
+# bin over the first channel held 13.5 pins a square micron after the tree
+# stage, and global route overflowed in 145 gcells (158 on route-20), 8 of
+# them in the 20 by 10 um over the mouth (12), with setup at -0.014 ns
+# (-0.018 ns).
+# runs/partition_crowding.rst has the figures.
+set corner_reach [ord::microns_to_dbu 5.0]
+# crowding_pins comes from the padding's settings.
+source [file join [file dirname [info script]] spread.tcl]
+proc signal_pins {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      incr count
+    }
+  }
+  return $count
+}
+proc lift_x {inst x} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      return $x
+    }
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found other_x other_y
+      if {!$found} {
+        lassign [[$other getInst] getLocation] other_x other_y
+      }
+      lappend xs $other_x
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found other_x other_y
+      if {$found} {
+        lappend xs $other_x
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return $x
+  }
+  set xs [lsort -integer $xs]
+  set count [llength $xs]
+  set middle [expr {$count % 2 ? [lindex $xs [expr {$count / 2}]] :
+    ([lindex $xs [expr {$count / 2 - 1}]] + [lindex $xs [expr {$count / 2}]]) / 2}]
+  set core [$::channel_block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  return [expr {min(max($middle - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+}
+
 proc lift_stray_cells {} {
   global channel_block column_top channel_west channel_east
   set lift_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
@@ -197,6 +266,19 @@ proc lift_stray_cells {} {
     $inst setLocation $x $lift_y
     incr moved
   }
+  # Signal pins in each 5 um bin, for the corner buffers below.
+  set bin [ord::microns_to_dbu 5.0]
+  array unset bin_pins
+  foreach inst [$channel_block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set key [expr {$x / $bin}],[expr {$y / $bin}]
+    if {![info exists bin_pins($key)]} {
+      set bin_pins($key) 0
+    }
+    incr bin_pins($key) [signal_pins $inst]
+  }
+  set bin_limit [expr {$::crowding_pins * 25.0}]
   foreach inst $band_cells {
     lassign [$inst getLocation] x y
     set reached [reached_channels $inst]
@@ -204,7 +286,30 @@ proc lift_stray_cells {} {
       set channel [lindex $reached 0]
       set width [[$inst getMaster] getWidth]
       set over [expr {min(max($x, $channel_west($channel)), $channel_east($channel) - $width)}]
+      # A corner buffer goes along the band to the median x of its pins
+      # once the bin over the channel is full of pins.
+      set middle [lift_x $inst $x]
+      set clocked [llength [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net ne "NULL" && [$net getSigType] eq "CLOCK" ? 1 : [continue]}
+      }]]
+      set pins [signal_pins $inst]
+      set target [expr {$over / $bin}],[expr {$y / $bin}]
+      if {![info exists bin_pins($target)]} {
+        set bin_pins($target) 0
+      }
+      if {!$clocked && ($middle < $channel_west($channel) - $::corner_reach || $middle > $channel_east($channel) + $::corner_reach)
+          && $bin_pins($target) + $pins > $bin_limit} {
+        set over $middle
+      }
       if {$over != $x} {
+        set source [expr {$x / $bin}],[expr {$y / $bin}]
+        set target [expr {$over / $bin}],[expr {$y / $bin}]
+        if {![info exists bin_pins($target)]} {
+          set bin_pins($target) 0
+        }
+        incr bin_pins($source) -$pins
+        incr bin_pins($target) $pins
         $inst setLocation $over $y
         incr moved
       }

@@ -54,7 +54,8 @@ $(PARTITION)/3_pdn.odb: $(PARTITION)/stamps/3_pdn
 	$(call openroad_stage,$(PARTITION_FLOW)/pdn.tcl,3_pdn)
 
 $(PARTITION)/stamps/4_gpl: $(PARTITION)/3_pdn.odb $(PARTITION_COMMON) \
-		$(PARTITION_FLOW)/global_place.tcl $(PARTITION_FLOW)/channels.tcl flow/scan/stitch.tcl FORCE
+		$(PARTITION_FLOW)/global_place.tcl $(PARTITION_FLOW)/channels.tcl $(PARTITION_FLOW)/spread.tcl \
+		flow/scan/stitch.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/4_gpl.odb: $(PARTITION)/stamps/4_gpl
@@ -76,7 +77,7 @@ $(PARTITION)/6_cts.odb: $(PARTITION)/stamps/6_cts
 	@cat $(@D)/reports/6_cts.summary
 
 $(PARTITION)/stamps/7_grt: $(PARTITION)/6_cts.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/global_route.tcl \
-		$(PARTITION_FLOW)/channels.tcl FORCE
+		$(PARTITION_FLOW)/channels.tcl $(PARTITION_FLOW)/spread.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/7_grt.odb: $(PARTITION)/stamps/7_grt
