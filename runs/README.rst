@@ -722,6 +722,26 @@ markers.
      - detailed route not started (memory beside the partition's ECO, and time)
      - 80.8%
      - ``partition_route_20.rst``
+   * - partition-route-21a to 21c
+     - ``wcb_partition``
+     - trials to global route from a worktree at 782ee24 on route-20's grid stage: 21a lifts channel cells to their pins' median x (no change at the spot); 21b leaves every corner buffer off its channel's mouth; 21c only where the bin over the mouth passes 12 signal pins a square micron (taken into the flow, 71e0da8)
+     - -0.015, -0.044, -0.014 at global route
+     - -0.015, -0.097, -0.014
+     - not read
+     - 140, 242, 145
+     - not routed
+     - 52.0%; worst bin over the first channel after the tree 20.5, 13.6, 13.5 pins a square micron (20.7 on route-20)
+     - ``partition_crowding.rst``
+   * - top-route-7
+     - ``beckum_wcb``
+     - GDS, on views of partition-route-20's final database (658c475's top flow): placed -0.070, tree -0.013 with hold -0.020, global route -0.066 (TNS -4.99) with hold -0.011 and no overflow; detailed route extracted -0.215; ECO extracted -0.214 (TNS -74.1), hold +0.001, slew 1,448 to 120; 6,125 LVT and 327 SLVT swaps
+     - -0.004 (final stage, extracted)
+     - -0.013
+     - +0.001 (final stage, extracted)
+     - 0
+     - five passes: 11,488, 1,676, 846, 36, 7 markers; the ECO's full reroute 12,759, 1,826, 1,035, 32, 8
+     - 80.8%
+     - ``top_route_7.rst``; ``img/top_routed.png``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-20, ``8_vt.odb``, no fill), and
