@@ -211,8 +211,9 @@ gaps between stacked macros.
   channels appear.
 
 The rule is in ``channels.tcl`` from this commit on. It was judged at global
-route: the trial's detailed route did not run in this session, since the
-route needs about 32 GB and the top's ECO and sign-off held the memory, so
-its marker count is still to be seen. The reason for the band rule stays:
+route. Its detailed route was started beside the top's sign-off run and
+stopped by the kernel's out-of-memory killer two minutes into its first
+pass, at 23 GB (the route-20 route peaked at 31.8 GB), so its marker count is
+still to be seen. The reason for the band rule stays:
 on partition-route-5 the global router took such wires down over the column
 and then across.
