@@ -742,6 +742,16 @@ markers.
      - five passes: 11,488, 1,676, 846, 36, 7 markers; the ECO's full reroute 12,759, 1,826, 1,035, 32, 8
      - 80.8%
      - ``top_route_7.rst``; ``img/top_routed.png``
+   * - top-signoff-5
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --only size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals -j 8`` on top-route-7's GDS with partition-route-20's views, GDS and netlist (447142d's configuration, 85 minutes beside a CI dry run, flat timing and the partition trial's route); drc, the function checks (run by CI) and faults left out for time
+     - +0.005 (SS, sign-off, partitions by their views)
+     - 0.000
+     - +0.0014 at FF, +0.010 at TT, +0.022 at SS (sign-off)
+     - 0
+     - SIGNOFF FAIL, partial: size, structure, placement, crossings, grid, macros, parasitics, corners, exceptions, constrained and sdc pass; slack and clocks pass all their items and fail only because their pending rows had to go (removed); routing 8 markers (67,673 in top-signoff-4), lvs 4 shorts (the ECO reroute's), electrical 116 slew pins (1,327); equiv and rtl open on the 41 partition scan inputs only (tool rows); power and ir stop on the locked SRAM macro powers; levels open (partition-signoff-6 is OPEN); goals could not run, since bench was left out of this run
+     - 80.8%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-20, ``8_vt.odb``, no fill), and
