@@ -651,6 +651,16 @@ markers.
      - so far: structure, design, size, bench, coverage, gatesim, mutants, crossings, grid, macros, parasitics, corners, placement, exceptions, constrained, sdc pass; equiv and rtl open on the 41 partition scan inputs (tool row); lvs fails (one VDD-to-VSS short, 3 database wires on M2 missing from the GDS); slack fails (setup -0.023 ns at SS on 6 endpoints, hold -0.015 ns at FF on 72 and -0.003 ns at TT on 11); clocks fail (117 ps slew at TT on 3 pins); electrical fails (1,327 slew pins at SS, 19 ports without a buffer)
      - 80.8%
      - this table
+   * - flat-3
+     - both
+     - ``make flat-timing`` and ``make check-port-budgets`` on top-signoff-5's netlist and SPEF (top-route-7) with partition-signoff-6's (partition-route-20) in all eight placements; 1,477 unannotated drivers
+     - func SS -0.021 (out of partition 0, ``egr_data[7]`` into ``merged_in[1231]``; ``egr_credit`` into partition 0 -0.017; ``egr_page_buffered`` out of partition 1 -0.016); func FF +0.228; shift SS and FF pass setup
+     - -1.85 at SS
+     - func SS +0.021; func and shift FF -0.0065 (TNS -0.039; ``ing_data[13]`` into partition 6's ``data_q[13]_reg`` from ``segment_shared[22]_reg``); the directory read-enable miss of flat-2 is gone
+     - 
+     - port budgets 1,008 of 5,144 pins over 200 ps (377 egr_data, 351 ing_data, 73 ing_desc, 65 egr_desc, 64 scan_in, 37 scan_out); four sessions in 20 minutes beside top-signoff-5
+     - 
+     - this table
    * - flat-2
      - both
      - ``make flat-timing`` and ``make check-port-budgets`` on top-signoff-4's netlist and SPEF (top-route-5) with partition-signoff-5's (partition-route-19b) in all eight placements; the top was balanced to partition-route-18's views; 1,493 unannotated drivers

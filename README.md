@@ -22,8 +22,8 @@ the band.
 
 ![The routed top](runs/img/top_routed.png)
 
-The top after its detailed route and post-route swaps (run top-route-5,
-drawn from its `8_eco` database without fill by `scripts/layout_image.py`):
+The top after its post-route ECO and swaps (run top-route-7, drawn from
+its `8_vt` database without fill by `scripts/layout_image.py`):
 the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
 arbiter and egress FIFO, pins red.
@@ -39,16 +39,16 @@ slew at 63 pins (the worst on a net that the ECO's new route made long), and
 one routing spot above the first channel's mouth, under the ingress pins,
 which holds nearly all of the routing, drc and LVS markers (283 router
 markers, 26 drc markers, 18 LVS shorts; 622, 50 and 57 before the ECO).
-The top was rebuilt through global route (top-route-6, on partition-route-20's
-routed views from before its ECO): -0.017 ns at SS after the tree, and
--0.076 ns with no overflow at global route. Its detailed route, ECO and
-sign-off were not run again this time. The last routed top (top-route-5,
-on partition-route-18's views) reads -0.023 ns at SS and hold -0.020 ns
-in its final stage. Its whole run top-signoff-4 (2 h 39 min alone on the
-machine) fails routing, drc and levels, and leaves lvs, slack, clock slew
-and electrical open. Most of its routing and drc markers stand where the
-router had put patches that the old ECO stage's extraction dropped, which
-the flow now avoids (`runs/route_patches.rst`).
+The top was built to GDS on views of partition-route-20's final database
+(top-route-7): its final stage reads -0.004 ns at SS and hold +0.001 ns
+after 6,452 LVT and SLVT swaps. Its sign-off run top-signoff-5 (all but the
+drc deck and the function checks, which CI runs) meets setup and hold at
+every corner (+0.005 ns at SS, +0.0014 ns hold at FF) and clock slew, and
+leaves 8 router markers (67,673 in top-signoff-4), 4 LVS shorts (the ECO
+reroute's), 116 slew pins, the `tool:` rows on 41 partition scan pins, and
+the power and IR checks, which stop on the locked SRAM macro powers. Flat
+timing of both levels (flat-3) misses setup at SS by 0.021 ns out of
+partition 0 and hold at FF by 0.0065 ns into partition 6's input register.
 
 ## Targets and results
 
@@ -58,21 +58,22 @@ the flow now avoids (`runs/route_patches.rst`).
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, af4c3ad |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
 | line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
-| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064 and -0.071 (misses) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71 |
-| top after its clock tree, `func` | slack at least 0 | setup -0.017 ns at SS, hold +0.004 ns at FF; on the global route estimate -0.076 ns (TNS -4.96 ns), hold +0.002 ns, no overflow (top-route-5: -0.028 ns after the tree, -0.068 ns at global route) | top-route-6 on partition-route-20's routed views, b6a5f71 |
+| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475 |
+| top after its clock tree, `func` | slack at least 0 | setup -0.013 ns at SS, hold -0.020 ns at FF (rst_n into its port register); on the global route estimate -0.066 ns (TNS -4.99 ns), hold -0.011 ns, no overflow (top-route-6: -0.017 and -0.076 ns) | top-route-7 on partition-route-20's final views, 658c475 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
 | partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-20 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% (RVT, and LVT from the post-route swaps: 297 partition cells, 6,861 top cells) | partition-route-20, top-route-5 netlists |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the post-route swaps turn 297 partition cells to LVT, and 6,125 top cells to LVT and 327 (about 0.6% of the top's cells) to SLVT | partition-route-20, top-route-7 |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| partition global and detailed route | no overflow, no marker | 158 overflow; 849 markers after the route stage's six passes, 275 after the ECO stage's twelve, 243 of them at x = 25 to 55 um in the band; sign-off's routing check 283 markers and its deck 26, nearly all in that spot | partition-route-20, dd122f0; partition-signoff-6 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.005 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.062 ns at SS, -0.041 ns at TT, -0.030 ns at FF (input ports); top: setup -0.023 ns at SS (6 endpoints, the egress merge), hold -0.015 ns at FF (72 endpoints, the reset's port register) and -0.003 ns at TT | partition-signoff-6 on partition-route-20, dd122f0; top-signoff-3 on top-route-5, ead56a0 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.55% VDD, 0.82% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-6; top-signoff-4 |
-| partition clock slew at TT | at most 60 ps | passes (clocks check, 10 of 10 items) | partition-signoff-6 |
+| top global and detailed route | no overflow, no marker | no overflow; 7 markers after the route stage, 8 after the ECO's reroute; sign-off's routing check 8 (4 shorts) | top-route-7, top-signoff-5 |
+| partition global and detailed route | no overflow, no marker | 158 overflow (145 in trial partition-route-21c with the corner-buffer rule of 71e0da8, not routed); 849 markers after the route stage's six passes, 275 after the ECO stage's twelve, 243 of them at x = 25 to 55 um in the band; sign-off's routing check 283 markers and its deck 26, nearly all in that spot | partition-route-20, dd122f0; partition-signoff-6 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.005 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.062 ns at SS, -0.041 ns at TT, -0.030 ns at FF (input ports); top: met at every corner, setup +0.005 ns at SS, hold +0.0014 ns at FF (partitions timed by their views) | partition-signoff-6 on partition-route-20, dd122f0; top-signoff-5 on top-route-7, 447142d |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.55% VDD, 0.82% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-6; top-signoff-5 |
+| clock slew at TT | at most 60 ps | passes at both levels (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-6; top-signoff-5 |
 | partition power, workload at TT | none | 63.7 mW | partition-signoff-6 |
-| flat timing across both levels | met | func at SS: setup -0.039 ns (TNS -0.728 ns, out of partition 0 into the egress merge), hold +0.000 ns; func at FF: setup +0.219 ns, hold -0.033 ns (the directory table's read enable inside each partition); shift at SS passes, at FF the same hold miss; port budgets: 820 of 5,144 pins over 200 ps | flat-2: `make flat-timing`, `make check-port-budgets` on top-signoff-4 (top-route-5) with partition-signoff-5's partitions (partition-route-19b) |
+| flat timing across both levels | met | func at SS: setup -0.021 ns (TNS -1.85 ns; out of partition 0 into the egress merge, then egr_credit into partition 0), hold +0.021 ns; func at FF: setup +0.228 ns, hold -0.0065 ns (TNS -0.039 ns; ing_data[13] into partition 6's input register); shift at SS passes, at FF the same hold miss; port budgets: 1,008 of 5,144 pins over 200 ps | flat-3: `make flat-timing` on top-signoff-5 (top-route-7) with partition-signoff-6's partitions (partition-route-20), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -129,7 +130,11 @@ Open, listed in `signoff/pending` with their figures:
   y = 210 to 245 um), where the write stage's gates crowd 14 to 21 signal
   pins a square micron (`runs/partition_crowding.rst`). Sign-off's routing
   (283 markers, 104 shorts), drc (26 markers) and LVS (18 shorts) fail
-  there (partition-signoff-6).
+  there (partition-signoff-6). The tree stage piles about 190 corner
+  buffers over that mouth; the flow now leaves them off a crowded mouth
+  (71e0da8, trial partition-route-21c: the worst bin there from 20.7 to 13.5
+  pins a square micron, overflow 158 to 145 at global route), which has not
+  been routed yet.
 - Partition timing: the input ports miss hold at every corner (-0.062 ns at
   SS, -0.030 ns at FF): the hold check takes the mean clock arrival, from
   which the budgets count, early-derated with no common-path credit.
@@ -139,12 +144,15 @@ Open, listed in `signoff/pending` with their figures:
   1.195 ns at wire1644/A, `runs/partition_route_20.rst`).
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- The top reads -0.023 ns at SS and hold -0.020 ns in its final stage
-  (top-route-5): its worst paths are the egress merge through three
-  partitions' slices in one cycle, launched and captured on opposite
-  branches of the clock trunk, where the derates act on about 1.3 ns of
-  insertion on each side.
-- `tool:` rows. The top's equivalence and RTL checks fail on the 41
+- The top meets setup and hold at sign-off (top-signoff-5) only after
+  6,452 post-route swaps: its extracted route reads about 150 ps worse than
+  its global route (-0.215 against -0.066 ns), on the egress merge through
+  three partitions' slices in one cycle, launched and captured on opposite
+  branches of the clock trunk. Its placed timing misses the trial bound
+  (-0.070 ns against -0.059 ns) on a reset path that the tree recovers.
+- `tool:` rows, retried in top-signoff-5 with the same outcome. The top's
+  equivalence and RTL checks (every output, register, clock and reset
+  proved) fail only on the 41
   partition `scan_in` pins that the top's scan stitch joins to the top's
   flops after synthesis: `[[inserted]]` names only the top's own ports, so
   the command cannot be told of scan rewired between hardened partitions.
@@ -152,25 +160,21 @@ Open, listed in `signoff/pending` with their figures:
   `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
   change a partition's function, and `make scan-sim-top`, which shifts
   through every chain.
-- Flat timing of both levels (flat-2, with partition-route-19b's partitions
-  in top-route-5, which was balanced to route-18's views) misses setup at SS
-  by 0.039 ns out of partition 0 into the egress merge, and hold at FF by
-  0.033 ns on the directory table's read enable inside every partition; its
-  shift sessions pass at SS and show the same hold miss at FF. 820 of 5,144
-  partition pins take more than 200 ps inside the partition. The IR sum has
-  no top input (next item).
+- Flat timing of both levels (flat-3: top-route-7 with partition-route-20's
+  partitions) misses setup at SS by 0.021 ns out of partition 0 into the
+  egress merge, where sign-off at the top, which times the partitions by
+  their views, reads +0.005 ns; and hold at FF by 0.0065 ns on `ing_data`
+  into partition 6's input register. The directory read-enable hold miss
+  of flat-2 is gone. The IR sum has no top input (next item).
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power and beckum_wcb:ir).
-- The top's LVS finds one VDD-to-VSS short and 3 missing M2 wires
-  (top-signoff-4). The 3 wires are where KLayout joined path segments of
-  re-encoded wires in the stream, which the new route stage avoids; the
-  short is not in the top's database, and the partition GDS that it places
-  holds VDD and VSS in one short group in its crowded spot, the likely
-  source (not confirmed). Its clock slew reaches 117 ps at TT on
-  3 pins (reset zone registers), its slew 0.543 ns at SS on the egress
-  merge's OR inputs (1,327 pins), and 19 input ports have no buffer.
+- The top's route keeps 8 markers from the ECO's five-pass reroute, 4 of
+  them shorts that LVS finds too (M6 at y = 277 um under the supply stacks,
+  and VDD to a scan enable net on M3); no wire is missing from its GDS now.
+  116 pins exceed 0.32 ns of slew at SS. The drc deck was not run on
+  top-route-7, so the top's last deck figures are top-signoff-4's.
 
 ## Building and testing
 
