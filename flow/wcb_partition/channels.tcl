@@ -57,39 +57,6 @@ proc row_cell {inst} {
   return [regexp {^g_row\\?\[\d+\\?\]\.u_row\.} [$inst getName]]
 }
 
-# Cells outside the rows that stand in a channel but are wired to another
-# channel go up into the band above them, where detailed placement
-# legalizes them. So do cells that no chain of cells in their channel ties
-# to a row cell or a macro there: repair had put long-wire buffers between
-# two band cells on the straight line between them, down in a channel, and
-# each such chain took its net through the channel's mouth twice (175 cells
-# wired to nothing in their own channel in partition-route-5u, 126 of them
-# in the second channel, whose mouth 1,285 nets crossed). A cell tied to its
-# own channel and the band stays.
-# A cell in the band that is wired below it into one channel only moves
-# over that channel, so that its wire drops straight down the channel: the
-# global router had routed such wires down over the column first and across
-# (partition-route-5). Repair, hold and clock buffers are placed on the
-# straight line between their pins and legalized wherever that lands, so
-# each stage that adds cells calls this before its detailed placement.
-# Returns the number of cells moved.
-proc reached_channels {inst} {
-  set reached {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} continue
-      lassign [$other getAvgXY] found other_x other_y
-      set channel [channel_of $other_x $other_y]
-      if {$channel ne "" && $channel ni $reached} {
-        lappend reached $channel
-      }
-    }
-  }
-  return $reached
-}
-
 # Once the clock tree is built, a register or clock gate stays where the
 # tree found it: in partition-route-18 the global-route stage moved
 # row_write_select[5]_reg 45 um east over its channel, away from its leaf
@@ -180,13 +147,116 @@ proc lift_x {inst x} {
   return [expr {min(max($middle - $width / 2, [$core xMin]), [$core xMax] - $width)}]
 }
 
+# PIN CHANNELS
+# Asked pin by pin, the question which channels a cell's nets reach took
+# 729 s of the global placement stage and 241 s of detailed placement in a
+# profiled run, since every cell on the scan enable, reset and select nets
+# walked all their thousands of pins. The channel of each pin is therefore
+# found once a call and kept as counts per net and channel, which follow
+# each lifted cell. On four databases the cells went to the same places as
+# pin by pin (runs/partition_lift_speed.rst).
+proc pin_channel {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [channel_of $x $y]
+}
+
+proc count_net_channels {} {
+  global channel_block net_pins net_anchors pin_channel
+  array unset net_pins
+  array unset net_anchors
+  array unset pin_channel
+  foreach net [$channel_block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set channel [pin_channel $iterm]
+      if {$channel eq ""} continue
+      set pin_channel($iterm) $channel
+      incr net_pins($net,$channel)
+      set other [$iterm getInst]
+      if {[row_cell $other] || [[$other getMaster] isBlock]} {
+        incr net_anchors($net,$channel)
+      }
+    }
+  }
+}
+
+# The signal and clock nets on a cell's pins, each once.
+proc cell_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The channels that the other cells' pins on a cell's nets stand in.
+proc other_channels {inst} {
+  global channel_count net_pins pin_channel
+  array set own {}
+  foreach iterm [$inst getITerms] {
+    if {[info exists pin_channel($iterm)]} {
+      incr own([$iterm getNet],$pin_channel($iterm))
+    }
+  }
+  set reached {}
+  foreach net [cell_nets $inst] {
+    for {set channel 0} {$channel < $channel_count} {incr channel} {
+      if {$channel in $reached || ![info exists net_pins($net,$channel)]} continue
+      set others $net_pins($net,$channel)
+      if {[info exists own($net,$channel)]} {
+        incr others -$own($net,$channel)
+      }
+      if {$others > 0} {
+        lappend reached $channel
+      }
+    }
+  }
+  return $reached
+}
+
+# Moves a cell up into the band, where its pins stand in no channel.
+proc lift_cell {inst x y} {
+  global net_pins pin_channel
+  foreach iterm [$inst getITerms] {
+    if {[info exists pin_channel($iterm)]} {
+      incr net_pins([$iterm getNet],$pin_channel($iterm)) -1
+      unset pin_channel($iterm)
+    }
+  }
+  $inst setLocation $x $y
+}
+
+# Cells outside the rows that stand in a channel but are wired to another
+# channel go up into the band above them, where detailed placement
+# legalizes them. So do cells that no chain of cells in their channel ties
+# to a row cell or a macro there: repair had put long-wire buffers between
+# two band cells on the straight line between them, down in a channel, and
+# each such chain took its net through the channel's mouth twice (175 cells
+# wired to nothing in their own channel in partition-route-5u, 126 of them
+# in the second channel, whose mouth 1,285 nets crossed). A cell tied to its
+# own channel and the band stays.
+# A cell in the band that is wired below it into one channel only moves
+# over that channel, so that its wire drops straight down the channel: the
+# global router had routed such wires down over the column first and across
+# (partition-route-5). Repair, hold and clock buffers are placed on the
+# straight line between their pins and legalized wherever that lands, so
+# each stage that adds cells calls this before its detailed placement.
+# Returns the number of cells moved.
 proc lift_stray_cells {} {
-  global channel_block column_top channel_west channel_east
+  global channel_block column_top channel_west channel_east net_anchors
   set lift_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
   set moved 0
   set band_cells {}
   set unanchored {}
   array unset anchored
+  count_net_channels
   foreach inst [$channel_block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -199,60 +269,54 @@ proc lift_stray_cells {} {
       lappend band_cells $inst
       continue
     }
-    set stray 0
-    set anchor 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        lassign [$other getAvgXY] found other_x other_y
-        if {!$found} {
-          lassign [$other_inst getLocation] other_x other_y
-        }
-        set channel [channel_of $other_x $other_y]
-        if {$channel eq ""} continue
-        if {$channel != $home} {
-          set stray 1
-          break
-        }
-        if {[row_cell $other_inst] || [[$other_inst getMaster] isBlock]} {
-          set anchor 1
-        }
-      }
-      if {$stray} break
-    }
-    if {$stray} {
-      $inst setLocation $x $lift_y
+    # A cell is stray if another cell's pin on one of its nets stands in
+    # another channel, and anchored if a row cell's or a macro's pin on one
+    # of its nets stands in its own.
+    set reached [other_channels $inst]
+    if {[llength [lsearch -all -inline -exact -not $reached $home]]} {
+      lift_cell $inst $x $lift_y
       incr moved
-    } elseif {$anchor} {
+      continue
+    }
+    set anchor 0
+    foreach net [cell_nets $inst] {
+      if {[info exists net_anchors($net,$home)]} {
+        set anchor 1
+        break
+      }
+    }
+    if {$anchor} {
       set anchored($inst) 1
     } else {
       lappend unanchored [list $inst $home]
     }
   }
-  # A cell reached from an anchored cell of its own channel is anchored too.
+  # A cell that shares a net with an anchored cell is anchored too.
+  array unset net_anchored
+  foreach inst [array names anchored] {
+    foreach net [cell_nets $inst] {
+      set net_anchored($net) 1
+    }
+  }
   set changed 1
   while {$changed} {
     set changed 0
     set waiting {}
     foreach entry $unanchored {
       lassign $entry inst home
+      set nets [cell_nets $inst]
       set anchor 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        foreach other [$net getITerms] {
-          if {[info exists anchored([$other getInst])]} {
-            set anchor 1
-            break
-          }
+      foreach net $nets {
+        if {[info exists net_anchored($net)]} {
+          set anchor 1
+          break
         }
-        if {$anchor} break
       }
       if {$anchor} {
         set anchored($inst) 1
+        foreach net $nets {
+          set net_anchored($net) 1
+        }
         set changed 1
       } else {
         lappend waiting $entry
@@ -263,7 +327,7 @@ proc lift_stray_cells {} {
   foreach entry $unanchored {
     set inst [lindex $entry 0]
     lassign [$inst getLocation] x y
-    $inst setLocation $x $lift_y
+    lift_cell $inst $x $lift_y
     incr moved
   }
   # Signal pins in each 5 um bin, for the corner buffers below.
@@ -281,14 +345,13 @@ proc lift_stray_cells {} {
   set bin_limit [expr {$::crowding_pins * 25.0}]
   foreach inst $band_cells {
     lassign [$inst getLocation] x y
-    set reached [reached_channels $inst]
+    set reached [other_channels $inst]
     if {[llength $reached] == 1} {
       set channel [lindex $reached 0]
       set width [[$inst getMaster] getWidth]
       set over [expr {min(max($x, $channel_west($channel)), $channel_east($channel) - $width)}]
       # A corner buffer goes along the band to the median x of its pins
       # once the bin over the channel is full of pins.
-      set middle [lift_x $inst $x]
       set clocked [llength [lmap iterm [$inst getITerms] {
         set net [$iterm getNet]
         expr {$net ne "NULL" && [$net getSigType] eq "CLOCK" ? 1 : [continue]}
@@ -298,9 +361,11 @@ proc lift_stray_cells {} {
       if {![info exists bin_pins($target)]} {
         set bin_pins($target) 0
       }
-      if {!$clocked && ($middle < $channel_west($channel) - $::corner_reach || $middle > $channel_east($channel) + $::corner_reach)
-          && $bin_pins($target) + $pins > $bin_limit} {
-        set over $middle
+      if {!$clocked && $bin_pins($target) + $pins > $bin_limit} {
+        set middle [lift_x $inst $x]
+        if {$middle < $channel_west($channel) - $::corner_reach || $middle > $channel_east($channel) + $::corner_reach} {
+          set over $middle
+        }
       }
       if {$over != $x} {
         set source [expr {$x / $bin}],[expr {$y / $bin}]
