@@ -18,6 +18,15 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
+# Timing repair removes and resizes cells without a look at slew: in
+# top-route-7 it removed 14 buffers and resized 131 cells, and the worst
+# placed path then ended in an unbuffered 357 um wire from an AND2x6 to
+# u_arbiter.buffered_seen[6]_reg/D (62.6 fF, 861 ps of slew, -0.070 ns).
+# A second electrical repair after it found that one slew miss and
+# buffered it (trial top-place-15 on top-route-7's global placement:
+# -0.047 ns, TNS -0.208 ns).
+repair_design -max_wire_length $max_wire_um
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
