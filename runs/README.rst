@@ -762,6 +762,16 @@ markers.
      - SIGNOFF FAIL, partial: size, structure, placement, crossings, grid, macros, parasitics, corners, exceptions, constrained and sdc pass; slack and clocks pass all their items and fail only because their pending rows had to go (removed); routing 8 markers (67,673 in top-signoff-4), lvs 4 shorts (the ECO reroute's), electrical 116 slew pins (1,327); equiv and rtl open on the 41 partition scan inputs only (tool rows); power and ir stop on the locked SRAM macro powers; levels open (partition-signoff-6 is OPEN); goals could not run, since bench was left out of this run
      - 80.8%
      - this table
+   * - top-place-15
+     - ``beckum_wcb``
+     - trial of the placement stage alone, from top-route-7's global placement and views, with a second ``repair_design`` after ``repair_timing`` (taken into the flow, 8ad8ff2): it found the one slew miss that timing repair had left, the 357 um wire into ``u_arbiter.buffered_seen[6]_reg/D``, and buffered it
+     - -0.047 (placed, ideal clocks; -0.070 in top-route-7)
+     - -0.208 (-0.278)
+     - not timed
+     - not run
+     - not run
+     - 80.7%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-20, ``8_vt.odb``, no fill), and
