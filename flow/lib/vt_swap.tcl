@@ -102,3 +102,107 @@ proc swap_failing_paths {vt margin_ps hold_guard_ps rounds {from R}} {
   }
   return [dict size $swapped]
 }
+
+# SLEW BY SWAPS
+# A pin over its slew limit after the ECO's route gets a faster driver: the
+# cell that drives its net goes to its twin of flavour vt, with the same
+# guards on hold as the setup swaps. A swap moves no wire, so the pins that
+# the ECO's new route left over the limit are mended without another route.
+
+# The pins over their slew limit in any corner, by name.
+proc slew_violator_pins {report} {
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      utl::error FLW 820 "unread line in $report: $line"
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
+# The drivers of the nets of the pins over their slew limit that have a twin
+# of flavour vt, leaving out those in skip and those whose output keeps
+# less hold slack than the guard.
+proc slew_candidates {vt hold_guard_ps skip report {from R}} {
+  set drivers [dict create]
+  foreach name [slew_violator_pins $report] {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $pattern]
+    }
+    if {[llength $pin] != 1} {
+      utl::error FLW 821 "slew violator $name matches [llength $pin] pins or ports"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set candidates {}
+  set held 0
+  dict for {name pin} $drivers {
+    set inst [$pin instance]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $skip $inst_name]} continue
+    if {![regexp "^(.*)_${from}\$" [get_property $inst ref_name] -> stem]} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $stem]} continue
+    set twin [get_lib_cells -quiet */${stem}_$vt]
+    set original [get_lib_cells -quiet */${stem}_$from]
+    if {![llength $twin] || ![llength $original]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $hold_guard_ps} {
+      incr held
+      continue
+    }
+    lappend candidates [list $inst_name $inst [lindex $twin 0] [lindex $original 0]]
+  }
+  return [list $candidates $held]
+}
+
+# Swaps the drivers of slew violators from flavour from to flavour vt, round
+# by round, and takes back each swapped cell that stands on a path failing
+# hold. Stops the stage if hold still got worse. Returns the number of cells
+# that stay swapped.
+proc swap_slew_drivers {vt hold_guard_ps rounds report {from R}} {
+  set hold_before [sta::worst_slack_cmd min]
+  set swapped [dict create]
+  set banned [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [slew_candidates $vt $hold_guard_ps [dict merge $swapped $banned] $report $from] candidates held
+    if {![llength $candidates]} break
+    foreach entry $candidates {
+      lassign $entry name inst twin original
+      replace_cell $inst $twin
+      dict set swapped $name [list $inst $original]
+    }
+    restore_parasitics
+    set reverted 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set breakers [hold_breakers $swapped]
+      if {![llength $breakers]} break
+      foreach name $breakers {
+        lassign [dict get $swapped $name] inst original
+        replace_cell $inst $original
+        dict unset swapped $name
+        dict set banned $name 1
+        incr reverted
+      }
+      restore_parasitics
+    }
+    utl::info FLW 822 "slew round [expr {$round + 1}]: [llength $candidates] drivers swapped to $vt, $reverted of them back for hold, $held kept for hold; [llength [slew_violator_pins $report]] pins over the slew limit; [slack_summary]"
+  }
+  set hold_after [sta::worst_slack_cmd min]
+  if {$hold_after < $hold_before - 1e-12} {
+    utl::error FLW 823 [format "the slew swaps took hold WNS from %.1f to %.1f ps" \
+      [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+  }
+  return [dict size $swapped]
+}

@@ -30,11 +30,24 @@ set eco_rounds 8
 set swapped [swap_failing_paths L $eco_setup_margin $eco_hold_guard $eco_rounds]
 incr swapped [swap_failing_paths SL $eco_setup_margin $eco_hold_guard $eco_rounds L]
 
+# SLEW
+# The ECO stage repairs slew on the route stage's parasitics and then routes
+# every net again, and the new route leaves some nets longer: 68 slew and
+# capacitance misses on partition-route-20's extracted ECO layout, the worst
+# a new buffer's net at 1.2 ns. Their drivers go to LVT, and those still
+# failing to SLVT, under the same hold guard.
+set slew_report $build_dir/reports/8_vt_slew.rpt
+set slew_swapped [swap_slew_drivers L $eco_hold_guard 4 $slew_report]
+incr slew_swapped [swap_slew_drivers SL $eco_hold_guard 4 $slew_report L]
+incr swapped $slew_swapped
+
 # GATES
 global_connect
 check_supplies
 report_stage 8_vt
 set handle [open $build_dir/reports/8_vt.summary a]
 puts $handle "swapped_cells $swapped"
+puts $handle "slew_swapped_cells $slew_swapped"
+puts $handle "slew_violations [llength [slew_violator_pins $slew_report]]"
 close $handle
 save_stage 8_vt
