@@ -772,6 +772,16 @@ markers.
      - not run
      - 80.7%
      - this table
+   * - top-tool-retry, top-power-retry
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --only equiv,rtl`` and ``--only power,ir`` on signoff 1.6d, on top-route-7's layout with partition-route-20's views and GDS, to try the ``tool:`` rows and the power rows again; a copy of the configuration with ``g_part*/scan_in*`` added to ``[[inserted]]`` ports was tried on equiv
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - equiv and rtl: the same 41 partition scan inputs differ, every other point proved; the copy stops with "matches no port of the final netlist"; power and ir stop on ``power.macro_mw``: "fakeram_256x128 must be a macro of the layout, with a power above zero"
+     - 80.8%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-20, ``8_vt.odb``, no fill), and
