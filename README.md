@@ -11,8 +11,9 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 
 ![The routed partition](runs/img/partition_routed.png)
 
-The partition after its post-route ECO and swaps (run partition-route-20,
-the flow of 400d7a2), drawn from its `8_vt` database without fill by
+The partition after its post-route ECO and swaps (run partition-route-21,
+the flow of 8475840 with the corner-buffer rule of 71e0da8), drawn from its
+`8_vt` database without fill by
 `scripts/layout_image.py`: macros
 dark blue, standard cells shaded by density, signal pins red on the north
 edge. The row registers stand beside their macros' pins in the four
@@ -190,12 +191,13 @@ damaged case, and `signoff run --early` on the placed partition and on the
 top's synthesized netlist. `make ci` runs three strands side by side (the
 partition's flow with the top's early run at 6 threads, and each level's
 bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
-dry run of `.ci/run` on a fresh clone of 782ee24, with an empty HOME and
-only the tool paths in its environment, passed in 1,438 s (24 minutes; the
-sequential run of 45fc98d took 38), beside the top's flow at 4 threads. It
-misses the 20-minute aim: the partition's strand sets the time (global placement 12 and
-detailed placement 7.5 minutes in this run), with the top's mutant
-run (14 minutes) beside it.
+dry run of `.ci/run` on a fresh clone of ebd3bd3, with an empty HOME and
+only the tool paths in its environment, passed in 845 s (14 minutes; 1,438
+s on 782ee24), beside the partition's sign-off run and the top's flow, so
+the 20-minute aim is met. The partition's placement stages took 47 s and
+181 s there (753 s and 411 s before the channel procedures counted each
+pin's channel once a call, `runs/partition_lift_speed.rst`); the top's
+mutant run (14 minutes) now sets the time.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
