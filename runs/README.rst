@@ -782,9 +782,29 @@ markers.
      - equiv and rtl: the same 41 partition scan inputs differ, every other point proved; the copy stops with "matches no port of the final netlist"; power and ir stop on ``power.macro_mw``: "fakeram_256x128 must be a macro of the layout, with a power above zero"
      - 80.8%
      - this table
+   * - partition-route-21
+     - ``wcb_partition``
+     - GDS, with the corner-buffer rule (stages to global route are trial 21c's, identical in function to 71e0da8's flow; route, ECO and final stages of b432021, swap stage of 8475840 with the slew swaps): route stage extracted -0.080 (TNS -1.28), hold -0.065; ECO extracted -0.386 (TNS -3.22) behind wire9097's detoured net, 141 slew misses; 493 setup swaps and 196 slew swaps
+     - -0.051 (final stage, extracted, one endpoint)
+     - -0.051
+     - -0.064 (input ports)
+     - 145
+     - 165 router markers after the route stage (87 in the old crowded spot), 41 after the ECO's route (6 in the spot)
+     - 52.0%
+     - ``partition_route_21.rst``; ``img/partition_routed.png``
+   * - partition-signoff-7
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --record -j 10``, whole, on partition-route-21's GDS (ecc1a82's configuration, 28 minutes, beside a CI dry run and the top's flow)
+     - -0.051 (SS, g_row[4].u_row.read_data[30]_reg into u_assembler.g_decode[0].u_decode.data_q[30]_reg, 1 endpoint; scan_out[7] met)
+     - -0.051
+     - -0.076 at SS, -0.050 at TT, -0.039 at FF (316 input-port endpoints)
+     - 145
+     - SIGNOFF OPEN: everything that fails is on the pending list. routing 47 markers (32 M4 shorts, mostly clock leaf nets), drc 4 M4 bends, LVS 4 shorts; slew 102 pins at SS (worst 1.433 ns at wire1386/A); clocks pass; IR 0.46% VDD, 0.76% VSS
+     - core 66,657 um2, cells 8,949 um2, 63.6 mW
+     - SIGNOFF OPEN, 22 checks passed; figures in ``signoff.csv``, written by this run
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
-ECO and swaps (partition-route-20, ``8_vt.odb``, no fill), and
+ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and
 ``img/partition_channels.png`` the partition after its clock tree
 (partition-route-11), both drawn by ``scripts/layout_image.py``: macros dark blue,
 standard cells shaded by density, signal pins red along the north edge.
