@@ -30,26 +30,26 @@ ingress router and configuration registers, the east zone with the drain
 arbiter and egress FIFO, pins red.
 
 The design is **not signed off**. Both levels have been routed and have had
-a GDS. The machine was replaced between sessions, so the latest runs rebuilt
-everything from the committed files. The partition's latest whole sign-off
-run (partition-signoff-6, on partition-route-20, which went through the new
-post-route ECO, swap and final stages) ends SIGNOFF OPEN: 22 checks pass, and
-everything that fails is on the pending list. What fails is input-port hold
-(-0.062 ns at SS, -0.030 ns at FF), `scan_out[7]` setup (-0.005 ns at SS),
-slew at 63 pins (the worst on a net that the ECO's new route made long), and
-one routing spot above the first channel's mouth, under the ingress pins,
-which holds nearly all of the routing, drc and LVS markers (283 router
-markers, 26 drc markers, 18 LVS shorts; 622, 50 and 57 before the ECO).
-The top was built to GDS on views of partition-route-20's final database
-(top-route-7): its final stage reads -0.004 ns at SS and hold +0.001 ns
-after 6,452 LVT and SLVT swaps. Its sign-off run top-signoff-5 (all but the
-drc deck and the function checks, which CI runs) meets setup and hold at
-every corner (+0.005 ns at SS, +0.0014 ns hold at FF) and clock slew, and
-leaves 8 router markers (67,673 in top-signoff-4), 4 LVS shorts (the ECO
-reroute's), 116 slew pins, the `tool:` rows on 41 partition scan pins, and
-the power and IR checks, which stop on the locked SRAM macro powers. Flat
-timing of both levels (flat-3) misses setup at SS by 0.021 ns out of
-partition 0 and hold at FF by 0.0065 ns into partition 6's input register.
+a GDS. The partition's latest whole sign-off run (partition-signoff-7, on
+partition-route-21, the first route with the corner-buffer rule) ends
+SIGNOFF OPEN: 22 checks pass, and everything that fails is on the pending
+list. The crowded spot over the first channel's mouth is gone: 47 router
+markers (283 on route-20), 4 drc markers (26) and 4 LVS shorts (18). What
+fails besides is setup at SS by 0.051 ns on one read-bus endpoint and slew
+at 102 pins, both behind nets that the post-route ECO's new route took
+round the fourth channel's congested mouth, and input-port hold (-0.076 ns
+at SS, -0.039 ns at FF). The top was last built to GDS on views of
+partition-route-20's final database (top-route-7): its sign-off run
+top-signoff-5 (all but the drc deck and the function checks, which CI
+runs) meets setup and hold at every corner (+0.005 ns at SS, +0.0014 ns
+hold at FF) and clock slew, and leaves 8 router markers, 4 LVS shorts, 116
+slew pins, the `tool:` rows on 41 partition scan pins, and the power and IR
+checks, which stop on the locked SRAM macro powers. Flat timing of both
+levels (flat-3, on top-route-7 and partition-route-20) misses setup at SS
+by 0.021 ns out of partition 0 and hold at FF by 0.0065 ns into partition
+6's input register. The top's flow has started again on partition-route-21's
+views (top-route-8): placed -0.048 ns at SS, inside the trial bound of
+-0.059 ns now that the placement stage repairs slew after timing repair.
 
 ## Targets and results
 
@@ -64,16 +64,16 @@ partition 0 and hold at FF by 0.0065 ns into partition 6's input register.
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
-| partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-20 |
+| partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-21, 8475840 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% of the synthesized cells; the post-route swaps turn 297 partition cells to LVT, and 6,125 top cells to LVT and 327 (about 0.6% of the top's cells) to SLVT | partition-route-20, top-route-7 |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the post-route swaps leave 483 partition cells in LVT and 103 in SLVT (about 0.2% of its cells), and 6,125 top cells to LVT and 327 (about 0.6% of the top's cells) to SLVT | partition-route-21, top-route-7 |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | top global and detailed route | no overflow, no marker | no overflow; 7 markers after the route stage, 8 after the ECO's reroute; sign-off's routing check 8 (4 shorts) | top-route-7, top-signoff-5 |
-| partition global and detailed route | no overflow, no marker | 158 overflow (145 in trial partition-route-21c with the corner-buffer rule of 71e0da8, not routed); 849 markers after the route stage's six passes, 275 after the ECO stage's twelve, 243 of them at x = 25 to 55 um in the band; sign-off's routing check 283 markers and its deck 26, nearly all in that spot | partition-route-20, dd122f0; partition-signoff-6 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.005 ns at SS on `scan_out[7]` (register paths and all other ports met); hold -0.062 ns at SS, -0.041 ns at TT, -0.030 ns at FF (input ports); top: met at every corner, setup +0.005 ns at SS, hold +0.0014 ns at FF (partitions timed by their views) | partition-signoff-6 on partition-route-20, dd122f0; top-signoff-5 on top-route-7, 447142d |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.55% VDD, 0.82% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-6; top-signoff-5 |
-| clock slew at TT | at most 60 ps | passes at both levels (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-6; top-signoff-5 |
-| partition power, workload at TT | none | 63.7 mW | partition-signoff-6 |
+| partition global and detailed route | no overflow, no marker | 145 overflow (158 on route-20); 165 markers after the route stage's six passes (849), 41 after the ECO stage's twelve (275), 6 of them in the old crowded spot (243); sign-off's routing check 47 markers (283), 32 of them M4 shorts on clock leaf nets, and its deck 4 (26) | partition-route-21, 8475840; partition-signoff-7 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.051 ns at SS on one read-bus endpoint behind a net that the ECO's route detoured (every other path and port met, `scan_out[7]` too); hold -0.076 ns at SS, -0.050 ns at TT, -0.039 ns at FF (input ports); top: met at every corner, setup +0.005 ns at SS, hold +0.0014 ns at FF (partitions timed by their views) | partition-signoff-7 on partition-route-21, ecc1a82; top-signoff-5 on top-route-7, 447142d |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.46% VDD, 0.76% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-7; top-signoff-5 |
+| clock slew at TT | at most 60 ps | passes at both levels (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-7; top-signoff-5 |
+| partition power, workload at TT | none | 63.6 mW | partition-signoff-7 |
 | flat timing across both levels | met | func at SS: setup -0.021 ns (TNS -1.85 ns; out of partition 0 into the egress merge, then egr_credit into partition 0), hold +0.021 ns; func at FF: setup +0.228 ns, hold -0.0065 ns (TNS -0.039 ns; ing_data[13] into partition 6's input register); shift at SS passes, at FF the same hold miss; port budgets: 1,008 of 5,144 pins over 200 ps | flat-3: `make flat-timing` on top-signoff-5 (top-route-7) with partition-signoff-6's partitions (partition-route-20), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
