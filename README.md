@@ -59,8 +59,8 @@ views (top-route-8): placed -0.048 ns at SS, inside the trial bound of
 | drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, af4c3ad |
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
 | line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
-| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475 |
-| top after its clock tree, `func` | slack at least 0 | setup -0.013 ns at SS, hold -0.020 ns at FF (rst_n into its port register); on the global route estimate -0.066 ns (TNS -4.99 ns), hold -0.011 ns, no overflow (top-route-6: -0.017 and -0.076 ns) | top-route-7 on partition-route-20's final views, 658c475 |
+| top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses), then -0.048 with the second electrical repair (met) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475; top-route-8, 015aeee |
+| top after its clock tree, `func` | slack at least 0 | setup -0.037 ns at SS (TNS -0.187 ns), hold +0.001 ns at FF; on the global route estimate -0.070 ns (TNS -4.52 ns), hold 0.000 ns, no overflow (top-route-7: -0.013 and -0.066 ns) | top-route-8 on partition-route-21's final views, 015aeee |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
@@ -125,33 +125,37 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's route is not clean: 275 router markers after the ECO
-  stage's twelve passes (849 after the route stage's six), 243 of them
-  above the first channel's mouth under the ingress pins (x = 25 to 55 um,
-  y = 210 to 245 um), where the write stage's gates crowd 14 to 21 signal
-  pins a square micron (`runs/partition_crowding.rst`). Sign-off's routing
-  (283 markers, 104 shorts), drc (26 markers) and LVS (18 shorts) fail
-  there (partition-signoff-6). The tree stage piles about 190 corner
-  buffers over that mouth; the flow now leaves them off a crowded mouth
-  (71e0da8, trial partition-route-21c: the worst bin there from 20.7 to 13.5
-  pins a square micron, overflow 158 to 145 at global route), which has not
-  been routed yet.
-- Partition timing: the input ports miss hold at every corner (-0.062 ns at
-  SS, -0.030 ns at FF): the hold check takes the mean clock arrival, from
-  which the budgets count, early-derated with no common-path credit.
-  `scan_out[7]` misses setup by 0.005 ns. 63 pins exceed 0.32 ns of slew at
-  SS: the ECO stage repairs slew on the route stage's parasitics and then
-  routes every net again, and some channel nets come out longer (worst
-  1.195 ns at wire1644/A, `runs/partition_route_20.rst`).
+- The partition's route is not clean, though the crowded spot over the
+  first channel's mouth is gone with the corner-buffer rule
+  (partition-route-21, `runs/partition_route_21.rst`): 41 router markers
+  after the ECO stage (275 on route-20), 6 of them in the old spot (243).
+  Sign-off's routing check finds 47 markers, 32 of them M4 shorts where
+  clock leaf nets cross the data macros' edges and the supply, its drc deck
+  4 M4 bends, and LVS 4 shorts (partition-signoff-7).
+- Partition timing: setup misses at SS by 0.051 ns on one read-bus
+  endpoint, and 102 pins exceed 0.32 ns of slew (worst 1.43 ns): the ECO
+  stage repairs slew on the route stage's parasitics and then routes every
+  net again, and its new route took a buffer's net round the fourth
+  channel's congested mouth (73.9 fF). The swap stage now gives slew
+  violators' drivers faster twins (141 to 102 pins). The input ports miss
+  hold at every corner (-0.076 ns at SS, -0.039 ns at FF): the hold check
+  takes the mean clock arrival, from which the budgets count,
+  early-derated with no common-path credit.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup and hold at sign-off (top-signoff-5) only after
   6,452 post-route swaps: its extracted route reads about 150 ps worse than
   its global route (-0.215 against -0.066 ns), on the egress merge through
   three partitions' slices in one cycle, launched and captured on opposite
-  branches of the clock trunk. Its placed timing misses the trial bound
-  (-0.070 ns against -0.059 ns) on a reset path that the tree recovers.
-- `tool:` rows, retried in top-signoff-5 with the same outcome. The top's
+  branches of the clock trunk. Its placed timing missed the trial bound
+  in top-route-7 (-0.070 ns against -0.059 ns) on a wire that timing
+  repair had left unbuffered; the placement stage now repairs slew again
+  after timing repair, and top-route-8 (on partition-route-21's views)
+  reads -0.048 ns placed, -0.037 ns after the tree (hold +0.001 ns) and
+  -0.070 ns on the global route (TNS -4.52 ns, hold 0.000 ns, no
+  overflow); it was stopped there, so its detailed route has not run.
+- `tool:` rows, retried in top-signoff-5 and again on signoff 1.6d
+  (top-tool-retry) with the same outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
   proved) fail only on the 41
   partition `scan_in` pins that the top's scan stitch joins to the top's
@@ -174,8 +178,10 @@ Open, listed in `signoff/pending` with their figures:
 - The top's route keeps 8 markers from the ECO's five-pass reroute, 4 of
   them shorts that LVS finds too (M6 at y = 277 um under the supply stacks,
   and VDD to a scan enable net on M3); no wire is missing from its GDS now.
-  116 pins exceed 0.32 ns of slew at SS. The drc deck was not run on
-  top-route-7, so the top's last deck figures are top-signoff-4's.
+  116 pins exceed 0.32 ns of slew at SS. The drc deck has not finished on
+  top-route-7 (a run of it alone was stopped by the out-of-memory killer
+  beside a partition routing trial), so the top's last deck figures are
+  top-signoff-4's.
 
 ## Building and testing
 
