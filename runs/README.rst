@@ -802,6 +802,26 @@ markers.
      - SIGNOFF OPEN: everything that fails is on the pending list. routing 47 markers (32 M4 shorts, mostly clock leaf nets), drc 4 M4 bends, LVS 4 shorts; slew 102 pins at SS (worst 1.433 ns at wire1386/A); clocks pass; IR 0.46% VDD, 0.76% VSS
      - core 66,657 um2, cells 8,949 um2, 63.6 mW
      - SIGNOFF OPEN, 22 checks passed; figures in ``signoff.csv``, written by this run
+   * - top-route-8
+     - ``beckum_wcb``
+     - through global route, on views of partition-route-21's final database (015aeee's top flow, with the placement stage's second electrical repair); stopped there for memory
+     - -0.070 at global route (TNS -4.52; -0.037 after the tree, TNS -0.187; -0.048 placed, TNS -0.209)
+     - -4.52
+     - 0.000 at FF on the global route (+0.001 after the tree)
+     - 0
+     - detailed route not started
+     - 80.8%
+     - this table
+   * - top-drc-7
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --only drc`` on top-route-7's GDS with partition-route-20's GDS, from a worktree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - stopped by the out-of-memory killer after 1,819 s, beside the partition's ECO trial; no figure
+     - 80.8%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and
