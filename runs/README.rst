@@ -822,6 +822,16 @@ markers.
      - stopped by the out-of-memory killer after 1,819 s, beside the partition's ECO trial; no figure
      - 80.8%
      - this table
+   * - partition-route-21-fix
+     - ``wcb_partition``
+     - trial from a worktree at 44b4471 on partition-route-21's ``8_vt`` with the ECO's SPEF: ``repair_design`` (43 buffers), legalization of the changed cells only, their 38 nets' wires destroyed, incremental global route, and a detailed route that kept every other wire
+     - -0.051 (extracted, unchanged)
+     - -0.051
+     - -0.064
+     - not read
+     - 1,723, 143, 126, 45, 39, 39, 27, 27 markers (41 before); 89 slew pins (102); the detoured nets keep their slew, since the repair buffers by Steiner estimate
+     - 52.0%
+     - ``partition_eco_fix_trial.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and
