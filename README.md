@@ -110,6 +110,12 @@ Closed:
   (`runs/partition_eco.rst`). The route stage saves its database before it
   extracts it, since the extraction drops the router's patches, and the
   final stage stops on a DEF without them (`runs/route_patches.rst`).
+- CI within its 20-minute aim (845 s in a dry run on ebd3bd3), since the
+  partition's channel procedures count each pin's channel once a call
+  (`runs/partition_lift_speed.rst`).
+- The top's placed timing inside the trial bound in a full run (top-route-8:
+  -0.048 ns against -0.059 ns), with a second electrical repair after the
+  placement stage's timing repair.
 - Both levels' flows through detailed placement, with the top's reset copies
   kept apart and set out by the floorplan, the round-robin choice registered,
   one merge slice per partition, and buffer trees for the scan enable.
@@ -140,7 +146,11 @@ Open, listed in `signoff/pending` with their figures:
   violators' drivers faster twins (141 to 102 pins). The input ports miss
   hold at every corner (-0.076 ns at SS, -0.039 ns at FF): the hold check
   takes the mean clock arrival, from which the budgets count,
-  early-derated with no common-path credit.
+  early-derated with no common-path credit. A trial that routes only the
+  changed nets again after a second repair kept every other wire and took
+  the router's markers from 41 to 27, but left the detoured nets as they
+  were, since the repair buffers by Steiner estimate
+  (`runs/partition_eco_fix_trial.rst`).
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup and hold at sign-off (top-signoff-5) only after
