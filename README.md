@@ -252,7 +252,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 | `model/` | Murphi models |
 | `constraints/` | one SDC per level, modes by case analysis on `scan_en` |
 | `flow/` | the team's Tcl library and each level's flow files |
-| `scripts/` | floorplan check, spine track count, own checks, layout picture |
+| `scripts/` | floorplan check, spine track count, own checks, layout picture, and the lift positions dump that compared two versions of the channel procedures |
 | `tests/` | four-state check, scan shift simulations and the damaged cases of every own check |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, integration notes, models, review table |
