@@ -819,7 +819,7 @@ markers.
      - not timed
      - not timed
      - not run
-     - stopped by the out-of-memory killer after 1,819 s, beside the partition's ECO trial; no figure
+     - the first run stopped by the out-of-memory killer after 1,819 s beside the partition's ECO trial, the second stopped by hand after 14 minutes to give the partition's split trial the memory; no figure
      - 80.8%
      - this table
    * - partition-route-21-fix

@@ -189,9 +189,9 @@ Open, listed in `signoff/pending` with their figures:
   them shorts that LVS finds too (M6 at y = 277 um under the supply stacks,
   and VDD to a scan enable net on M3); no wire is missing from its GDS now.
   116 pins exceed 0.32 ns of slew at SS. The drc deck has not finished on
-  top-route-7 (a run of it alone was stopped by the out-of-memory killer
-  beside a partition routing trial), so the top's last deck figures are
-  top-signoff-4's.
+  top-route-7 (two runs of it alone were stopped, by the out-of-memory
+  killer and by hand, to leave memory to partition routing trials), so the
+  top's last deck figures are top-signoff-4's.
 
 ## Building and testing
 
