@@ -832,6 +832,16 @@ markers.
      - 1,723, 143, 126, 45, 39, 39, 27, 27 markers (41 before); 89 slew pins (102); the detoured nets keep their slew, since the repair buffers by Steiner estimate
      - 52.0%
      - ``partition_eco_fix_trial.rst``
+   * - partition-route-21-split
+     - ``wcb_partition``
+     - trial on partition-route-21-fix's result: a BUFx4 half way along the decoded routed path of each of 82 long nets with a pin over the slew limit, then the same route of the changed nets only
+     - -0.118 (extracted; a split buffer took all loads of a reset fanout branch)
+     - -1.62
+     - -0.066
+     - not read
+     - 3,852, 202, 151, 36, 35, 35, 28, 28 markers; 41 slew pins (89)
+     - 52.0%
+     - ``partition_eco_fix_trial.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and

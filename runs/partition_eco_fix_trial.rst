@@ -53,3 +53,35 @@ What it decided
   length, so it finds nothing to buffer. A mend needs a buffer placed on the
   net's routed path, or the net routed again clear of the channel's mouth.
   Neither was tried in this session.
+
+Second trial: a buffer half way along the routed path
+-----------------------------------------------------
+
+Trial partition-route-21-split, on the first trial's result (``8_fix``
+with its SPEF), from the same worktree, script not committed. For each net
+with a pin over the slew limit whose routed wire, decoded from the
+database, was longer than 120 um, a BUFx4 went in at the point half way
+along the decoded path (``insert_buffer -net ... -location``); then the
+same legalization, wire removal on the changed nets, incremental global
+route and an eight-pass detailed route that kept the other wires. A first
+attempt was stopped by the out-of-memory killer beside the top's drc run
+and was started again alone.
+
+- 82 nets were split. They were the ECO's new nets: ``net9097``, behind
+  the worst setup path, had 483 um of wire between cells 100 um apart
+  (its half-way point stood at x = 220.9 um, by the east edge); the others
+  had 221 to 358 um.
+- Markers after each pass: 3,852, 202, 151, 36, 35, 35, 28, 28 (27
+  before). The first pass took about 25 minutes.
+- Extracted: 41 pins over the slew limit (89 before, 102 on
+  partition-route-21), but setup went from -0.051 to -0.118 ns at SS (TNS
+  -1.62 ns), hold -0.066 ns.
+- The new worst path runs from ``rst_n_q_reg`` through a branch of its
+  fanout tree into ``g_row[3].u_row.u_gate.u_icg/ENA``: the buffer at the
+  middle of a net with several loads took all of them (66 fF, 280 ps of
+  slew at its output), so it added a stage and mended nothing. A split
+  helps only a net with one load, or with the buffer on the branch towards
+  the failing pin.
+
+Neither trial's database went into the flow: the partition's committed
+results stay partition-route-21's.
