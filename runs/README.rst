@@ -842,6 +842,26 @@ markers.
      - 3,852, 202, 151, 36, 35, 35, 28, 28 markers; 41 slew pins (89)
      - 52.0%
      - ``partition_eco_fix_trial.rst``
+   * - partition-cts-icg-1
+     - ``wcb_partition``
+     - trial from a worktree at 2027f31 on partition-route-21's placement: every clock gate below the top of the macro columns lifted into the band, tree and global route stages
+     - -0.222 at global route (-0.044 after the tree)
+     - -32.08
+     - not read
+     - 19
+     - not routed
+     - 52.0%
+     - ``partition_clock_gates.rst``
+   * - partition-cts-icg-2
+     - ``wcb_partition``
+     - the same, with each gate's own root buffer lifted with it (taken into the flow)
+     - -0.031 at global route (-0.045 after the tree)
+     - -0.129
+     - -0.049 at FF after repair
+     - 7
+     - not routed
+     - 52.0%
+     - ``partition_clock_gates.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and

@@ -110,6 +110,38 @@ utl::info FLW 602 "$memory_buffers memory clock pins given their own buffers"
 source [file join [file dirname [info script]] channels.tcl]
 utl::info FLW 603 "[lift_stray_cells] clock tree buffers lifted into the band or moved over their channel"
 utl::info FLW 605 "[split_channel_nets BUFx4_ASAP7_75t_R] buffers give nets into several channels a branch for each"
+
+# CLOCK GATES IN THE BAND
+# The tree builder hung the row clock gates of two channels on one leaf net
+# (on partition-route-21, clknet_leaf_1_clk drove rows 4 and 5 in the third
+# channel and rows 6 and 7 in the fourth, all at y = 108 to 111 um, from a
+# buffer in the band), and the global route laid that net across the two
+# macro columns between the channels on M4, through the macros' blockage:
+# the two leaf nets held 118 of the route's 145 overflowing gcells and 20 of
+# the ECO stage's 41 router markers. Every clock gate below the top of the
+# columns goes up into the band above its place, so that the net into the
+# gates stays in the band, and the root buffer of the gate's own tree goes
+# with it, so that this buffer drives the wire down the channel: lifted
+# alone in the first trial (partition-cts-icg-1), an ICGx1 drove 21 fF down
+# the channel with 336 ps of slew, and setup fell from -0.014 to -0.222 ns
+# at global route on the read paths that its rows launch.
+set gates_lifted 0
+set band_y [expr {$column_top + [ord::microns_to_dbu 1.0]}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {[channel_of $x $y] eq ""} continue
+  $inst setLocation $x $band_y
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      [[lindex $loads 0] getInst] setLocation $x $band_y
+    }
+  }
+  incr gates_lifted
+}
+utl::info FLW 610 "$gates_lifted clock gates lifted into the band"
 # LONG LEAVES
 # Row registers stand in a line along their macros' pins, so one leaf can
 # run 200 um down a channel, with 0.3 ns of slew at its far end. Such a leaf
