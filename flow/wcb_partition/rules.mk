@@ -101,8 +101,18 @@ $(PARTITION)/8_eco.odb: $(PARTITION)/stamps/8_eco
 	$(call openroad_stage,$(PARTITION_FLOW)/eco.tcl,8_eco)
 	@cat $(@D)/reports/8_eco.summary
 
-# THRESHOLD-VOLTAGE SWAPS: setup on the ECO's extracted layout.
-$(PARTITION)/stamps/8_vt: $(PARTITION)/8_eco.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/vt_swap.tcl \
+# SPLITS: buffers along the routed path of the ECO's long nets, and only
+# their nets routed again.
+$(PARTITION)/stamps/8_split: $(PARTITION)/8_eco.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/split.tcl \
+		flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/route_split.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/8_split.odb: $(PARTITION)/stamps/8_split
+	$(call openroad_stage,$(PARTITION_FLOW)/split.tcl,8_split)
+	@cat $(@D)/reports/8_split.summary
+
+# THRESHOLD-VOLTAGE SWAPS: setup on the splits' extracted layout.
+$(PARTITION)/stamps/8_vt: $(PARTITION)/8_split.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/vt_swap.tcl \
 		$(PARTITION_FLOW)/routed.tcl flow/lib/extract.tcl flow/lib/vt_swap.tcl FORCE
 	$(content_stamp)
 

@@ -13,12 +13,12 @@ source flow/lib/vt_swap.tcl
 # SLVT. The twins share their LEF geometry, so no wire moves and the ECO
 # stage's parasitics hold.
 set corners {ss ff tt}
-open_stage 8_eco 1
+open_stage 8_split 1
 foreach vt {L SL} {
   read_lef -library [lindex [cell_lefs $vt] 0]
 }
 set_propagated_clock [all_clocks]
-set ::extracted_spef $build_dir/8_eco.spef
+set ::extracted_spef $build_dir/8_split.spef
 restore_parasitics
 utl::info FLW 810 "before the swaps: [slack_summary]"
 
@@ -34,8 +34,9 @@ incr swapped [swap_failing_paths SL $eco_setup_margin $eco_hold_guard $eco_round
 # The ECO stage repairs slew on the route stage's parasitics and then routes
 # every net again, and the new route leaves some nets longer: 68 slew and
 # capacitance misses on partition-route-20's extracted ECO layout, the worst
-# a new buffer's net at 1.2 ns. Their drivers go to LVT, and those still
-# failing to SLVT, under the same hold guard.
+# a new buffer's net at 1.2 ns. The split stage buffers the long ones along
+# their routes; the drivers of the pins still over the limit go to LVT, and
+# those still failing to SLVT, under the same hold guard.
 set slew_report $build_dir/reports/8_vt_slew.rpt
 set slew_swapped [swap_slew_drivers L $eco_hold_guard 4 $slew_report]
 incr slew_swapped [swap_slew_drivers SL $eco_hold_guard 4 $slew_report L]
