@@ -804,14 +804,14 @@ markers.
      - SIGNOFF OPEN, 22 checks passed; figures in ``signoff.csv``, written by this run
    * - top-route-8
      - ``beckum_wcb``
-     - through global route, on views of partition-route-21's final database (015aeee's top flow, with the placement stage's second electrical repair); stopped there for memory
-     - -0.070 at global route (TNS -4.52; -0.037 after the tree, TNS -0.187; -0.048 placed, TNS -0.209)
-     - -4.52
-     - 0.000 at FF on the global route (+0.001 after the tree)
+     - GDS, on views of partition-route-21's final database (015aeee's top flow, with the placement stage's second electrical repair): placed -0.048 (TNS -0.209), tree -0.037 with hold +0.001, global route -0.070 (TNS -4.52) with hold 0.000 and no overflow; detailed route extracted -0.266 (TNS -45.7); ECO extracted -0.251 (TNS -64.7), hold -0.003, slew 1,445 to 119; 5,328 setup and 3 slew swaps; the GDS streamed by the rule's command outside make (see the record)
+     - +0.005 (final stage, extracted)
+     - 0.000
+     - -0.003 (final stage, extracted, FF)
      - 0
-     - detailed route not started
+     - five passes: 11,597, 1,775, 926, 28, 8 markers; the ECO's full reroute 12,914, 1,944, 1,024, 45, 14
      - 80.8%
-     - this table
+     - ``top_route_8.rst``; ``img/top_routed.png``
    * - top-drc-7
      - ``beckum_wcb``
      - ``signoff run signoff/beckum_wcb.toml --only drc`` on top-route-7's GDS with partition-route-20's GDS, from a worktree
