@@ -862,6 +862,26 @@ markers.
      - not routed
      - 52.0%
      - ``partition_clock_gates.rst``
+   * - top-signoff-6
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml`` on top-route-8's GDS with partition-route-21's views, GDS and netlist (daa562b's configuration). A first start with the list of top-signoff-5 at ``-j 6`` was stopped by the out-of-memory killer after 22 minutes, in its routing, placement and power checks, beside the partition's route (its python process held 13.7 GB); its size, structure, equiv, rtl and crossings results stand. The second run took ``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions -j 2`` (31 minutes)
+     - +0.0025 (SS, sign-off, partitions by their views)
+     - 0.000
+     - -0.0029 at FF (4 arbiter FIFO scan inputs)
+     - 0
+     - SIGNOFF FAIL, partial: size, structure, crossings, parasitics, corners, clocks, exceptions, constrained and sdc pass; slack fails on the hold miss (no pending row then); electrical 113 slew pins; equiv and rtl open on the 41 partition scan inputs only (tool rows); routing, lvs, grid, macros, placement, power, ir, drc, levels and the function checks not run
+     - 80.8%
+     - this table
+   * - flat-4
+     - both
+     - ``make flat-timing`` and ``make check-port-budgets`` on top-signoff-6's netlist and SPEF (top-route-8) with partition-signoff-7's (partition-route-21) in all eight placements; 1,477 unannotated drivers
+     - -0.052 (func SS, inside partition 7: partition-route-21's own miss); boundaries -0.017 out of partition 0, -0.013 into partition 3
+     - -1.02
+     - +0.015 at SS; -0.0032 at FF (the top's FIFO scan inputs); every boundary at least +0.0077 at FF
+     - 
+     - port budgets: 589 of 5,144 pins over 200 ps (1,008 in flat-3)
+     - 
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and

@@ -105,9 +105,14 @@ Closed:
   padding of crowded spots by area and by signal pins, a buffer at every
   partition input pin, repair on the global route, a post-route ECO stage
   (`8_eco`) that repairs slew, hold and port buffers with new cells and
-  routes the level again, and a swap stage (`8_vt`) that turns
-  failing-path cells into their LVT and SLVT twins without moving a wire
-  (`runs/partition_eco.rst`). The route stage saves its database before it
+  routes the level again, a split stage for the partition (`8_split`)
+  that puts buffers along the routed path of each long net with a load over
+  the slew limit and routes only the changed nets again, and a swap stage
+  (`8_vt`) that turns failing-path cells into their LVT and SLVT twins
+  without moving a wire (`runs/partition_eco.rst`). The partition's clock
+  tree stage lifts the row clock gates and their root buffers into the band
+  above their channels, so that no clock net crosses a macro column
+  (`runs/partition_clock_gates.rst`). The route stage saves its database before it
   extracts it, since the extraction drops the router's patches, and the
   final stage stops on a DEF without them (`runs/route_patches.rst`).
 - CI within its 20-minute aim (845 s in a dry run on ebd3bd3), since the
