@@ -23,7 +23,7 @@ the band.
 
 ![The routed top](runs/img/top_routed.png)
 
-The top after its post-route ECO and swaps (run top-route-7, drawn from
+The top after its post-route ECO and swaps (run top-route-8, drawn from
 its `8_vt` database without fill by `scripts/layout_image.py`):
 the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
@@ -31,25 +31,27 @@ arbiter and egress FIFO, pins red.
 
 The design is **not signed off**. Both levels have been routed and have had
 a GDS. The partition's latest whole sign-off run (partition-signoff-7, on
-partition-route-21, the first route with the corner-buffer rule) ends
-SIGNOFF OPEN: 22 checks pass, and everything that fails is on the pending
-list. The crowded spot over the first channel's mouth is gone: 47 router
-markers (283 on route-20), 4 drc markers (26) and 4 LVS shorts (18). What
-fails besides is setup at SS by 0.051 ns on one read-bus endpoint and slew
-at 102 pins, both behind nets that the post-route ECO's new route took
-round the fourth channel's congested mouth, and input-port hold (-0.076 ns
-at SS, -0.039 ns at FF). The top was last built to GDS on views of
-partition-route-20's final database (top-route-7): its sign-off run
-top-signoff-5 (all but the drc deck and the function checks, which CI
-runs) meets setup and hold at every corner (+0.005 ns at SS, +0.0014 ns
-hold at FF) and clock slew, and leaves 8 router markers, 4 LVS shorts, 116
-slew pins, the `tool:` rows on 41 partition scan pins, and the power and IR
-checks, which stop on the locked SRAM macro powers. Flat timing of both
-levels (flat-3, on top-route-7 and partition-route-20) misses setup at SS
-by 0.021 ns out of partition 0 and hold at FF by 0.0065 ns into partition
-6's input register. The top's flow has started again on partition-route-21's
-views (top-route-8): placed -0.048 ns at SS, inside the trial bound of
--0.059 ns now that the placement stage repairs slew after timing repair.
+partition-route-21) ends SIGNOFF OPEN: 22 checks pass, and everything that
+fails is on the pending list: 47 router markers, 4 drc markers and 4 LVS
+shorts, setup at SS by 0.051 ns on one read-bus endpoint and slew at 102
+pins, both behind nets that the post-route ECO's new route took round the
+fourth channel's congested mouth, and input-port hold (-0.076 ns at SS,
+-0.039 ns at FF). Two flow changes answer those: the clock tree stage now
+lifts the row clock gates into the band, since their leaf nets crossed two
+macro columns on M4 and made 118 of the global route's 145 overflowing
+gcells and most of the sign-off shorts (7 overflowing gcells with the rule),
+and a split stage after the ECO buffers long nets along their routed path.
+Partition-route-22 runs both; its route stage left 161 markers, nearly all
+at the first and third channels' mouths in the band. The top was built to
+GDS again on partition-route-21's views (top-route-8): sign-off
+(top-signoff-6, timing and electrical checks only) meets setup at every
+corner (+0.0025 ns at SS) and misses hold at FF by 0.0029 ns on four scan
+inputs of the arbiter's FIFO; 113 pins exceed the slew limit, and its
+route left 14 markers. Flat timing of both levels (flat-4, on top-route-8
+and partition-route-21) misses setup at SS by 0.052 ns inside the
+partitions (partition-route-21's own miss) and by 0.017 ns across a
+boundary, and hold at FF by 0.0032 ns on the top's FIFO; the hold miss into
+partition 6 of flat-3 is gone.
 
 ## Targets and results
 
@@ -66,15 +68,15 @@ views (top-route-8): placed -0.048 ns at SS, inside the trial bound of
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
 | partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-21, 8475840 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% of the synthesized cells; the post-route swaps leave 483 partition cells in LVT and 103 in SLVT (about 0.2% of its cells), and 6,125 top cells to LVT and 327 (about 0.6% of the top's cells) to SLVT | partition-route-21, top-route-7 |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the post-route swaps leave 483 partition cells in LVT and 103 in SLVT (about 0.2% of its cells), and 4,969 top cells in LVT and 181 (about 0.3% of the top's 56,888 cells) in SLVT | partition-route-21, top-route-8 (final netlist) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| top global and detailed route | no overflow, no marker | no overflow; 7 markers after the route stage, 8 after the ECO's reroute; sign-off's routing check 8 (4 shorts) | top-route-7, top-signoff-5 |
-| partition global and detailed route | no overflow, no marker | 145 overflow (158 on route-20); 165 markers after the route stage's six passes (849), 41 after the ECO stage's twelve (275), 6 of them in the old crowded spot (243); sign-off's routing check 47 markers (283), 32 of them M4 shorts on clock leaf nets, and its deck 4 (26) | partition-route-21, 8475840; partition-signoff-7 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.051 ns at SS on one read-bus endpoint behind a net that the ECO's route detoured (every other path and port met, `scan_out[7]` too); hold -0.076 ns at SS, -0.050 ns at TT, -0.039 ns at FF (input ports); top: met at every corner, setup +0.005 ns at SS, hold +0.0014 ns at FF (partitions timed by their views) | partition-signoff-7 on partition-route-21, ecc1a82; top-signoff-5 on top-route-7, 447142d |
+| top global and detailed route | no overflow, no marker | no overflow; 8 markers after the route stage, 14 after the ECO's reroute (3 shorts); sign-off's routing check not run on it (8 on top-route-7, top-signoff-5) | top-route-8, daa562b |
+| partition global and detailed route | no overflow, no marker | 7 overflow with the clock gates in the band (145 on route-21); 161 markers after the route stage's six passes (165), 105 and 54 of them at the first and third channels' mouths, none by the clock gates; on route-21, 41 after the ECO stage's twelve passes and sign-off's routing check 47 markers (32 of them M4 shorts of the clock leaf nets that the new rule removes), its deck 4 | partition-route-22 (route stage), 798b7cd; partition-route-21, partition-signoff-7 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.051 ns at SS on one read-bus endpoint behind a net that the ECO's route detoured (every other path and port met, `scan_out[7]` too); hold -0.076 ns at SS, -0.050 ns at TT, -0.039 ns at FF (input ports); top: setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-7 on partition-route-21, ecc1a82; top-signoff-6 on top-route-8, ed5ae3d |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.46% VDD, 0.76% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-7; top-signoff-5 |
 | clock slew at TT | at most 60 ps | passes at both levels (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-7; top-signoff-5 |
 | partition power, workload at TT | none | 63.6 mW | partition-signoff-7 |
-| flat timing across both levels | met | func at SS: setup -0.021 ns (TNS -1.85 ns; out of partition 0 into the egress merge, then egr_credit into partition 0), hold +0.021 ns; func at FF: setup +0.228 ns, hold -0.0065 ns (TNS -0.039 ns; ing_data[13] into partition 6's input register); shift at SS passes, at FF the same hold miss; port budgets: 1,008 of 5,144 pins over 200 ps | flat-3: `make flat-timing` on top-signoff-5 (top-route-7) with partition-signoff-6's partitions (partition-route-20), and `make check-port-budgets` |
+| flat timing across both levels | met | func at SS: setup -0.052 ns (TNS -1.02 ns), inside partition 7 on partition-route-21's own miss; across the boundaries -0.017 ns out of partition 0 into the egress merge and -0.013 ns into partition 3 on `ing_data_valid`; hold +0.015 ns; func at FF: setup +0.213 ns, hold -0.0032 ns on the top's FIFO scan inputs, every boundary at least +0.0077 ns; shift at SS passes, at FF the same hold miss; port budgets: 589 of 5,144 pins over 200 ps | flat-4: `make flat-timing` on top-signoff-6 (top-route-8) with partition-signoff-7's partitions (partition-route-21), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -158,17 +160,17 @@ Open, listed in `signoff/pending` with their figures:
   (`runs/partition_eco_fix_trial.rst`).
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- The top meets setup and hold at sign-off (top-signoff-5) only after
-  6,452 post-route swaps: its extracted route reads about 150 ps worse than
-  its global route (-0.215 against -0.066 ns), on the egress merge through
-  three partitions' slices in one cycle, launched and captured on opposite
-  branches of the clock trunk. Its placed timing missed the trial bound
-  in top-route-7 (-0.070 ns against -0.059 ns) on a wire that timing
-  repair had left unbuffered; the placement stage now repairs slew again
-  after timing repair, and top-route-8 (on partition-route-21's views)
-  reads -0.048 ns placed, -0.037 ns after the tree (hold +0.001 ns) and
-  -0.070 ns on the global route (TNS -4.52 ns, hold 0.000 ns, no
-  overflow); it was stopped there, so its detailed route has not run.
+- The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
+  after 5,331 post-route swaps: its extracted route reads about 190 ps worse
+  than its global route (-0.266 against -0.070 ns on top-route-8), on the
+  egress merge through several partitions' slices in one cycle, launched
+  and captured on opposite branches of the clock trunk; the cause was not
+  traced. Hold misses at FF by 0.0029 ns on four scan inputs of the
+  arbiter's FIFO, a direct wire between neighbouring registers, which the
+  ECO's hold repair read as met on the route stage's parasitics; it needs a
+  delay cell and a route of that net (`signoff/pending`, beckum_wcb:slack).
+  The placed timing is inside the trial bound (-0.048 ns against
+  -0.059 ns).
 - `tool:` rows, retried in top-signoff-5 and again on signoff 1.6d
   (top-tool-retry) with the same outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
@@ -180,23 +182,28 @@ Open, listed in `signoff/pending` with their figures:
   `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
   change a partition's function, and `make scan-sim-top`, which shifts
   through every chain.
-- Flat timing of both levels (flat-3: top-route-7 with partition-route-20's
-  partitions) misses setup at SS by 0.021 ns out of partition 0 into the
-  egress merge, where sign-off at the top, which times the partitions by
-  their views, reads +0.005 ns; and hold at FF by 0.0065 ns on `ing_data`
-  into partition 6's input register. The directory read-enable hold miss
-  of flat-2 is gone. The IR sum has no top input (next item).
+- Flat timing of both levels (flat-4: top-route-8 with partition-route-21's
+  partitions) misses setup at SS by 0.052 ns inside the partitions, on
+  partition-route-21's own miss, and by 0.017 ns out of partition 0 into
+  the egress merge and 0.013 ns into partition 3, where sign-off at the
+  top, which times the partitions by their views, reads +0.0025 ns; hold at
+  FF misses by 0.0032 ns on the top's FIFO scan inputs only. The hold miss
+  into partition 6's input register of flat-3 is gone. 589 of 5,144
+  partition pins take more than their 200 ps inside the partition (1,008 in
+  flat-3). The IR sum has no top input (next item).
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power and beckum_wcb:ir).
-- The top's route keeps 8 markers from the ECO's five-pass reroute, 4 of
-  them shorts that LVS finds too (M6 at y = 277 um under the supply stacks,
-  and VDD to a scan enable net on M3); no wire is missing from its GDS now.
-  116 pins exceed 0.32 ns of slew at SS. The drc deck has not finished on
-  top-route-7 (two runs of it alone were stopped, by the out-of-memory
-  killer and by hand, to leave memory to partition routing trials), so the
-  top's last deck figures are top-signoff-4's.
+- The top's route keeps 14 markers from the ECO's five-pass reroute on
+  top-route-8 (8 on top-route-7), 3 of them shorts, and 113 pins exceed
+  0.32 ns of slew at SS, most of them scan inputs of the arbiter's FIFO
+  registers, whose driving registers the swap stage does not swap.
+  Sign-off's routing, LVS and layout checks did not run on top-route-8:
+  its first start was stopped by the out-of-memory killer beside the
+  partition's route, and the second took the timing and electrical checks
+  only. The drc deck has not finished on a top since top-route-5
+  (top-signoff-4), so the top's last deck figures are from then.
 
 ## Building and testing
 
