@@ -882,6 +882,16 @@ markers.
      - port budgets: 589 of 5,144 pins over 200 ps (1,008 in flat-3)
      - 
      - this table
+   * - partition-route-22
+     - ``wcb_partition``
+     - from a worktree at 798b7cd (clock gates in the band, split stage), with partition-cts-icg-2's tree and global route: route extracted -0.095 (TNS -2.75), hold -0.064; ECO extracted -0.284 (TNS -56.3) behind wire9293's detoured net, 144 slew misses; the split stage stopped in its detailed route on DRT-1231 (no access point for ``u_assembler.buffer_q[7][69]_reg/SE``)
+     - -0.284 (ECO, extracted)
+     - -56.3
+     - -0.063 (ECO, extracted)
+     - 7
+     - 161 router markers after the route stage (none by the clock gates; 105 and 54 at the first and third channels' mouths), 9 after the ECO's route (41 on route-21)
+     - 52.1%
+     - ``partition_route_22.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and
