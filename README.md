@@ -138,13 +138,17 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's route is not clean, though the crowded spot over the
-  first channel's mouth is gone with the corner-buffer rule
-  (partition-route-21, `runs/partition_route_21.rst`): 41 router markers
-  after the ECO stage (275 on route-20), 6 of them in the old spot (243).
-  Sign-off's routing check finds 47 markers, 32 of them M4 shorts where
-  clock leaf nets cross the data macros' edges and the supply, its drc deck
-  4 M4 bends, and LVS 4 shorts (partition-signoff-7).
+- The partition's route is not clean (partition-route-21,
+  `runs/partition_route_21.rst`): 41 router markers after the ECO stage,
+  and sign-off's routing check 47, 32 of them M4 shorts of two clock leaf
+  nets that joined the row clock gates of two channels across the macro
+  columns; its drc deck finds 4 M4 bends and LVS 4 shorts
+  (partition-signoff-7). The clock tree stage now lifts the gates into the
+  band: partition-route-22 overflows in 7 gcells (145) and its ECO's route
+  ends at 9 markers, but that run has no final database: its ECO's
+  extraction reads -0.284 ns behind another detoured new net, and the new
+  split stage stopped in its detailed route on a register pin without an
+  access point (`runs/partition_route_22.rst`).
 - Partition timing: setup misses at SS by 0.051 ns on one read-bus
   endpoint, and 102 pins exceed 0.32 ns of slew (worst 1.43 ns): the ECO
   stage repairs slew on the route stage's parasitics and then routes every
