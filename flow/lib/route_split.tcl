@@ -272,7 +272,12 @@ proc split_long_routes {report step_um buffer_cell prefix} {
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
-      lappend buffers [$block findInst ${prefix}_$index]
+      # The buffer may be renamed apart; it drives the loads that it took.
+      set buffer [[[[lindex $behind 0] getNet] getFirstOutput] getInst]
+      if {![string match ${prefix}_* [$buffer getName]]} {
+        utl::error FLW 847 "the loads behind the split of [$net getName] are not on a new buffer"
+      }
+      lappend buffers $buffer
     }
     utl::info FLW 840 [format "split %s (%.0f um of wire, %.0f um to %s, %d of %d loads behind the first step) with %d buffers" \
       $key [ord::dbu_to_microns $total] [ord::dbu_to_microns $length] $name \
