@@ -884,7 +884,7 @@ markers.
      - this table
    * - partition-route-22
      - ``wcb_partition``
-     - from a worktree at 798b7cd (clock gates in the band, split stage), with partition-cts-icg-2's tree and global route: route extracted -0.095 (TNS -2.75), hold -0.064; ECO extracted -0.284 (TNS -56.3) behind wire9293's detoured net, 144 slew misses; the split stage stopped in its detailed route on DRT-1231 (no access point for ``u_assembler.buffer_q[7][69]_reg/SE``)
+     - from a worktree at 798b7cd (clock gates in the band, split stage), with partition-cts-icg-2's tree and global route: route extracted -0.095 (TNS -2.75), hold -0.064; ECO extracted -0.284 (TNS -56.3) behind wire9293's detoured net, 144 slew misses; the split stage stopped in its detailed route on DRT-1231 (no access point for ``u_assembler.buffer_q[7][69]_reg/SE``), twice: at 798b7cd and at 738ff9a with padded buffers
      - -0.284 (ECO, extracted)
      - -56.3
      - -0.063 (ECO, extracted)

@@ -79,8 +79,21 @@ its first pass, at 70% with 2,552 markers and 32.6 GB, with ``[ERROR
 DRT-1231] Pin u_assembler.buffer_q\[7\]\[69\]_reg/SE does not have access
 point``. That register (x = 130.5 um, y = 264.6 um) is not on a split net
 nor on a marker net (its SE pin is on ``fanout_tree_0_l0_667_net``); the
-likeliest cause, not checked, is a new buffer legalized beside it that
-leaves its SE pin no access. The stage wrote no database, so the swap and
-final stages did not run, and partition-route-22 has no final database,
-GDS or sign-off run. The partition's committed results stay
-partition-route-21's.
+first guess was a new buffer legalized beside it. A dry run of the
+stage's placement on the same database (to legalization, no route) put
+no new buffer within 21 um of the register, in the same row or the next.
+
+A second start at 738ff9a gave every new buffer a site of padding each
+side before legalization, and found the buffers by the loads that they
+took (``insert_buffer`` renames them apart, so the stage's list of new
+cells had held no instance). It stopped on the same error at the same pin,
+in its first pass, 8.8 minutes into the route. The padding went out of the
+flow again; the lookup fix stays. The cause is not found: the ECO stage's
+full reroute of the same layout routed that pin, and on partition-route-21
+the same kind of route, over standing wires, ran to its end (the split and
+fix trials). What the next attempt can read is the pin access of that
+register's master and orientation in a session that keeps the ECO's wires.
+
+The stage wrote no database, so the swap and final stages did not run, and
+partition-route-22 has no final database, GDS or sign-off run. The
+partition's committed results stay partition-route-21's.

@@ -38,16 +38,6 @@ set_global_routing_layer_adjustment M5 0.10
 set placed [eco_begin]
 set buffers [split_long_routes $build_dir/reports/8_split_slew_before.rpt $split_step_um $split_buffer route_split]
 
-# A site of padding each side of the new buffers: on partition-route-22 the
-# detailed route stopped with no access point for the SE pin of
-# u_assembler.buffer_q[7][69]_reg (DRT-1231) after 150 buffers had been
-# legalized among the standing cells. No new buffer stood within 21 um of
-# that register, so the cause is not proved; registers of one master and
-# orientation share their access points, and a buffer abutting another of
-# them could have left the pin without one.
-if {[llength $buffers]} {
-  set_placement_padding -instances [get_cells [lmap buffer $buffers { $buffer getName }]] -left 1 -right 1
-}
 set changed [eco_legalize $placed]
 
 # The nets that the ECO stage's router left markers on lose their wires
