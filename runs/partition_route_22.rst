@@ -91,8 +91,13 @@ in its first pass, 8.8 minutes into the route. The padding went out of the
 flow again; the lookup fix stays. The cause is not found: the ECO stage's
 full reroute of the same layout routed that pin, and on partition-route-21
 the same kind of route, over standing wires, ran to its end (the split and
-fix trials). What the next attempt can read is the pin access of that
-register's master and orientation in a session that keeps the ECO's wires.
+fix trials). Read from the ECO's database afterwards: the register is an
+SDFHx1 in R0 at x = 130.464 um, y = 264.600 um; its SE pin has an M2 shape
+inside the cell (y = 264.636 to 264.654 um) besides its M1 shapes, and the
+ECO's wire of ``fanout_tree_0_l0_667_net`` runs on M2 along that shape from
+x = 130.617 to 131.949 um. What the next attempt can try is removing the
+wires of the nets on such M2 pins before the route, and reading the pin
+access of that register in a session that keeps the ECO's wires.
 
 The stage wrote no database, so the swap and final stages did not run, and
 partition-route-22 has no final database, GDS or sign-off run. The
