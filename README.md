@@ -117,7 +117,7 @@ Closed:
   (`runs/partition_clock_gates.rst`). The route stage saves its database before it
   extracts it, since the extraction drops the router's patches, and the
   final stage stops on a DEF without them (`runs/route_patches.rst`).
-- CI within its 20-minute aim (845 s in a dry run on ebd3bd3), since the
+- CI within its 20-minute aim (838 s in a dry run on 62da3e2), since the
   partition's channel procedures count each pin's channel once a call
   (`runs/partition_lift_speed.rst`).
 - The top's placed timing inside the trial bound in a full run (top-route-8:
@@ -161,7 +161,11 @@ Open, listed in `signoff/pending` with their figures:
   changed nets again after a second repair kept every other wire and took
   the router's markers from 41 to 27, but left the detoured nets as they
   were, since the repair buffers by Steiner estimate
-  (`runs/partition_eco_fix_trial.rst`).
+  (`runs/partition_eco_fix_trial.rst`). The new split stage buffers such
+  nets along their routed path; on partition-route-22, whose ECO
+  extraction reads -0.284 ns behind a detoured net, its route stopped
+  twice with a register pin left without an access point (DRT-1231), so it
+  has not yet completed a run.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
@@ -223,13 +227,13 @@ damaged case, and `signoff run --early` on the placed partition and on the
 top's synthesized netlist. `make ci` runs three strands side by side (the
 partition's flow with the top's early run at 6 threads, and each level's
 bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
-dry run of `.ci/run` on a fresh clone of ebd3bd3, with an empty HOME and
-only the tool paths in its environment, passed in 845 s (14 minutes; 1,438
-s on 782ee24), beside the partition's sign-off run and the top's flow, so
-the 20-minute aim is met. The partition's placement stages took 47 s and
-181 s there (753 s and 411 s before the channel procedures counted each
-pin's channel once a call, `runs/partition_lift_speed.rst`); the top's
-mutant run (14 minutes) now sets the time.
+dry run of `.ci/run` on a fresh clone of 62da3e2, with an empty HOME and
+only the tool paths in its environment, passed in 838 s (14 minutes)
+beside the top's drc run, so the 20-minute aim is met (845 s on ebd3bd3,
+1,438 s on 782ee24). In the ebd3bd3 run the partition's placement stages
+took 47 s and 181 s (753 s and 411 s before the channel procedures counted
+each pin's channel once a call, `runs/partition_lift_speed.rst`); the
+top's mutant run (14 minutes) sets the time.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
