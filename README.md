@@ -41,8 +41,10 @@ lifts the row clock gates into the band, since their leaf nets crossed two
 macro columns on M4 and made 118 of the global route's 145 overflowing
 gcells and most of the sign-off shorts (7 overflowing gcells with the rule),
 and a split stage after the ECO buffers long nets along their routed path.
-Partition-route-22 runs both; its route stage left 161 markers, nearly all
-at the first and third channels' mouths in the band. The top was built to
+Partition-route-22 ran both: its route stage left 161 markers, nearly all
+at the first and third channels' mouths in the band, and its ECO's route 9
+(41 on route-21), but its split stage stopped twice on a register pin left
+without an access point, so it has no final database yet. The top was built to
 GDS again on partition-route-21's views (top-route-8): sign-off
 (top-signoff-6, timing and electrical checks only) meets setup at every
 corner (+0.0025 ns at SS) and misses hold at FF by 0.0029 ns on four scan
