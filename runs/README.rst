@@ -892,6 +892,16 @@ markers.
      - 161 router markers after the route stage (none by the clock gates; 105 and 54 at the first and third channels' mouths), 9 after the ECO's route (41 on route-21)
      - 52.1%
      - ``partition_route_22.rst``
+   * - top-drc-8
+     - ``beckum_wcb``
+     - ``signoff run signoff/beckum_wcb.toml --only drc --out build/signoff/top_drc_8 -j 4`` on top-route-8's GDS with partition-route-21's GDS, beside a CI dry run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - no figure: cutting the layout into its 1,402 windows took about 25 minutes (11.9 GB in the command's own process), and the deck then checked about 70 windows in 15 minutes at 4 jobs (about 0.45 GB each), so a whole run would take about five hours at 4 jobs; stopped by hand after 70 windows, for the end of the session
+     - 80.8%
+     - this table
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and

@@ -213,7 +213,10 @@ Open, listed in `signoff/pending` with their figures:
   its first start was stopped by the out-of-memory killer beside the
   partition's route, and the second took the timing and electrical checks
   only. The drc deck has not finished on a top since top-route-5
-  (top-signoff-4), so the top's last deck figures are from then.
+  (top-signoff-4), so the top's last deck figures are from then: alone on
+  top-route-8 (top-drc-8) it cut 1,402 windows in about 25 minutes and then
+  checked about 70 in 15 minutes at 4 jobs, about five hours in all, and
+  was stopped for the end of the session.
 
 ## Building and testing
 
