@@ -102,3 +102,15 @@ access of that register in a session that keeps the ECO's wires.
 The stage wrote no database, so the swap and final stages did not run, and
 partition-route-22 has no final database, GDS or sign-off run. The
 partition's committed results stay partition-route-21's.
+
+A third start, a trial from the same worktree with the stage's script
+changed only to remove the wire of ``fanout_tree_0_l0_667_net`` as well
+(not committed), ran past that point: its first two passes left 5,397 and
+270 markers, both over the whole die (about 12 minutes each). In its third
+pass it stopped on the same error at another register's pin, ``[ERROR
+DRT-1231] Pin u_assembler.buffer_q\[6\]\[83\]_reg/SI does not have access
+point``. So the fault is not one net: in a route over the standing wires
+of this layout, scan pins of SDFHx1 registers lose their access points. The
+split stage stays in the flow unproven; the next step is to read why the
+router's pin access fails on these registers with the ECO's wires in place
+(the route-21 trials of the same kind did not meet it).
