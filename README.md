@@ -43,8 +43,9 @@ gcells and most of the sign-off shorts (7 overflowing gcells with the rule),
 and a split stage after the ECO buffers long nets along their routed path.
 Partition-route-22 ran both: its route stage left 161 markers, nearly all
 at the first and third channels' mouths in the band, and its ECO's route 9
-(41 on route-21), but its split stage stopped twice on a register pin left
-without an access point, so it has no final database yet. The top was built to
+(41 on route-21), but its split stage stopped in each of three starts on
+register scan pins left without an access point, so it has no final
+database yet. The top was built to
 GDS again on partition-route-21's views (top-route-8): sign-off
 (top-signoff-6, timing and electrical checks only) meets setup at every
 corner (+0.0025 ns at SS) and misses hold at FF by 0.0029 ns on four scan
@@ -165,9 +166,9 @@ Open, listed in `signoff/pending` with their figures:
   were, since the repair buffers by Steiner estimate
   (`runs/partition_eco_fix_trial.rst`). The new split stage buffers such
   nets along their routed path; on partition-route-22, whose ECO
-  extraction reads -0.284 ns behind a detoured net, its route stopped
-  twice with a register pin left without an access point (DRT-1231), so it
-  has not yet completed a run.
+  extraction reads -0.284 ns behind a detoured net, its route stopped in
+  each of three starts with a register scan pin left without an access
+  point (DRT-1231), so it has not yet completed a run.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
