@@ -9,15 +9,10 @@ source flow/lib/route_split.tcl
 # SPLITS OF LONG ROUTES
 # The ECO stage repairs slew on the route stage's parasitics and then routes
 # again, and the incremental global route takes some of its new nets far
-# round the channels' congested mouths: on partition-route-21 the ECO's
-# extraction read 141 pins over the slew limit, the worst at 1.43 ns behind
-# 483 um of wire between cells 100 um apart, and that net carried the worst
-# setup path. Here each such net gets buffers along its routed path (see
-# flow/lib/route_split.tcl), only the nets on the new cells are routed
-# again, and every other wire stays as the ECO stage left it. In the
-# partition-route-21-split trial (runs/partition_eco_fix_trial.rst) a
-# buffer half way along 82 such nets took the misses from 89 to 41, with
-# 28 router markers, and the rest of the wires kept their routes.
+# round the channels' congested mouths (on partition-route-21 the worst,
+# 1.43 ns of slew behind 483 um of wire between cells 100 um apart, carried
+# the worst setup path). Each net with a load over the slew limit gets
+# buffers along its routed path (flow/lib/route_split.tcl).
 set corners {ss ff tt}
 open_stage 8_eco 1
 set_propagated_clock [all_clocks]
@@ -29,7 +24,7 @@ utl::info FLW 810 "before the splits: [slack_summary]"
 set split_step_um 120
 set split_buffer BUFx4_ASAP7_75t_R
 
-# INCREMENTAL ROUTE
+# PLACE AND ROUTE THE SPLITS
 # The global route stage's layer adjustments, as in the ECO stage.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M4 0.25
@@ -40,17 +35,12 @@ set buffers [split_long_routes $build_dir/reports/8_split_slew_before.rpt $split
 
 set changed [eco_legalize $placed]
 
-# The nets that the ECO stage's router left markers on lose their wires
-# too, so that the detailed router lays them afresh on their guides: 32 of
-# partition-signoff-7's 47 routing markers were clock leaf wires
-# (clknet_leaf_1_clk, clknet_leaf_2_clk) laid on M4 along the data macros'
-# edges at y = 108 to 113 um, inside the macros' M4 blockage and over their
-# supply pins, where the guides run along the macros' edge (on
-# clknet_leaf_1_clk, one M4 guide from x = 165 to 205 um at y = 112.3 to
-# 112.9 um).
-set marked [marker_nets $build_dir/reports/8_eco_drc.rpt]
-utl::info FLW 846 "[llength $marked] nets with the ECO stage's router markers"
-set violations [eco_reroute_changed $changed $marked 6 8 $build_dir/reports/8_split_drc.rpt -congestion_iterations 5 -allow_congestion]
+# Every signal wire is removed and the design routed again on its guides,
+# which the global router has updated for the new nets only. Routing just
+# the changed nets over the kept wires stopped in each of three starts of
+# partition-route-22 with DRT-1231, a register's scan pin left without an
+# access point by its neighbours' wires (runs/partition_route_22.rst).
+set violations [eco_reroute $changed 6 12 $build_dir/reports/8_split_drc.rpt -congestion_iterations 5 -allow_congestion]
 
 # GATES
 if {$violations} {
