@@ -76,7 +76,9 @@ partition taps. "Own" signals are wired to one partition.
      - out
      - 1
      - own
-     - one-cycle pulse: a page has four beats in the read-ahead buffer
+     - one-cycle pulse: a page has four beats in the read-ahead buffer, or
+       its first beat when its reads follow the previous page's without a
+       break
    * - ``egr_page_sectors``
      - out
      - 2
@@ -159,9 +161,15 @@ Partition timing contract
   cycles after its descriptor's ``ing_desc_valid``, or later. Data beats of
   one sector may have gaps. Sectors to one partition follow each other in
   stream order, and the next descriptor can arrive while the last ``D - 1``
-  beats of the previous sector are still to come.
+  beats of the previous sector are still to come after the descriptor's
+  cycle.
 * A partition sends ``ing_credit`` at most once for each descriptor it has
   taken, plus one after reset.
+* ``ing_credit`` comes 5 cycles after ``ing_desc_valid``, 4 + ``k`` cycles
+  after it when the probe starts a displacement chain of ``k`` moves, and
+  5 + ``k`` when the chain ends by queueing the entry in hand, while a slot
+  is free, no read waits on a row and no flush walk or eviction is under
+  way.
 * A credit that reaches the credit input register in cycle ``c`` and finds a
   beat in the read-ahead buffer puts that beat in the output registers in
   cycle ``c + 1``.

@@ -123,7 +123,9 @@ Configuration registers
 -----------------------
 
 The registers are write-only. Each write acts in stream order: after every
-beat before it and before every beat after it.
+beat before it and before every beat after it. Descriptor bits 45:40 of a
+configuration write, ``INJECT``'s data bits 31:10 and ``FLUSH``'s data are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +147,8 @@ beat before it and before every beat after it.
      - none
      - The packet is consumed and has no effect.
 
-An injection applies to the next sector beat accepted after the
-configuration packet, in whatever partition it lands, including a pad beat.
+An injection applies to the first beat of the next sector packet, in
+whatever partition it lands.
 The flipped beat is stored as flipped. When it is drained, a single flip is
 corrected and a double flip shows as ``out_err`` with the data as stored.
 
@@ -170,7 +172,8 @@ value for all 128 beats of the sector, except bit 48.
    * - 46
      - partial page: the page drains with fewer than four sectors
    * - 47
-     - bad packet: the sector's packet was short or long
+     - bad packet: the packet of the last write of this sector was short or
+       long
    * - 48
      - double error seen so far in this sector (sticky; the value on the
        sector's last beat covers the whole sector)
@@ -241,7 +244,8 @@ Where requests meet
    * - a partition with no free slot
      - after the input register's two beats, ``in_ready`` stays low at a
        sector for that partition until a drain frees a slot; if the partition
-       has nothing queued, its oldest partial page is queued first
+       has nothing queued or being read, its oldest partial page is queued
+       first
    * - a displacement chain longer than 32 moves
      - the page left in hand is queued as a partial page
    * - a displacement chain longer than 8 moves
@@ -272,11 +276,12 @@ requests are cleared.
 
 * ``rst_n`` is registered at its port and reaches the units through the spine
   stages, so the reset acts from the fourth edge at which ``rst_n`` is sampled
-  low. From then until the end of reset ``in_ready``, ``drain_ready`` and
-  ``out_valid`` are low, and no port accepts a transfer.
+  low. ``in_ready``, ``drain_ready`` and ``out_valid`` are low at that fourth
+  edge and at every later edge until the end of reset, and no port accepts a
+  transfer.
 * In the first cycle after ``rst_n`` rises they are still low. ``drain_ready``
-  rises once the reset has left every partition (the fifth edge after
-  ``rst_n`` is sampled high).
+  rises once the reset has left every partition, and it is first sampled
+  high at the fifth edge after the first edge that samples ``rst_n`` high.
 * ``in_ready`` reflects the router's two-entry input register, so the first
   one or two beats of a packet can be taken before its partition has given a
   credit. Further beats wait until the partition has cleared its directory

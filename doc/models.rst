@@ -258,12 +258,7 @@ undecided, and we settled them as the models run them:
    can still be writing into a slot that a probe takes.
 3. A credit kept for a missing beat is served in the cycle after the beat
    arrives. ``egr_page_buffered`` for a page is pulsed when its last beat is in
-   the read-ahead buffer and no credit is kept, or else when that last beat
-   leaves. An early version of the message model served kept credits lazily
-   and held every tail report while any credit was kept. Kept credits of the
-   next page then held back the report of the page before, and the count of
-   unsent reports overflowed, so the rule counts only the page's own kept
-   credits.
+   the read-ahead buffer, whether or not credits are kept.
 4. An overwrite needs a credit like any sector write. In a partition with
    no free slot an overwrite therefore waits for the eviction of the oldest
    partial page, which can be the page being overwritten. The old sector

@@ -186,7 +186,8 @@ full.
 When the partition has no free slot and its drain queue is empty, it queues
 its oldest partial page, the one whose first sector was probed earliest. The
 page is found by its tag, which the allocator keeps for each slot, with a
-probe that invalidates the entry.
+probe that invalidates the entry. A page stays in the drain queue until its
+last beat has been read.
 
 Drain queue and egress
 ----------------------
@@ -218,7 +219,8 @@ the partition gives no new credit, so the wait is at most one sector.
 The partition reports each page to the arbiter twice:
 
 * ``egr_page_ready`` with ``egr_page_sectors`` (sectors less one) once the
-  first four beats of the page are in the read-ahead buffer;
+  page has four beats in the read-ahead buffer, or its first beat when its
+  reads follow the previous page's without a break;
 * ``egr_page_buffered`` once the page's last beat is in the buffer.
 
 Each ``egr_credit`` releases one beat. A credit that finds a beat in the
