@@ -65,9 +65,12 @@ foreach port [get_ports -filter "direction == input"] {
 utl::info FLW 815 "$port_buffers input ports buffered"
 
 # HOLD
-# As in the clock tree stage, the two larger delay cells stay out.
+# As in the clock tree stage, the two larger delay cells stay out. The
+# margin covers the change from the route stage's parasitics to the
+# rerouted layout's: on top-route-8 this repair read the arbiter's FIFO scan
+# links as met with 8 ps, and sign-off missed them by 2.9 ps at FF.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 8.0
+repair_timing -hold -hold_margin 15.0
 utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
 
 # PLACE AND ROUTE THE CHANGES
