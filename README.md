@@ -179,9 +179,9 @@ Open, listed in `signoff/pending` with their figures:
   traced. Hold misses at FF by 0.0029 ns on four scan inputs of the
   arbiter's FIFO, a direct wire between neighbouring registers, which the
   ECO's hold repair read as met on the route stage's parasitics; it needs a
-  delay cell and a route of that net (`signoff/pending`, beckum_wcb:slack).
-  The placed timing is inside the trial bound (-0.048 ns against
-  -0.059 ns).
+  delay cell and a route of that net (`signoff/pending`,
+  beckum_wcb:slack:hold/func/FF and hold/shift/FF). The placed timing is
+  inside the trial bound (-0.048 ns against -0.059 ns).
 - `tool:` rows, retried in top-signoff-5 and again on signoff 1.6d
   (top-tool-retry) with the same outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
@@ -205,7 +205,7 @@ Open, listed in `signoff/pending` with their figures:
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
-  top input (pending rows beckum_wcb:power and beckum_wcb:ir).
+  top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
 - The top's route keeps 14 markers from the ECO's five-pass reroute on
   top-route-8 (8 on top-route-7), 3 of them shorts, and 113 pins exceed
   0.32 ns of slew at SS, most of them scan inputs of the arbiter's FIFO
