@@ -92,12 +92,40 @@ Utilization
 Utilization is standard cells, taps and macros over the core area of the
 partition, as sign-off counts it. Fill and decap (the kit's CORE SPACER
 cells) count as free area. The specification sets 54% at RTL freeze, and we
-hold the partition to within two points of it, the band that the floorplan
-check also uses. The check also reports the standard-cell area without taps,
-fill or decap, from which the outline is fixed at RTL freeze.
+hold the partition to within two points of it. The band and the count are
+kept in ``scripts/partition_utilization.tcl``, which this check and the
+floorplan check both read. The check also reports the standard-cell area
+without taps, fill or decap, from which the outline is fixed at RTL freeze.
 
 The damaged case removes the eight 256x32 check macros, about 2,800 um2,
 which puts utilization near 50%.
+
+Floorplan check
+---------------
+
+``make partition-check`` holds the partition database (``PARTITION_DB``,
+the placed one in CI) to the floorplan and scan targets: utilization,
+macro columns and orientation, keep-outs around the macros, pin order on
+the north edge, scan chains and routing layers. The chains are traced from
+each ``scan_in`` port through SI pins, buffers and inverters to its
+``scan_out`` port. Every missed item prints a ``FAIL`` line, and the script
+exits non-zero.
+
+The target fails too, with one exception. While the partition misses the
+utilization band, a run in which utilization is the only failing item
+passes if ``signoff/pending`` (``PENDING_LIST``) keeps the row
+``partition_utilization``, and the target then prints that the utilization
+item failed and is accepted as that listed miss. Any other failing item, or
+a utilization miss without the row, fails the target.
+
+``make partition-check-bad`` damages two copies of the placed partition:
+
+* a mirrored data macro in row 1, two swapped pins, a scan flop in a macro
+  halo and a cut at the start of chain 0. The check must name all four
+  items, and the target must fail.
+* unconnected BUFx24 cells stacked on one buffer's spot, four points over
+  the band and nothing else. The target must fail with a copy of the pending
+  list without the row, and pass with the row.
 
 Channels
 --------

@@ -1,6 +1,6 @@
 source flow/wcb_partition/setup.tcl
+source scripts/partition_utilization.tcl
 
-set utilization_band {48.0 53.0}
 set port_table doc/integration.rst
 
 read_db $::env(PARTITION_DB)
@@ -9,12 +9,12 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set failures 0
+set failed_items {}
 
 proc result {item faults {passed ""}} {
-  global failures
+  global failed_items
   if {[llength $faults]} {
-    incr failures
+    lappend failed_items $item
     puts "FAIL $item: [llength $faults] faults"
     foreach fault [lrange $faults 0 19] {
       puts "  $fault"
@@ -30,16 +30,11 @@ proc microns {value} {
 }
 
 # UTILIZATION
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-lassign $utilization_band low high
+set utilization [partition_utilization $block count area]
 set faults {}
-if {$utilization < $low || $utilization > $high} {
-  lappend faults [format "utilization %.2f%% is outside %.0f%% to %.0f%%" $utilization $low $high]
+if {abs($utilization - $utilization_target_pct) > $utilization_tolerance_pct} {
+  lappend faults [format "utilization %.2f%% is outside %.0f%% +/- %.0f points" \
+    $utilization $utilization_target_pct $utilization_tolerance_pct]
 }
 result utilization $faults [format "(%.2f%%)" $utilization]
 
@@ -310,8 +305,8 @@ foreach net [$block getNets] {
 }
 result routing_layers $faults "(M1 to $max_routing_layer)"
 
-if {$failures} {
-  puts "$failures checks failed"
+if {[llength $failed_items]} {
+  puts "failed items: [join $failed_items]"
   exit 1
 }
 puts "all floorplan checks passed"

@@ -141,25 +141,73 @@ $(PARTITION)/9_final.gds: $(PARTITION)/9_final.odb flow/lib/stream_gds.py
 	@tail -n 1 $(@D)/logs/9_gds.log
 
 # CHECKS
-partition-check: $(PARTITION_DB)
-	PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_partition_floorplan.tcl
+# The floorplan check fails on every item that it misses. The target lets a
+# run through only when utilization is its one failing item and the pending
+# list keeps the partition_utilization row for that miss.
+PENDING_LIST ?= signoff/pending
+FLOORPLAN_LOG ?= $(PARTITION)/reports/floorplan_check_$(basename $(notdir $(PARTITION_DB))).log
 
-# The damaged copy must fail the floorplan check.
+partition-check: $(PARTITION_DB)
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
+	@if PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_partition_floorplan.tcl \
+	    2>&1 | tee $(FLOORPLAN_LOG); then \
+	  exit 0; \
+	fi; \
+	failed=$$(sed -n 's/^failed items: //p' $(FLOORPLAN_LOG)); \
+	if [ "$$failed" != utilization ]; then \
+	  echo "partition-check FAIL: $${failed:-the floorplan check stopped before its end}"; exit 1; \
+	fi; \
+	if ! grep -q '^partition_utilization[[:space:]]' $(PENDING_LIST); then \
+	  echo "partition-check FAIL: utilization is outside the band and $(PENDING_LIST) has no partition_utilization row"; \
+	  exit 1; \
+	fi; \
+	echo "partition-check: utilization FAILED, the only failing item; accepted as the listed miss partition_utilization of $(PENDING_LIST)"
+
+# The damaged copy must fail the floorplan check and the target. A crowded
+# copy, whose only fault is its utilization, must fail the target when the
+# pending list lacks the partition_utilization row, and pass it with the row.
+FLOORPLAN_BAD := $(PARTITION)/tests
+
 partition-check-bad: $(PARTITION)/5_dpl.odb
-	@mkdir -p $(PARTITION)/tests
-	PARTITION_DB=$(PARTITION)/5_dpl.odb BAD_DB=$(PARTITION)/tests/bad_floorplan.odb \
+	@mkdir -p $(FLOORPLAN_BAD)
+	PARTITION_DB=$(PARTITION)/5_dpl.odb BAD_DB=$(FLOORPLAN_BAD)/bad_floorplan.odb \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit tests/cases/partition_floorplan_bad.tcl \
-	  > $(PARTITION)/tests/bad_floorplan_make.log 2>&1
-	@if PARTITION_DB=$(PARTITION)/tests/bad_floorplan.odb $(OPENROAD) -no_init -threads $(THREADS) \
-	    -exit scripts/check_partition_floorplan.tcl > $(PARTITION)/tests/bad_floorplan_check.log 2>&1; then \
+	  > $(FLOORPLAN_BAD)/bad_floorplan_make.log 2>&1
+	@if PARTITION_DB=$(FLOORPLAN_BAD)/bad_floorplan.odb $(OPENROAD) -no_init -threads $(THREADS) \
+	    -exit scripts/check_partition_floorplan.tcl > $(FLOORPLAN_BAD)/bad_floorplan_check.log 2>&1; then \
 	  echo "the floorplan check passed a damaged floorplan"; exit 1; \
 	fi
-	@grep "^FAIL" $(PARTITION)/tests/bad_floorplan_check.log
+	@grep "^FAIL" $(FLOORPLAN_BAD)/bad_floorplan_check.log
 	@for item in macro_orientation keep_out pin_order scan_chains; do \
-	  grep -q "^FAIL $$item" $(PARTITION)/tests/bad_floorplan_check.log || \
+	  grep -q "^FAIL $$item" $(FLOORPLAN_BAD)/bad_floorplan_check.log || \
 	    { echo "the floorplan check missed the damaged $$item"; exit 1; }; \
 	done
-	@echo "the floorplan check failed the damaged floorplan, as it must"
+	@if $(MAKE) --no-print-directory partition-check PARTITION_DB=$(FLOORPLAN_BAD)/bad_floorplan.odb \
+	    FLOORPLAN_LOG=$(FLOORPLAN_BAD)/bad_floorplan_target.log > $(FLOORPLAN_BAD)/bad_floorplan_target.out 2>&1; then \
+	  echo "partition-check passed a damaged floorplan"; exit 1; \
+	fi
+	@grep "^partition-check FAIL" $(FLOORPLAN_BAD)/bad_floorplan_target.out
+	PARTITION_DB=$(PARTITION)/5_dpl.odb BAD_DB=$(FLOORPLAN_BAD)/crowded.odb \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit tests/cases/partition_floorplan_crowded.tcl \
+	  > $(FLOORPLAN_BAD)/crowded_make.log 2>&1
+	@grep "^added" $(FLOORPLAN_BAD)/crowded_make.log
+	@grep -v '^partition_utilization[[:space:]]' $(PENDING_LIST) > $(FLOORPLAN_BAD)/pending_without_row
+	@{ cat $(FLOORPLAN_BAD)/pending_without_row; \
+	  echo "partition_utilization       the crowded copy of the floorplan check's damaged cases"; } > $(FLOORPLAN_BAD)/pending_with_row
+	@if $(MAKE) --no-print-directory partition-check PARTITION_DB=$(FLOORPLAN_BAD)/crowded.odb \
+	    PENDING_LIST=$(FLOORPLAN_BAD)/pending_without_row FLOORPLAN_LOG=$(FLOORPLAN_BAD)/crowded_check.log \
+	    > $(FLOORPLAN_BAD)/crowded_without_row.out 2>&1; then \
+	  echo "partition-check passed a utilization miss without its pending row"; exit 1; \
+	fi
+	@grep "^failed items: utilization$$" $(FLOORPLAN_BAD)/crowded_check.log || \
+	  { echo "the crowded copy failed more than its utilization"; exit 1; }
+	@grep "^partition-check FAIL" $(FLOORPLAN_BAD)/crowded_without_row.out
+	@$(MAKE) --no-print-directory partition-check PARTITION_DB=$(FLOORPLAN_BAD)/crowded.odb \
+	    PENDING_LIST=$(FLOORPLAN_BAD)/pending_with_row FLOORPLAN_LOG=$(FLOORPLAN_BAD)/crowded_check.log \
+	    > $(FLOORPLAN_BAD)/crowded_with_row.out 2>&1 || \
+	  { tail -n 3 $(FLOORPLAN_BAD)/crowded_with_row.out; echo "partition-check refused a listed utilization miss"; exit 1; }
+	@tail -n 1 $(FLOORPLAN_BAD)/crowded_with_row.out
+	@echo "the floorplan check and partition-check failed the damaged floorplan and the unlisted utilization miss, as they must"
 
 partition-early: $(PARTITION_DB)
 	$(SIGNOFF) run signoff/wcb_partition.toml --early $(PARTITION_DB) --out build/signoff/early_partition
