@@ -92,7 +92,7 @@ ci:
 # reads its views, and the project's own checks follow. A failing level does
 # not stop the rest, so every check gets its figure; the target fails at the
 # end if anything failed.
-.PHONY: signoff signoff-partition signoff-top signoff-checks
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-scan
 signoff-partition: $(PARTITION)/9_final.gds
 	$(SIGNOFF) run signoff/wcb_partition.toml
 
@@ -101,7 +101,18 @@ signoff-top:
 	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb $(TOP)/9_final.gds
 	$(SIGNOFF) run signoff/beckum_wcb.toml
 
-signoff-checks: xcheck scan-sim scan-sim-top checks
+# The clock tree, ECO, split and swap stages change the scan nets after
+# placement, so the shift simulations of both levels and the floorplan
+# check, which traces the partition's chains, read the final databases here.
+# CI checks only the placed partition.
+FINAL_PARTITION_DB ?= $(PARTITION)/9_final.odb
+FINAL_TOP_DB ?= $(TOP)/9_final.odb
+
+signoff-scan:
+	$(MAKE) -k SCAN_DB=$(FINAL_PARTITION_DB) PARTITION_SCAN_DB=$(FINAL_PARTITION_DB) TOP_SCAN_DB=$(FINAL_TOP_DB) \
+	  PARTITION_DB=$(FINAL_PARTITION_DB) scan-sim scan-sim-top partition-check
+
+signoff-checks: xcheck signoff-scan checks
 
 signoff:
 	$(MAKE) -k signoff-partition signoff-top signoff-checks

@@ -116,7 +116,9 @@ utilization band, a run in which utilization is the only failing item
 passes if ``signoff/pending`` (``PENDING_LIST``) keeps the row
 ``partition_utilization``, and the target then prints that the utilization
 item failed and is accepted as that listed miss. Any other failing item, or
-a utilization miss without the row, fails the target.
+a utilization miss without the row, fails the target. ``make signoff`` runs
+the target on the final database, so that the chains are traced after the
+clock tree, ECO, split and swap stages have changed the scan nets.
 
 ``make partition-check-bad`` damages two copies of the placed partition:
 

@@ -420,12 +420,16 @@ Scan shift of the top
 top, through the top's own flops and all eight placements of the partition.
 ``make scan-sim-top-bad`` runs the same on a damaged copy and expects exactly
 the damaged chains to fail. ``make scan-sim`` covers the partition alone.
+``make signoff`` runs both on the final databases of both levels, since the
+clock tree, ECO, split and swap stages put hold buffers and splits on the
+scan nets after placement.
 
 Inputs
 ------
 
 * The netlists of the placed top (``build/beckum_wcb/5_dpl.odb``) and of the
-  placed partition (``build/wcb_partition/5_dpl.odb``), written by
+  placed partition (``build/wcb_partition/5_dpl.odb``), or of the databases
+  that ``TOP_SCAN_DB`` and ``PARTITION_SCAN_DB`` name, written by
   ``tests/scan/write_verilator_netlist.tcl``. The partition is a black box in
   the top's database, so its netlist is written separately.
 * The chain lengths from the two stitch reports in the ``4_gpl`` logs: the
@@ -434,7 +438,9 @@ Inputs
   plus eight times the partition's. A run fails when a log is newer than its
   database, so the lengths always describe the netlist simulated.
 * The kit's cell models, the project's ``ICGx1_ASAP7_75t_R`` and the macro
-  models, as in the partition run.
+  models, as in the partition run. The kit models RVT cells only, so both
+  runs compile a copy of every model under its LVT and SLVT name for the
+  swapped cells and the fill of a final database.
 
 Simulator
 ---------

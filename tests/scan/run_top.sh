@@ -7,7 +7,7 @@ damage=${2:-}
 out=build/verify/scan_top/$name
 mkdir -p "$out"
 rm -rf "$out/obj"
-rm -f "$out"/{top_netlist,partition_netlist,compile,sim}.log "$out"/{beckum_wcb,wcb_partition,seq_cells}.v
+rm -f "$out"/{top_netlist,partition_netlist,compile,sim}.log "$out"/{beckum_wcb,wcb_partition,seq_cells,cells_L,cells_SL}.v
 top_database=${TOP_DB:-build/beckum_wcb/5_dpl.odb}
 partition_database=${PARTITION_DB:-build/wcb_partition/5_dpl.odb}
 top_stitch_log=${TOP_STITCH_LOG:-build/beckum_wcb/logs/4_gpl.log}
@@ -23,7 +23,7 @@ fail() {
 start=$(date +%s)
 for pair in "$top_database $top_stitch_log" "$partition_database $partition_stitch_log"; do
   read -r database stitch_log <<< "$pair"
-  [ -f "$database" ] || fail "no placed database $database"
+  [ -f "$database" ] || fail "no database $database"
   [ -f "$stitch_log" ] || fail "no stitch log $stitch_log"
   [ "$stitch_log" -nt "$database" ] && fail "$database is older than the stitch in $stitch_log"
 done
@@ -75,6 +75,14 @@ awk '/^module ICGx1_ASAP7_75t_R /{skip=1} !skip{print} skip && /^endmodule/{skip
 grep -q "altos_dff flop (" "$out/seq_cells.v" || fail "no altos_dff primitive to replace in $sequential"
 models=$(ls "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$cells/empty.v") || fail "cell models missing in $cells"
 
+# THRESHOLD TWINS
+# The kit models RVT cells only. The post-route swaps and the fill of the
+# final databases use LVT and SLVT cells, which behave alike, so the RVT
+# models are compiled under their names too.
+for vt in L SL; do
+  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" $models "$out/seq_cells.v" tb/cells/ICGx1_ASAP7_75t_R.v > "$out/cells_$vt.v"
+done
+
 # COMPILE
 # The partition is verilated once as a hierarchical block; flattened into the
 # top, the eight placements took Verilator more than half an hour.
@@ -83,7 +91,7 @@ if ! verilator --binary --timing --hierarchical -j 2 --top-module scan_top_tb --
     --timescale 1ns/1ps --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     +define+_udp_def_altos_dff_ "$out/hierarchy.vlt" tests/scan/scan_top_tb.sv tests/scan/altos_dff.v \
     "$out/beckum_wcb.v" "$out/wcb_partition.v" $models "$out/seq_cells.v" \
-    tb/cells/ICGx1_ASAP7_75t_R.v macros/*.v > "$out/compile.log" 2>&1; then
+    tb/cells/ICGx1_ASAP7_75t_R.v "$out/cells_L.v" "$out/cells_SL.v" macros/*.v > "$out/compile.log" 2>&1; then
   grep "%Error" "$out/compile.log" | head -20
   fail "compile, log in $out/compile.log"
 fi

@@ -243,7 +243,10 @@ top's mutant run (14 minutes) sets the time.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
-It takes hours and runs outside CI.
+The scan shift simulations of both
+levels and the floorplan check, which traces the partition's chains, read
+the final databases there (`signoff-scan`). It takes hours and runs outside
+CI.
 
 Other targets:
 
@@ -254,8 +257,8 @@ Other targets:
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | the same for the top in `build/beckum_wcb/`; `top-views` writes the partition's LEF and per-corner Liberty, each corner in a session of its own |
 | `make top-tracks` | spine track count at the top floorplan, and `top-tracks-bad` |
 | `make xcheck`, `make xcheck-bad` | four-state check of the top and its damaged cases |
-| `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition (Icarus, about 7 minutes each) |
-| `make scan-sim-top`, `make scan-sim-top-bad` | scan shift through the top's eight chains and all partitions (Verilator, about 4 minutes) |
+| `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition, or of `SCAN_DB` (Icarus, about 7 minutes each) |
+| `make scan-sim-top`, `make scan-sim-top-bad` | scan shift through the top's eight chains and all partitions, placed or `TOP_SCAN_DB` and `PARTITION_SCAN_DB` (Verilator, about 4 minutes) |
 | `make checks`, `make checks-bad` | utilization, channels, SLVT, pin order, IR sum, flat timing, port budgets and the proof under the partition's functional false path from `scan_in` (`check-scan-func`); `CHECK_INPUTS=placed` runs them on the placed databases |
 
 ## Tools
