@@ -91,14 +91,14 @@ ci:
 # Both levels are rebuilt to GDS, the partition is signed off before the top
 # reads its views, and the project's own checks follow. A failing level does
 # not stop the rest, so every check gets its figure; the target fails at the
-# end if anything failed.
+# end if anything failed. The top's GDS comes with its LEF and Liberty views.
 .PHONY: signoff signoff-partition signoff-top signoff-checks signoff-scan
 signoff-partition: $(PARTITION)/9_final.gds
 	$(SIGNOFF) run signoff/wcb_partition.toml
 
 signoff-top:
 	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb top-views
-	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb $(TOP)/9_final.gds
+	$(MAKE) PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb top-gds
 	$(SIGNOFF) run signoff/beckum_wcb.toml
 
 # The clock tree, ECO, split and swap stages change the scan nets after

@@ -221,3 +221,37 @@ which ``make check-scan-func`` proves on the routed partition (each
 ``scan_in`` reaches only the SI pin of its chain's first flop, whose SE comes
 from ``scan_en``, and the flop ignores SI while SE is 0). The top's shift
 timing of the chain links between partitions is unchanged.
+
+Hand-off views
+--------------
+
+``make top-gds`` builds the top's GDS and, from the same final database,
+its abstract and timing views. ``make signoff`` builds them on its way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``build/beckum_wcb/9_final.gds``
+   * - abstract
+     - ``build/beckum_wcb/views/beckum_wcb.lef``
+   * - timing, one file per corner
+     - ``build/beckum_wcb/views/beckum_wcb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - netlist
+     - ``build/beckum_wcb/views/9_final.v``
+   * - parasitics
+     - ``build/beckum_wcb/views/9_final.spef``
+   * - constraints
+     - ``build/beckum_wcb/views/beckum_wcb.sdc``
+
+Each Liberty view is written by ``write_timing_model`` in a session that
+loads only its own corner, with the partitions read as their own view of
+that corner and the top's extracted SPEF. With several corners loaded, the
+fast view would take the slow clock-to-output and hide hold. The top's SDC
+is read without the driving cell on ``clk``, which ``write_timing_model``
+would count into every arc. It is read as the flow reads it, with
+``scan_en`` free, so the arcs cover the scan paths as well as the
+functional ones at the functional period. The SRAMs inside the partitions
+have typical-only views, so every arc through a partition is an estimate.

@@ -11,6 +11,10 @@ TOP_VIEWS := $(PARTITION_VIEWS)/wcb_partition.lef $(PARTITION_VIEWS)/wcb_partiti
 TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/design.tcl \
 	flow/lib/report.tcl constraints/beckum_wcb.sdc $(TOP_VIEWS)
 TOP_DB ?= $(TOP)/5_dpl.odb
+TOP_VIEW_SOURCE ?= 9_final
+TOP_HANDOFF := $(TOP)/views
+TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/beckum_wcb.lef $(TOP_HANDOFF)/beckum_wcb_SS.lib \
+	$(TOP_HANDOFF)/beckum_wcb_TT.lib $(TOP_HANDOFF)/beckum_wcb_FF.lib
 
 # The partition's views come from its most advanced database that exists,
 # or from the one named on the command line (PARTITION_VIEW_SOURCE=...).
@@ -20,7 +24,7 @@ PARTITION_VIEW_SOURCE ?= $(firstword $(wildcard build/wcb_partition/9_final.odb 
 	build/wcb_partition/4_gpl.odb build/wcb_partition/3_pdn.odb build/wcb_partition/2_floorplan.odb))
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-gpl top-place top-tracks top-tracks-bad \
-	top-cts top-grt top-route top-eco top-final top-gds \
+	top-cts top-grt top-route top-eco top-final top-gds top-handoff-views \
 	top-early top-clean
 
 top-synth: $(TOP)/1_synth.v
@@ -34,7 +38,8 @@ top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_drt.odb
 top-eco: $(TOP)/8_vt.odb
 top-final: $(TOP)/9_final.odb
-top-gds: $(TOP)/9_final.gds
+top-gds: $(TOP)/9_final.gds $(TOP_HANDOFF_VIEWS)
+top-handoff-views: $(TOP_HANDOFF_VIEWS)
 
 # STAGE MACROS
 define top_stamp
@@ -78,7 +83,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 # The source database is copied first, so that a partition run that rewrites
 # it meanwhile cannot be read half written.
 $(TOP)/stamps/views: $(TOP_FLOW)/partition_views.tcl flow/wcb_partition/setup.tcl flow/wcb_partition/routed.tcl flow/lib/platform.tcl \
-		flow/lib/design.tcl constraints/wcb_partition.sdc FORCE
+		flow/lib/design.tcl flow/lib/views.tcl constraints/wcb_partition.sdc FORCE
 	@if [ -z "$(PARTITION_VIEW_SOURCE)" ]; then echo "no partition database yet: run make partition-floorplan"; exit 1; fi
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^) $(PARTITION_VIEW_SOURCE); echo "threads $(TOP_THREADS)"; } > $@.new
@@ -190,6 +195,44 @@ $(TOP)/9_final.gds: $(TOP)/9_final.odb build/wcb_partition/9_final.gds flow/lib/
 	  --gds $(ASAP7_RVT_GDS) $(ASAP7_LVT_GDS) $(ASAP7_SLVT_GDS) build/wcb_partition/9_final.gds --allow-empty 'fakeram.*|fakeregfile.*' \
 	  --out $@ > $(TOP)/logs/9_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/9_gds.log; exit 1; }
 	@tail -n 1 $(TOP)/logs/9_gds.log
+
+# HAND-OFF VIEWS
+# The top's abstract and one Liberty view per corner, each corner in a
+# session of its own, from the final database with the final stage's SPEF.
+# TOP_VIEW_SOURCE names another stage, such as 5_dpl with placement
+# estimates. From the final database the netlist, SPEF and SDC are copied
+# beside them.
+$(TOP)/stamps/handoff_views: $(TOP)/$(TOP_VIEW_SOURCE).odb $(TOP_FLOW)/views.tcl flow/lib/views.tcl \
+		$(TOP_COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "source $(TOP_VIEW_SOURCE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_HANDOFF)/beckum_wcb.lef: $(TOP)/stamps/handoff_views
+	@mkdir -p $(@D) $(TOP)/logs
+	@rm -f $(TOP_HANDOFF_VIEWS)
+	@for view in lef ss tt ff; do \
+	  echo "== top view $$view from $(TOP_VIEW_SOURCE)"; \
+	  start=$$(date +%s); \
+	  if ! TOP_VIEW=$$view TOP_VIEW_SOURCE=$(TOP_VIEW_SOURCE) \
+	      $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/views.tcl \
+	      > $(TOP)/logs/handoff_$$view.log 2>&1; then \
+	    tail -n 20 $(TOP)/logs/handoff_$$view.log; rm -f $(TOP_HANDOFF_VIEWS); exit 1; \
+	  fi; \
+	  echo "handoff_$$view $$(( $$(date +%s) - start )) s" >> $(TOP)/logs/times.txt; \
+	done
+	@if [ "$(TOP_VIEW_SOURCE)" = 9_final ]; then \
+	  cp $(TOP)/9_final.v $(TOP)/9_final.spef $(@D)/; \
+	  cp constraints/beckum_wcb.sdc $(@D)/; \
+	fi
+	@for corner in SS TT FF; do \
+	  echo "beckum_wcb_$$corner.lib: $$(grep -c 'timing() {' $(TOP_HANDOFF)/beckum_wcb_$$corner.lib) timing groups"; \
+	done
+	@touch $@
+
+$(TOP_HANDOFF)/beckum_wcb_SS.lib $(TOP_HANDOFF)/beckum_wcb_TT.lib $(TOP_HANDOFF)/beckum_wcb_FF.lib: \
+		$(TOP_HANDOFF)/beckum_wcb.lef
+	@test -f $@
 
 # SPINE TRACKS
 top-tracks: $(TOP)/3_pdn.odb

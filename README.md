@@ -243,7 +243,8 @@ top's mutant run (14 minutes) sets the time.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
-The scan shift simulations of both
+The top's GDS comes with its LEF and per-corner Liberty views
+(`doc/integration.rst`, Hand-off views). The scan shift simulations of both
 levels and the floorplan check, which traces the partition's chains, read
 the final databases there (`signoff-scan`). It takes hours and runs outside
 CI.
@@ -255,6 +256,7 @@ Other targets:
 | `make model` | both Murphi models and their switched-off rules (needs Debian's `rumur`) |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final`, `partition-gds` | partition stages, a database per stage in `build/wcb_partition/` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | the same for the top in `build/beckum_wcb/`; `top-views` writes the partition's LEF and per-corner Liberty, each corner in a session of its own |
+| `make top-handoff-views` | the top's LEF and SS, TT and FF Liberty in `build/beckum_wcb/views/`, from its final database and SPEF, part of `top-gds`; `TOP_VIEW_SOURCE=5_dpl` writes them from the placed top |
 | `make top-tracks` | spine track count at the top floorplan, and `top-tracks-bad` |
 | `make xcheck`, `make xcheck-bad` | four-state check of the top and its damaged cases |
 | `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition, or of `SCAN_DB` (Icarus, about 7 minutes each) |
