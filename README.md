@@ -179,9 +179,9 @@ Open, listed in `signoff/pending` with their figures:
   traced. Hold misses at FF by 0.0029 ns on four scan inputs of the
   arbiter's FIFO, a direct wire between neighbouring registers, which the
   ECO's hold repair read as met on the route stage's parasitics; it needs a
-  delay cell and a route of that net (`signoff/pending`, beckum_wcb:slack).
-  The placed timing is inside the trial bound (-0.048 ns against
-  -0.059 ns).
+  delay cell and a route of that net (`signoff/pending`,
+  beckum_wcb:slack:hold/func/FF and hold/shift/FF). The placed timing is
+  inside the trial bound (-0.048 ns against -0.059 ns).
 - `tool:` rows, retried in top-signoff-5 and again on signoff 1.6d
   (top-tool-retry) with the same outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
@@ -205,7 +205,7 @@ Open, listed in `signoff/pending` with their figures:
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
-  top input (pending rows beckum_wcb:power and beckum_wcb:ir).
+  top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
 - The top's route keeps 14 markers from the ECO's five-pass reroute on
   top-route-8 (8 on top-route-7), 3 of them shorts, and 113 pins exceed
   0.32 ns of slew at SS, most of them scan inputs of the arbiter's FIFO
@@ -243,7 +243,11 @@ top's mutant run (14 minutes) sets the time.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
-It takes hours and runs outside CI.
+The top's GDS comes with its LEF and per-corner Liberty views
+(`doc/integration.rst`, Hand-off views). The scan shift simulations of both
+levels and the floorplan check, which traces the partition's chains, read
+the final databases there (`signoff-scan`). It takes hours and runs outside
+CI.
 
 Other targets:
 
@@ -252,10 +256,11 @@ Other targets:
 | `make model` | both Murphi models and their switched-off rules (needs Debian's `rumur`) |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final`, `partition-gds` | partition stages, a database per stage in `build/wcb_partition/` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | the same for the top in `build/beckum_wcb/`; `top-views` writes the partition's LEF and per-corner Liberty, each corner in a session of its own |
+| `make top-handoff-views` | the top's LEF and SS, TT and FF Liberty in `build/beckum_wcb/views/`, from its final database and SPEF, part of `top-gds`; `TOP_VIEW_SOURCE=5_dpl` writes them from the placed top |
 | `make top-tracks` | spine track count at the top floorplan, and `top-tracks-bad` |
 | `make xcheck`, `make xcheck-bad` | four-state check of the top and its damaged cases |
-| `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition (Icarus, about 7 minutes each) |
-| `make scan-sim-top`, `make scan-sim-top-bad` | scan shift through the top's eight chains and all partitions (Verilator, about 4 minutes) |
+| `make scan-sim`, `make scan-sim-bad` | scan shift simulation of the placed partition, or of `SCAN_DB` (Icarus, about 7 minutes each) |
+| `make scan-sim-top`, `make scan-sim-top-bad` | scan shift through the top's eight chains and all partitions, placed or `TOP_SCAN_DB` and `PARTITION_SCAN_DB` (Verilator, about 4 minutes) |
 | `make checks`, `make checks-bad` | utilization, channels, SLVT, pin order, IR sum, flat timing, port budgets and the proof under the partition's functional false path from `scan_in` (`check-scan-func`); `CHECK_INPUTS=placed` runs them on the placed databases |
 
 ## Tools
