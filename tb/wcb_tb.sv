@@ -5,7 +5,8 @@ module wcb_tb;
   localparam int PACKETS        = 128;
   localparam int SECTOR_BEATS   = 128;
   localparam int RESET_CYCLES   = 16;
-  localparam int RESET_SETTLE   = 4;      // reset edges before the outputs are held to the reset values
+  localparam int RESET_ACTS     = 4;      // reset edge from which the outputs are held low
+  localparam int READY_EDGE     = 6;      // edge sampling rst_n high at which drain_ready is first high
   localparam int STALL_LIMIT    = 6000;   // cycles without a transfer while work is pending
   localparam int ROOM_LIMIT     = 20000;
   localparam int ERROR_LIMIT    = 20;
@@ -188,7 +189,8 @@ module wcb_tb;
 
   // Reset
   int        reset_edges;
-  bit        reset_acted;   // outputs are judged once the first reset has settled
+  bit        reset_acted;   // outputs are judged once the first reset has acted
+  bit        reset_met_traffic;
   int        since_reset;
   int        resets_applied;
 
@@ -216,7 +218,12 @@ module wcb_tb;
     if (!rst_n) begin
       reset_edges++;
       since_reset = 0;
-      if (reset_edges > RESET_SETTLE) begin
+      if (reset_edges == RESET_ACTS - 1)
+        reset_met_traffic = in_valid && in_ready === 1'b1 && drain_valid && drain_ready === 1'b1
+                         && out_valid === 1'b1 && out_ready;
+      if (reset_edges == RESET_ACTS)
+        reset_met_traffic = reset_met_traffic && in_valid && drain_valid && out_ready;
+      if (reset_edges >= RESET_ACTS) begin
         reset_acted = 1;
         if (in_ready !== 1'b0)
           model.report_error($sformatf("in_ready is %b at reset edge %0d", in_ready, reset_edges));
@@ -317,9 +324,11 @@ module wcb_tb;
       end
     end
 
-    // drain_ready rises at the fifth edge after rst_n is sampled high
-    if (rst_n && since_reset == 6 && drain_accepted - pages_started <= 12 && drain_ready !== 1'b1)
-      model.report_error("drain_ready still low six edges after reset");
+    // drain_ready rises at the fifth edge after the first that samples rst_n high
+    if (rst_n && since_reset > 0 && since_reset < READY_EDGE && drain_ready !== 1'b0)
+      model.report_error($sformatf("drain_ready is %b at the edge %0d after reset", drain_ready, since_reset));
+    if (rst_n && since_reset == READY_EDGE && drain_accepted - pages_started <= 12 && drain_ready !== 1'b1)
+      model.report_error($sformatf("drain_ready still low at the edge %0d after reset", READY_EDGE));
 
     // drain_ready must be high whenever the count is well below 15
     if (rst_n && since_reset > 24 && drain_accepted - pages_started <= 12 && drain_ready !== 1'b1)
@@ -726,12 +735,15 @@ module wcb_tb;
   endtask
 
   // RESET
-  // rst_n falls after a negative edge; the outputs are checked from the fifth reset edge on.
-  task automatic apply_reset(input int length, input int offer_edge, input bit offer);
+  // rst_n falls after a negative edge, and the outputs are checked from the fourth reset edge on. The host and
+  // the back end keep offering for the first running_edges edges. The driver must see driver_stop at one edge at
+  // least to drop a beat left in flight, so offer_edge has to be past running_edges.
+  task automatic apply_reset(input int length, input int offer_edge, input bit offer, input int running_edges);
     rst_n = 0;
+    wait_cycles(running_edges);
     driver_stop = 1;
     drain_stop = 1;
-    wait_cycles(RESET_SETTLE);
+    wait_cycles(RESET_ACTS - running_edges);
     packet_head = packet_tail;
     driver_active = 0;
     model.reset_model();
@@ -743,7 +755,7 @@ module wcb_tb;
     hold_pending = 0;
     latency_armed = 0;
     latency_waiting = 0;
-    wait_cycles(offer_edge - RESET_SETTLE);
+    wait_cycles(offer_edge - RESET_ACTS);
     if (offer) begin
       drain_target = 1;
       put_sector(fresh_lp(pick(0, 7)), pick(0, 3), fresh_seed());
@@ -957,7 +969,7 @@ module wcb_tb;
 
     // Rows 3 to 6, each round after a reset: every row in partition 0, one row in each other partition
     for (int row = 3; row <= 6; row++) begin
-      apply_reset(RESET_CYCLES, RESET_SETTLE, 0);
+      apply_reset(RESET_CYCLES, RESET_ACTS, 0, 0);
       for (int a = 0; a < 8; a++)
         if (a == 0 || 3 + (a - 1) % 4 == row)
           row_preference(a, row);
@@ -1206,6 +1218,44 @@ module wcb_tb;
     wait_drained();
   endtask
 
+  // Two colliding one-sector pages and 13 others leave one free slot. A third colliding tag takes it and runs a
+  // 32-move chain, whose page in hand is queued. The drain queue is then not empty, so nothing is evicted, and
+  // of two drain requests only one is served until the next sector forces out the oldest page.
+  task automatic chain_takes_last_slot(input int partition);
+    bit [24:0] base;
+    bit [27:0] lp;
+    int evictions;
+    int started;
+    drain_auto = 0;
+    drain_target = drain_accepted;
+    base = tag_for(5'd17, 5'd24);
+    put_sector(model.page_number(colliding(base, 1), partition), 0, fresh_seed());
+    put_sector(model.page_number(colliding(base, 2), partition), 0, fresh_seed());
+    for (int k = 0; k < 13; k++) begin
+      do
+        lp = fresh_lp(partition);
+      while (model.hash0(lp[27:3]) == 5'd17 || model.hash1(lp[27:3]) == 5'd24);
+      put_sector(lp, pick(0, 3), fresh_seed());
+    end
+    evictions = model.chain_evictions;
+    put_sector(model.page_number(colliding(base, 4), partition), 0, fresh_seed());
+    if (model.chain_evictions != evictions + 1 || model.held(partition) != 1 || model.dir_sectors(partition) != 15)
+      model.report_error("bench: the third colliding tag did not end a 32-move chain in a full partition");
+    wait_sent();
+    wait_cycles(100);
+    started = pages_started;
+    request_pages(2);
+    wait_cycles(400);
+    if (pages_started != started + 1)
+      model.report_error($sformatf("partition %0d: %0d pages drained after a 32-move chain took the last slot, 1 expected",
+                                   partition, pages_started - started));
+
+    // The next sector evicts the oldest page. The flushed pages drain behind the next case's sectors.
+    put_sector(fresh_lp(partition), 0, fresh_seed());
+    put_flush();
+    drain_auto = 1;
+  endtask
+
   task automatic test_displacement();
     bit [24:0] base;
     bit [27:0] lp;
@@ -1241,6 +1291,8 @@ module wcb_tb;
       put_sector(members[m], 2, fresh_seed());
     put_flush();
     wait_drained();
+
+    chain_takes_last_slot(4);
 
     // Chains past eight moves that end in a free place, at least one in every partition
     for (int c = 0; c < 9; c++) begin
@@ -1299,10 +1351,42 @@ module wcb_tb;
   endtask
 
   // RUN: FLUSH
+  // Right after reset, a flush queues a one-sector page A from slot 0, and the read engine fills the read-ahead
+  // buffer from it. With no drain request, new pages then take slot 1 beside A and slot 2. The stream must not
+  // stop behind the read that waits for the back end.
+  task automatic read_ahead_beside_writes(input int partition, input int other);
+    int start;
+    drain_auto = 0;
+    drain_target = drain_accepted;
+    out_mode = 0;
+    ahead_limit = 8;
+    wait_cycles(64);
+    start = cycle;
+    put_sector(fresh_lp(partition), 2, fresh_seed());
+    put_flush();
+    for (int k = 0; k < 3; k++)
+      put_sector(fresh_lp(partition), 0, fresh_seed());
+    put_sector(fresh_lp(other), 0, fresh_seed());
+
+    // 769 cycles at one beat per cycle, with the router's 128-cycle hold after the flush
+    while (packets_waiting() != 0 && cycle - start < 1000)
+      @(negedge clk);
+    if (packets_waiting() != 0)
+      model.report_error($sformatf("partition %0d: %0d of 6 packets still waiting after 1000 cycles, with a page read ahead and no drain request",
+                                   partition, packets_waiting()));
+    ahead_limit = 3;
+    drain_auto = 1;
+    wait_drained();
+  endtask
+
   task automatic test_flush();
     bit [27:0] pages [12];
     bit [27:0] lp;
     int started;
+
+    // First after reset, while every partition's first credit holds slot 0
+    read_ahead_beside_writes(2, 5);
+
     drain_auto = 1;
     out_mode = 2;
 
@@ -1699,6 +1783,7 @@ module wcb_tb;
     int release_cycle;
     int accepted;
     int beats_before;
+    int waited;
     drain_auto = 1;
     out_mode = 1;
     out_percent = 80;
@@ -1718,9 +1803,9 @@ module wcb_tb;
       accepted = packets_started;
       beats_before = ingress_beats;
       if (round == 3)
-        apply_reset(40, 39, 1);
+        apply_reset(40, 39, 1, 0);
       else
-        apply_reset(RESET_CYCLES, round == 0 ? RESET_SETTLE : RESET_CYCLES - 1, 1);
+        apply_reset(RESET_CYCLES, round == 0 ? RESET_ACTS : RESET_CYCLES - 1, 1, 0);
       release_cycle = cycle;
       out_mode = round == 2 ? 0 : 1;
       while (packets_started == accepted)
@@ -1735,6 +1820,27 @@ module wcb_tb;
     end
     put_flush();
     wait_drained();
+
+    // A reset that meets a host beat, a drain request and an egress beat at each of its first four edges
+    out_mode = 0;
+    ahead_limit = 12;
+    for (int k = 0; k < 3; k++)
+      put_page(fresh_lp(pick(0, 7)));
+    waited = 0;
+    while (!(in_valid && in_ready === 1'b1 && drain_ready === 1'b1 && out_valid === 1'b1 && driver_active
+             && driver_beat >= 8 && driver_beat < 100) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    ahead_limit = 3;
+    drain_auto = 0;
+    drain_target = drain_accepted + 8;
+    reset_met_traffic = 0;
+    apply_reset(RESET_CYCLES, RESET_CYCLES - 1, 0, RESET_ACTS);
+    if (!reset_met_traffic)
+      model.report_error("bench: the reset in mid-transfer did not meet a transfer at every port");
+    drain_auto = 1;
+    traffic_burst(3);
   endtask
 
   // RUN: RANDOM
@@ -1767,7 +1873,7 @@ module wcb_tb;
     for (int op = 0; op < operations; op++) begin
       if (op == reset_at) begin
         wait_cycles(pick(0, 300));
-        apply_reset(pick(RESET_CYCLES, RESET_CYCLES + 8), RESET_SETTLE + pick(0, 10), pick(0, 1));
+        apply_reset(pick(RESET_CYCLES, RESET_CYCLES + 8), RESET_ACTS + pick(0, 10), pick(0, 1), 0);
         drain_auto = 1;
       end
       choice = pick(0, 99);
@@ -1874,6 +1980,7 @@ module wcb_tb;
     reset_edges = 0;
     since_reset = 0;
     resets_applied = 0;
+    reset_met_traffic = 0;
     tag_counter = 0;
     drain_figure_beats = 0.0;
     drain_figure_cycles = 0.0;
