@@ -1351,7 +1351,7 @@ module wcb_tb;
   endtask
 
   // RUN: FLUSH
-  // Right after reset, a flush queues a one-sector page A from slot 0, and the read engine fills the read-ahead
+  // Before any sector, a flush queues a one-sector page A from slot 0, and the read engine fills the read-ahead
   // buffer from it. With no drain request, new pages then take slot 1 beside A and slot 2. The stream must not
   // stop behind the read that waits for the back end.
   task automatic read_ahead_beside_writes(input int partition, input int other);
@@ -1360,7 +1360,6 @@ module wcb_tb;
     drain_target = drain_accepted;
     out_mode = 0;
     ahead_limit = 8;
-    wait_cycles(64);
     start = cycle;
     put_sector(fresh_lp(partition), 2, fresh_seed());
     put_flush();
@@ -1384,15 +1383,14 @@ module wcb_tb;
     bit [27:0] lp;
     int started;
 
-    // First after reset, while every partition's first credit holds slot 0
-    read_ahead_beside_writes(2, 5);
-
-    drain_auto = 1;
-    out_mode = 2;
-
-    // A flush with nothing to queue
+    // A flush with nothing to queue, while the directories are still cleared after reset
     put_flush();
     wait_cycles(200);
+
+    // Still before any sector, so every partition's first credit holds slot 0
+    read_ahead_beside_writes(2, 5);
+    drain_auto = 1;
+    out_mode = 2;
 
     // Two flushes back to back, then a new page right behind a flush
     pages[0] = fresh_lp(6);
