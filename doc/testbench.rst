@@ -53,9 +53,10 @@ Checks in every run
   at the end of the run exactly 15 more requests are taken with nothing to
   drain, with no further beat in the next 300 cycles.
 * At most two beats are taken while a short sector is padded.
-* During reset, from the fifth edge at which ``rst_n`` is sampled low, and in
+* During reset, from the fourth edge at which ``rst_n`` is sampled low, and in
   the first cycle after it, ``in_ready``, ``drain_ready`` and ``out_valid`` are
-  low. ``drain_ready`` is high six edges after ``rst_n`` is sampled high.
+  low. ``drain_ready`` stays low until the sixth edge that samples ``rst_n``
+  high (the fifth after the first) and is high at that edge.
 * Every run ends with a flush and drains every page. Any partial page left in
   the model then fails the run.
 
@@ -110,7 +111,11 @@ Runs
        followed by hits on chain members (at least one chain in every
        partition), completion of the oldest page by
        the sector that takes the last slot (no eviction), and a partition
-       filled so that the oldest page is evicted. A sector for the full
+       filled so that the oldest page is evicted. In partition 4, two
+       colliding one-sector pages and 13 others leave one free slot, and a
+       third colliding tag takes it with a 32-move chain that queues its
+       page in hand. Of two drain requests only that page may be served until
+       the next sector, since the queue is not empty. A sector for the full
        partition may have at most two beats taken before a drain. First after
        reset, a capacity eviction in every partition whose oldest page sits
        between younger pages, in slot 1, 2 or 3, or in slot 5 (partition 0) or
@@ -119,7 +124,12 @@ Runs
        not be served before the final flush.
      - 10; cases 8, 10
    * - ``flush``
-     - A flush with no partial page, two flushes back to back, a new page
+     - A flush with no partial page right after reset. Then, before any
+       sector, a one-sector page of partition 2 (sector 2 in slot 0) is
+       flushed and read ahead with no drain request, and three new pages of
+       partition 2 follow, the first in slot 1 beside it, then one of
+       partition 5. All six packets must be taken within 1,000 cycles of the
+       first, where 769 are needed. Then two flushes back to back, a new page
        right behind a flush, partial pages of one to three sectors in every
        partition flushed and written again at once, configuration writes to
        unused addresses, a one-sector page followed by full pages of the same
@@ -166,7 +176,11 @@ Runs
        16 cycles and one of 40, one while ``out_valid`` is held by a low
        ``out_ready``. A sector and a drain request are offered during reset
        or exactly in the first cycle after it and must then be served. At
-       most two beats may be taken in the 32 cycles after reset.
+       most two beats may be taken in the 32 cycles after reset. A fifth
+       reset falls while a full page drains with ``out_ready`` high, a sector
+       is in mid-packet and a drain request is offered, and the host and back
+       end keep offering through its fourth edge. The run fails unless all
+       three ports transferred at the third edge.
      - 13
    * - ``random`` (seeds 1 to 3)
      - 110 operations: sectors to working sets of six pages per partition
@@ -185,7 +199,8 @@ Results
 -------
 
 Verilator 5.046, the RTL as of this writing, ``+period_ns=1.176``, one thread
-per run, four runs at a time:
+per run, four runs at a time, in signoff's bench check of the top on a machine
+shared with a layout run:
 
 .. list-table::
    :header-rows: 1
@@ -198,57 +213,62 @@ per run, four runs at a time:
    * - workload
      - pass
      - 22,929
-     - 0.7
+     - 1.5
      - ``ingress_gbyte_s`` 27.127, ``drain_gbyte_s`` 27.200
    * - latency
      - pass
      - 70,054
-     - 2.0
+     - 6.1
      - ``drain_latency_cycles`` 9 (every partition)
    * - overwrite
      - pass
      - 20,644
-     - 0.7
+     - 1.5
      -
    * - displacement
      - pass
-     - 89,866
-     - 2.6
+     - 92,689
+     - 6.5
      -
    * - flush
      - pass
-     - 38,641
-     - 1.1
+     - 40,078
+     - 3.1
      -
    * - ecc
      - pass
      - 341,312
-     - 10.0
+     - 25.7
      -
    * - malformed
      - pass
      - 4,705
-     - 0.1
+     - 0.3
      -
    * - backpressure
      - pass
      - 24,023
-     - 0.7
+     - 1.8
      - row waits of 146 (full page) and 247 cycles (one-sector page)
    * - reset
      - pass
-     - 16,772
-     - 0.5
+     - 18,164
+     - 1.4
      -
    * - random, seeds 1, 2, 3
      - pass
-     - 17,512, 14,418, 15,909
-     - 0.5, 0.5, 0.5
+     - 17,512, 14,418, 15,797
+     - 1.3, 1.0, 1.1
      -
 
-All twelve runs take about 20 s together. The ``ecc`` run is the longest,
+The twelve runs took 51 s together in that check, and between 38 and 54 s in
+eight checks of both levels as the load on the machine changed, so they stay
+within signoff's 40 s only on a quiet machine. In paired runs under one load,
+the bench before the fourth-edge reset, read-ahead and full-partition chain
+cases took 48 and 52 s, and the present bench 51 and 52 s. The three cases add
+5,652 cycles to the runs (0.8%). The ``ecc`` run is the longest,
 and its bit sweep alone takes about 269,000 cycles, about one sector per 128
-cycles for 2,080 sectors. Displacement stays about 10,000 cycles inside the
+cycles for 2,080 sectors. Displacement stays about 7,300 cycles inside the
 watchdog. An earlier version of the bench compiled and
 ran in Icarus Verilog 13 (``-g2012``), where the malformed run passed in 20 s.
 The present version has not been tried there.
@@ -267,6 +287,12 @@ partitions 0 and 4 waited 109 cycles in their row 6 cases. On similar copies,
 the spare request before the flush failed with table 1's completion test
 treating sector 2 as present, and the eviction in partition 0 failed (the run
 stalled) with slot 5 always counted younger than slots 0 to 4.
+
+The fourth-edge reset check, the read-ahead case and the full-partition chain
+case were seen to fail on RTL without the logic that they check: all three
+ports high at the fourth reset edge, ``in_ready`` held low for good behind the
+second beat of the fourth sector (2 of 6 packets left after 1,000 cycles), and
+the oldest page drained behind the chain's page.
 
 The bit sweep was seen to fail on copies of the RTL kept outside the
 repository: with the correction of bit 47 in lane 1 of partition 1 removed
@@ -292,13 +318,22 @@ branches at each level.
      - branches
      - points left out
    * - ``wcb_partition``
-     - 560 of 560 (100%)
-     - 245 of 245 (100%)
+     - 597 of 597 (100%)
+     - 263 of 263 (100%)
      - 1
    * - ``beckum_wcb``
-     - 875 of 875 (100%)
-     - 386 of 386 (100%)
+     - 930 of 931 (99.9%)
+     - 419 of 420 (99.8%)
      - 1
+
+The one point missed at the top is the ``else`` arm of the arbiter's ready
+queue write in ``wcb_drain_arbiter``, taken when a page becomes ready while
+another page of the same partition waits unstarted. A page is reported ready
+once its first four beats are in the 16-beat read-ahead buffer, and a waiting
+page of at least 128 beats keeps that buffer full, so no stream reaches it.
+The empty flush at the start of the ``flush`` run, which meets every
+directory in its reset clear, is the only case that sets the directory's
+pending flush.
 
 Before the exclusion below, the default arm of the directory's state case
 was the only point not reached, at both levels (lines 99.64% and branches
@@ -363,7 +398,7 @@ cycle as without the change.
        copy the transfers at the ports moved by a few cycles, and pages of
        different partitions left in another order in places. The interface
        leaves both free, so no check of ours can fail on it.
-   * - top 108
+   * - top 110
      - the walk's index cleared on ``spill_q`` instead of on its absence
      - When index 31 holds an entry in each table, the walk makes a second
        pass over both tables. That pass finds no valid entry. Sixteen slots
@@ -393,9 +428,10 @@ Limits
   of the specification. If the allocator chose other slots the runs would
   still check the pages, but no row wait would occur. The notes that each run
   prints show the wait.
-* The eviction, row preference and every-row injection cases start right
-  after reset, because only then is the slot held by each partition's credit
-  known (slot 0). Later cases cannot tell which slot a sector takes.
+* The eviction, row preference, read-ahead and every-row injection cases
+  start right after reset, because only then is the slot held by each
+  partition's credit known (slot 0). Later cases cannot tell which slot a
+  sector takes.
 * Row preference is checked in rows 2 to 6. The case queues the even slot
   of the row and expects the odd one to be passed over. A wrong preference
   for the even slot moves the page's second sector into the odd slot, and
