@@ -29,8 +29,10 @@ module beckum_wcb
   // RESET DISTRIBUTION
   // The port register sits at the north centre and two spine stages carry the
   // reset to the four zones. The top's own units are reset from the zone
-  // registers, so their outputs are low from the fourth reset edge on, and
-  // every partition registers the zone reset once more at its pin.
+  // registers, which are low from the third edge that samples rst_n low, so
+  // the units reset at the fourth and gate in_ready, drain_ready and
+  // out_valid with their zone copy to hold them low at that edge too. Every
+  // partition registers the zone reset once more at its pin.
   logic             rst_port;
   logic [1:0]       rst_half;
   logic [ZONES-1:0] rst_zone;

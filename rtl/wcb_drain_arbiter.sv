@@ -35,6 +35,8 @@ module wcb_drain_arbiter
   output logic [63:0]                       out_desc
 );
 
+  logic out_valid_q;   // out_valid before the reset gate
+
   // A credit comes back nine cycles after it is issued: six to the east egress
   // stage, one to the output register, one to the transfer and one to the next
   // credit decision. Nine places (eight FIFO entries and the output register)
@@ -174,18 +176,24 @@ module wcb_drain_arbiter
   assign below_limit   = start ? (requests_held == 5'd15) : (requests_held == 5'd14);
 
   // The partitions register their reset once more than this unit, so
-  // drain_ready waits one further cycle after reset.
+  // drain_ready waits one further cycle after reset. The ports are low from
+  // the edge at which the reset acts, not only after it; inside, every
+  // register that the handshakes feed is reset at that edge.
+  logic ready_q;
+
+  assign drain_ready = ready_q & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started     <= 1'b0;
       handshake   <= 1'b0;
       requests    <= 4'd0;
-      drain_ready <= 1'b0;
+      ready_q     <= 1'b0;
     end else begin
       started     <= 1'b1;
-      handshake   <= drain_valid & drain_ready;
+      handshake   <= drain_valid & ready_q;
       requests    <= 4'(requests_held - 5'(start));
-      drain_ready <= started & !(at_limit | (below_limit & drain_valid & drain_ready));
+      ready_q     <= started & !(at_limit | (below_limit & drain_valid & ready_q));
     end
   end
 
@@ -246,7 +254,7 @@ module wcb_drain_arbiter
   logic [3:0] places_next [2];
 
   assign places_next[0] = free_places - 4'(issue);
-  assign places_next[1] = free_places - 4'(issue) + 4'(out_valid);
+  assign places_next[1] = free_places - 4'(issue) + 4'(out_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -314,7 +322,7 @@ module wcb_drain_arbiter
 
   always_comb begin
     for (int ready = 0; ready < 2; ready++) begin
-      free_next[ready]  = !out_valid | 1'(ready);
+      free_next[ready]  = !out_valid_q | 1'(ready);
       push_next[ready]  = egress_valid & !(fifo_empty & free_next[ready]);
       pop_next[ready]   = !fifo_empty & free_next[ready];
       write_next[ready] = write_pointer + 3'(push_next[ready]);
@@ -360,22 +368,23 @@ module wcb_drain_arbiter
 
   assign out_entry  = {out_first, out_last, out_err, out_payload};
   assign out_source = fifo_empty ? egress_entry : fifo_entry[read_pointer];
-  assign out_held   = out_valid ? out_entry : out_source;
+  assign out_held   = out_valid_q ? out_entry : out_source;
+  assign out_valid  = out_valid_q & rst_n;
   assign out_next   = out_ready ? out_source : out_held;
 
   always_comb begin
     for (int ready = 0; ready < 2; ready++)
-      valid_next[ready] = free_next[ready] ? (!fifo_empty | egress_valid) : out_valid;
+      valid_next[ready] = free_next[ready] ? (!fifo_empty | egress_valid) : out_valid_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
       out_err   <= 1'b0;
     end else begin
-      out_valid <= out_ready ? valid_next[1] : valid_next[0];
+      out_valid_q <= out_ready ? valid_next[1] : valid_next[0];
       {out_first, out_last, out_err} <= out_next[ENTRY_BITS-1 -: 3];
     end
   end

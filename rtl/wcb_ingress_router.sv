@@ -80,20 +80,24 @@ module wcb_ingress_router
   logic [BEAT_BITS-1:0] skid_data;
   logic [2:0]           skid_partition;
   logic                 consume;
+  logic                 ready_q;
 
-  assign accept    = in_valid & in_ready;
+  // The port is low from the edge at which the reset acts, not only after
+  // it. Inside, every register that accept feeds is reset at that edge.
+  assign in_ready  = ready_q & rst_n;
+  assign accept    = in_valid & ready_q;
   assign head_free = !head_valid | consume;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      ready_q    <= 1'b0;
     end else begin
       if (head_free)
         head_valid <= skid_valid | accept;
       skid_valid <= !head_free & (skid_valid | accept);
-      in_ready   <= head_free | !(skid_valid | accept);
+      ready_q    <= head_free | !(skid_valid | accept);
     end
   end
 

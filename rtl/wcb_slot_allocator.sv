@@ -315,12 +315,13 @@ module wcb_slot_allocator
   // EVICTION
   // With no free slot and nothing to drain, the oldest partial page is
   // queued. The oldest tag is a cycle old, so no state may have changed in
-  // the cycle before the request.
+  // the cycle before the request. The drain queue counts a pushed page from
+  // the cycle after the push, so a push in this cycle also blocks it.
   logic changed_q;
   logic evict_need;
 
   assign evict_need = directory_cleared && directory_ready && !reserved_valid_q && !(|free)
-                   && count_q == '0 && oldest_valid_q && !changed_q
+                   && count_q == '0 && !queue_push && oldest_valid_q && !changed_q
                    && !evict_valid && !evict_busy_q;
 
   // A flush walk starts once an eviction owed to earlier sectors has been made
