@@ -101,8 +101,8 @@ $(PARTITION)/8_eco.odb: $(PARTITION)/stamps/8_eco
 	$(call openroad_stage,$(PARTITION_FLOW)/eco.tcl,8_eco)
 	@cat $(@D)/reports/8_eco.summary
 
-# SPLITS: buffers along the routed path of the ECO's long nets, and only
-# their nets routed again.
+# SPLITS: buffers along the routed path of the ECO's long nets, and the
+# design routed again.
 $(PARTITION)/stamps/8_split: $(PARTITION)/8_eco.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/split.tcl \
 		flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/route_split.tcl FORCE
 	$(content_stamp)
