@@ -1,0 +1,68 @@
+Partition-route-23: the RTL with the read-ahead, reset and eviction repairs
+==========================================================================
+
+What was run
+------------
+
+``make partition-gds THREADS=8`` in a new build folder, from synthesis, on
+the RTL of 83e7d46 (the read-ahead hold, reset-edge port and eviction
+repairs) with the flow of 0039cd3: the clock gate rule, the split stage
+routing the whole design again on its guides (cdfef44), and the ECO and
+split stages' detailed routes at 8 threads. The scripts pin their own thread
+counts, so THREADS only sets the count that each session starts with. Beside
+the route stage ran the testbench and check work of the same commits and a
+CI dry run, which slowed its first two passes.
+
+Stage times: synthesis 60 s, floorplan 21 s, grid 111 s, global placement
+93 s, detailed placement 315 s, tree 1,165 s, global route 1,781 s, route
+8,227 s (peak 29.8 GB).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - router
+   * - synthesis
+     - 
+     - 
+     - 
+     - 47,538 cells (47,427 on route-21), 11,958 flops
+   * - detailed placement
+     - -0.092
+     - -0.927
+     - not timed
+     - 50.9% utilization
+   * - tree
+     - -0.019
+     - -0.468
+     - 3,815 hold buffers
+     - 51.8%
+   * - global route, after repair
+     - -0.005
+     - -0.008
+     - -0.054
+     - 24 overflowing gcells (7 on route-22), 52.0%
+   * - route, extracted
+     - -0.050
+     - -4.42
+     - -0.090
+     - six passes: 21,142, 6,505, 5,540, 1,188, 734, 374 markers; 384
+       in the report (161 on route-22)
+
+- Placement reads 50 ps worse than route-21's placement (-0.043 ns) on
+  paths from the reset pin register (``rst_n_q_reg``) through the egress
+  pop enable, which fans out to every egress data register
+  (``egr_first_reg``, ``egr_data[184]_reg``). These paths are older than
+  the repairs (``pop`` has always held ``!reset``). The tree stage's repair
+  took them to -0.019 ns.
+- The 24 overflowing gcells and 371 of the route stage's 384 markers stand
+  at the mouths of the first and third channels in the band (x = 40 to
+  60 um and 160 to 180 um, y = 220 to 240 um), as on route-22 (105 and 54
+  there). By kind: 185 end-of-line keep-out, 80 shorts, 42 metal spacing,
+  41 end-of-line spacing, 18 cut spacing.

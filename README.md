@@ -29,41 +29,45 @@ the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
 arbiter and egress FIFO, pins red.
 
-The design is **not signed off**. Both levels have been routed and have had
-a GDS. The partition's latest whole sign-off run (partition-signoff-7, on
+The design is **not signed off**, and the current RTL has not been laid
+out to the end at either level. The RTL of 83e7d46 mends three faults that
+the testbench now shows: a sector written into the row of a page whose
+read-ahead had filled the buffer held every credit of its partition until
+the back end drained, the top's `in_ready`, `drain_ready` and `out_valid`
+were still high at the edge at which the reset acts, and a partition with
+no free slot evicted its oldest partial page right behind the page that a
+32-move chain had queued. The layout run on it, partition-route-23
+(`runs/partition_route_23.rst`), reached the post-route ECO stage: placed
+-0.092 ns, -0.005 ns on the global route after repair with 24 overflowing
+gcells, and -0.050 ns extracted after the route stage with 384 router
+markers, nearly all at the first and third channels' mouths in the band.
+Every layout and sign-off figure below is of the RTL before 83e7d46. On it
+the partition's latest whole sign-off run (partition-signoff-7, on
 partition-route-21) ends SIGNOFF OPEN: 22 checks pass, and everything that
 fails is on the pending list: 47 router markers, 4 drc markers and 4 LVS
 shorts, setup at SS by 0.051 ns on one read-bus endpoint and slew at 102
 pins, both behind nets that the post-route ECO's new route took round the
 fourth channel's congested mouth, and input-port hold (-0.076 ns at SS,
--0.039 ns at FF). Two flow changes answer those: the clock tree stage now
-lifts the row clock gates into the band, since their leaf nets crossed two
-macro columns on M4 and made 118 of the global route's 145 overflowing
-gcells and most of the sign-off shorts (7 overflowing gcells with the rule),
-and a split stage after the ECO buffers long nets along their routed path.
-Partition-route-22 ran both: its route stage left 161 markers, nearly all
-at the first and third channels' mouths in the band, and its ECO's route 9
-(41 on route-21), but its split stage stopped in each of three starts on
-register scan pins left without an access point, so it has no final
-database yet. The top was built to
-GDS again on partition-route-21's views (top-route-8): sign-off
+-0.039 ns at FF). The clock tree stage now lifts the row clock gates into
+the band, and a split stage after the ECO buffers long nets along their
+routed path and routes the design again on its guides. The top was built
+to GDS on partition-route-21's views (top-route-8): sign-off
 (top-signoff-6, timing and electrical checks only) meets setup at every
 corner (+0.0025 ns at SS) and misses hold at FF by 0.0029 ns on four scan
 inputs of the arbiter's FIFO; 113 pins exceed the slew limit, and its
 route left 14 markers. Flat timing of both levels (flat-4, on top-route-8
 and partition-route-21) misses setup at SS by 0.052 ns inside the
 partitions (partition-route-21's own miss) and by 0.017 ns across a
-boundary, and hold at FF by 0.0032 ns on the top's FIFO; the hold miss into
-partition 6 of flat-3 is gone.
+boundary, and hold at FF by 0.0032 ns on the top's FIFO.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | signoff bench, af4c3ad |
-| drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, af4c3ad |
-| drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, af4c3ad |
-| line and branch coverage | 90% | 100% at both levels, one reasoned exclusion | signoff coverage, af4c3ad |
+| ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | signoff bench, CI dry run on 83e7d46 |
+| drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, CI dry run on 83e7d46 |
+| drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, CI dry run on 83e7d46 |
+| line and branch coverage | 90% | partition 100% (597 lines, 263 branches); top 930 of 931 lines and 419 of 420 branches, the arbiter's `else` arm at `wcb_drain_arbiter.sv` line 221 unreached (`doc/testbench.rst`); one reasoned exclusion | signoff coverage in the CI dry run on 83e7d46 |
 | top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses), then -0.048 with the second electrical repair (met) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475; top-route-8, 015aeee |
 | top after its clock tree, `func` | slack at least 0 | setup -0.037 ns at SS (TNS -0.187 ns), hold +0.001 ns at FF; on the global route estimate -0.070 ns (TNS -4.52 ns), hold 0.000 ns, no overflow (top-route-7: -0.013 and -0.066 ns) | top-route-8 on partition-route-21's final views, 015aeee |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
@@ -102,9 +106,11 @@ Closed:
   outside CI), each adopted rule switched off once to show its error.
 - RTL of both levels, a reference model and a self-checking testbench of
   twelve runs, passing signoff's bench, coverage and mutant checks at both
-  levels, and gate-level simulation of the partition's netlists from
-  random starts and from all ones (partition 30 of 30 and 18 of 20 in control, top 27 of 30 and 19 of
-  20; survivors analysed in `doc/testbench.rst`).
+  levels on 83e7d46 (mutants: partition 30 of 30 and 18 of 20 in control,
+  top 27 of 30 and 19 of 20; survivors analysed in `doc/testbench.rst`).
+  Gate-level simulation of the netlists from random starts and from all
+  ones passed on the RTL before 83e7d46 and has not run on it, since it
+  needs the final netlists.
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
   padding of crowded spots by area and by signal pins, a buffer at every
@@ -112,7 +118,7 @@ Closed:
   (`8_eco`) that repairs slew, hold and port buffers with new cells and
   routes the level again, a split stage for the partition (`8_split`)
   that puts buffers along the routed path of each long net with a load over
-  the slew limit and routes only the changed nets again, and a swap stage
+  the slew limit and routes the design again on its guides, and a swap stage
   (`8_vt`) that turns failing-path cells into their LVT and SLVT twins
   without moving a wire (`runs/partition_eco.rst`). The partition's clock
   tree stage lifts the row clock gates and their root buffers into the band
@@ -120,7 +126,7 @@ Closed:
   (`runs/partition_clock_gates.rst`). The route stage saves its database before it
   extracts it, since the extraction drops the router's patches, and the
   final stage stops on a DEF without them (`runs/route_patches.rst`).
-- CI within its 20-minute aim (838 s in a dry run on 62da3e2), since the
+- CI within its 20-minute aim (1,111 s in a dry run on 83e7d46), since the
   partition's channel procedures count each pin's channel once a call
   (`runs/partition_lift_speed.rst`).
 - The top's placed timing inside the trial bound in a full run (top-route-8:
@@ -133,7 +139,14 @@ Closed:
   four-state Icarus check, scan shift simulations of the partition and of the
   top, partition utilization, channel widths, SLVT share, pin order, IR sum,
   flat timing, port budgets, and the proof under the partition's functional
-  false path from `scan_in` (`doc/checks.rst`).
+  false path from `scan_in` (`doc/checks.rst`). The floorplan check and
+  `check-utilization` hold the partition to the specification's 54% plus
+  or minus two points, and `make signoff` runs the scan shift simulations
+  and the floorplan check's chain trace on both levels' final databases.
+- The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
+  Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
+  (`doc/integration.rst`, Hand-off views); written so far only from a
+  placed top, to try the script.
 - The top's structure check (the descriptor bits that the interface leaves
   zero or ignored are listed with its reasons) and its RTL comparison of
   every register (the arbiter's page queue is two packed vectors, which
@@ -141,6 +154,11 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
+- The current RTL (83e7d46) has been laid out only as far as the
+  partition's post-route ECO (partition-route-23); its split, swap and
+  final stages, its sign-off, and the whole top on its views are still to
+  run. The top's figures here are of the RTL before it, whose reset ports
+  and read-ahead hold are now known faults.
 - The partition's route is not clean (partition-route-21,
   `runs/partition_route_21.rst`): 41 router markers after the ECO stage,
   and sign-off's routing check 47, 32 of them M4 shorts of two clock leaf
@@ -149,9 +167,13 @@ Open, listed in `signoff/pending` with their figures:
   (partition-signoff-7). The clock tree stage now lifts the gates into the
   band: partition-route-22 overflows in 7 gcells (145) and its ECO's route
   ends at 9 markers, but that run has no final database: its ECO's
-  extraction reads -0.284 ns behind another detoured new net, and the new
-  split stage stopped in its detailed route on a register pin without an
-  access point (`runs/partition_route_22.rst`).
+  extraction reads -0.284 ns behind another detoured new net, and the
+  split stage, which then routed only the changed nets over the kept
+  wires, stopped in its detailed route on a register pin without an access
+  point (`runs/partition_route_22.rst`). The split stage now routes the
+  whole design again on its guides. Partition-route-23 overflows in 24
+  gcells at the first and third channels' mouths and its route stage
+  leaves 384 markers there (`runs/partition_route_23.rst`).
 - Partition timing: setup misses at SS by 0.051 ns on one read-bus
   endpoint, and 102 pins exceed 0.32 ns of slew (worst 1.43 ns): the ECO
   stage repairs slew on the route stage's parasitics and then routes every
@@ -166,9 +188,10 @@ Open, listed in `signoff/pending` with their figures:
   were, since the repair buffers by Steiner estimate
   (`runs/partition_eco_fix_trial.rst`). The new split stage buffers such
   nets along their routed path; on partition-route-22, whose ECO
-  extraction reads -0.284 ns behind a detoured net, its route stopped in
-  each of three starts with a register scan pin left without an access
-  point (DRT-1231), so it has not yet completed a run.
+  extraction reads -0.284 ns behind a detoured net, its route of the
+  changed nets alone stopped in each of three starts with a register scan
+  pin left without an access point (DRT-1231). It now routes the whole
+  design again, and has not yet completed a run.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
@@ -228,15 +251,18 @@ The test command, which CI runs through `.ci/run`:
 It runs signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks
 at both levels, the partition's flow through detailed placement with its
 gates (an unconstrained endpoint, an SDC name that matches nothing, an
-illegal macro or an unconnected supply stops it), the floorplan check and its
-damaged case, and `signoff run --early` on the placed partition and on the
-top's synthesized netlist. `make ci` runs three strands side by side (the
+illegal macro or an unconnected supply stops it), the floorplan check with
+its damaged and crowded cases, and `signoff run --early` on the placed
+partition and on the top's synthesized netlist. The floorplan check fails
+the partition's utilization (50.9% placed against 54% plus or minus two
+points); `partition-check` lets that one failing item through only while
+`signoff/pending` keeps its `partition_utilization` row, and says so. `make ci` runs three strands side by side (the
 partition's flow with the top's early run at 6 threads, and each level's
 bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
-dry run of `.ci/run` on a fresh clone of 62da3e2, with an empty HOME and
-only the tool paths in its environment, passed in 838 s (14 minutes)
-beside the top's drc run, so the 20-minute aim is met (845 s on ebd3bd3,
-1,438 s on 782ee24). In the ebd3bd3 run the partition's placement stages
+dry run of `.ci/run` on a fresh clone of 83e7d46, with an empty HOME and
+only the tool paths in its environment, passed in 1,111 s (18.5 minutes)
+beside the partition's detailed route, inside the 20-minute aim (838 s on
+62da3e2 beside the top's drc run, 1,438 s on 782ee24). In the ebd3bd3 run the partition's placement stages
 took 47 s and 181 s (753 s and 411 s before the channel procedures counted
 each pin's channel once a call, `runs/partition_lift_speed.rst`); the
 top's mutant run (14 minutes) sets the time.
