@@ -902,6 +902,16 @@ markers.
      - no figure: cutting the layout into its 1,402 windows took about 25 minutes (11.9 GB in the command's own process), and the deck then checked about 70 windows in 15 minutes at 4 jobs (about 0.45 GB each), so a whole run would take about five hours at 4 jobs; stopped by hand after 70 windows, for the end of the session
      - 80.8%
      - this table
+   * - partition-route-23
+     - ``wcb_partition``
+     - ``make partition-gds THREADS=8`` from synthesis on the RTL of 83e7d46 (read-ahead hold, reset-edge ports, eviction repairs) with the flow of 0039cd3 (split stage routing the whole design again): placed -0.092 (TNS -0.927) on reset-to-egress paths; tree -0.019; global route after repair -0.005, hold -0.054; route extracted -0.050 (TNS -4.42), hold -0.090
+     - -0.050 (route, extracted)
+     - -4.42
+     - -0.090 (route, extracted)
+     - 24
+     - 384 router markers after the route stage's six passes, 371 of them at the first and third channels' mouths in the band
+     - 52.0%
+     - ``partition_route_23.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and
