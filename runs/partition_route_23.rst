@@ -66,3 +66,12 @@ Results
   60 um and 160 to 180 um, y = 220 to 240 um), as on route-22 (105 and 54
   there). By kind: 185 end-of-line keep-out, 80 shorts, 42 metal spacing,
   41 end-of-line spacing, 18 cut spacing.
+- ``tests/scan/run.sh`` on the placed database (``5_dpl.odb``) shifted
+  through all eight chains (1,494 and 1,495 flops, 3,054 shift cycles):
+  SCAN PASS.
+
+.. image:: img/partition_route_23_drt.png
+
+The routed partition after the route stage (``8_drt.odb``, drawn by
+``scripts/layout_image.py``): the band along the north edge over the four
+channels, the directory tables at its west end, pins red.
