@@ -904,12 +904,12 @@ markers.
      - this table
    * - partition-route-23
      - ``wcb_partition``
-     - ``make partition-gds THREADS=8`` from synthesis on the RTL of 83e7d46 (read-ahead hold, reset-edge ports, eviction repairs) with the flow of 0039cd3 (split stage routing the whole design again): placed -0.092 (TNS -0.927) on reset-to-egress paths; tree -0.019; global route after repair -0.005, hold -0.054; route extracted -0.050 (TNS -4.42), hold -0.090
-     - -0.050 (route, extracted)
-     - -4.42
-     - -0.090 (route, extracted)
+     - ``make partition-gds THREADS=8`` from synthesis on the RTL of 83e7d46 (read-ahead hold, reset-edge ports, eviction repairs) with the flow of 0039cd3 (split stage routing the whole design again): placed -0.092 (TNS -0.927) on reset-to-egress paths; tree -0.019; global route after repair -0.005, hold -0.054; route extracted -0.050 (TNS -4.42), hold -0.090; ECO extracted -0.180 behind wire9147's detoured net into the row clock gates' enables; the split stage was stopped with the session's end
+     - -0.180 (ECO, extracted)
+     - -3.28
+     - -0.086 (ECO, extracted)
      - 24
-     - 384 router markers after the route stage's six passes, 371 of them at the first and third channels' mouths in the band
+     - 384 router markers after the route stage's six passes, 371 of them at the first and third channels' mouths in the band; 69 after the ECO's twelve passes (61 at the third channel's mouth); 140 slew misses
      - 52.0%
      - ``partition_route_23.rst``
 

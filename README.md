@@ -37,10 +37,13 @@ the back end drained, the top's `in_ready`, `drain_ready` and `out_valid`
 were still high at the edge at which the reset acts, and a partition with
 no free slot evicted its oldest partial page right behind the page that a
 32-move chain had queued. The layout run on it, partition-route-23
-(`runs/partition_route_23.rst`), reached the post-route ECO stage: placed
--0.092 ns, -0.005 ns on the global route after repair with 24 overflowing
-gcells, and -0.050 ns extracted after the route stage with 384 router
-markers, nearly all at the first and third channels' mouths in the band.
+(`runs/partition_route_23.rst`), got through the post-route ECO stage:
+placed -0.092 ns, -0.005 ns on the global route after repair with 24
+overflowing gcells, -0.050 ns extracted after the route stage with 384
+router markers, nearly all at the first and third channels' mouths in the
+band, and after the ECO 69 markers and -0.180 ns behind a repair buffer's
+net that the new route took round (620 ps of slew), the case that the
+split stage answers. The split stage was stopped with the session's end.
 Every layout and sign-off figure below is of the RTL before 83e7d46. On it
 the partition's latest whole sign-off run (partition-signoff-7, on
 partition-route-21) ends SIGNOFF OPEN: 22 checks pass, and everything that
@@ -155,9 +158,9 @@ Closed:
 Open, listed in `signoff/pending` with their figures:
 
 - The current RTL (83e7d46) has been laid out only as far as the
-  partition's post-route ECO (partition-route-23); its split, swap and
-  final stages, its sign-off, and the whole top on its views are still to
-  run. The top's figures here are of the RTL before it, whose reset ports
+  partition's post-route ECO (partition-route-23, -0.180 ns extracted, 69
+  router markers, 140 slew misses); its split, swap and final stages, its
+  sign-off, and the whole top on its views are still to run. The top's figures here are of the RTL before it, whose reset ports
   and read-ahead hold are now known faults.
 - The partition's route is not clean (partition-route-21,
   `runs/partition_route_21.rst`): 41 router markers after the ECO stage,
@@ -172,8 +175,8 @@ Open, listed in `signoff/pending` with their figures:
   wires, stopped in its detailed route on a register pin without an access
   point (`runs/partition_route_22.rst`). The split stage now routes the
   whole design again on its guides. Partition-route-23 overflows in 24
-  gcells at the first and third channels' mouths and its route stage
-  leaves 384 markers there (`runs/partition_route_23.rst`).
+  gcells at the first and third channels' mouths, its route stage leaves
+  384 markers there and its ECO 69 (`runs/partition_route_23.rst`).
 - Partition timing: setup misses at SS by 0.051 ns on one read-bus
   endpoint, and 102 pins exceed 0.32 ns of slew (worst 1.43 ns): the ECO
   stage repairs slew on the route stage's parasitics and then routes every
