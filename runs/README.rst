@@ -912,9 +912,49 @@ markers.
      - 384 router markers after the route stage's six passes, 371 of them at the first and third channels' mouths in the band; 69 after the ECO's twelve passes (61 at the third channel's mouth); 140 slew misses
      - 52.0%
      - ``partition_route_23.rst``
+   * - partition-route-23
+     - ``wcb_partition``
+     - split, swap and final stages of the same run, from its ECO database in the next session (``make partition-gds THREADS=8``): 142 split buffers on 107 nets, then the full reroute's twelve passes (1 h 55 min, peak 34.3 GB); swaps: 483 cells to LVT and 107 to SLVT for setup, 21 drivers for slew
+     - -0.007 (swaps and final, extracted; -0.075 after the split)
+     - -0.017
+     - -0.086 (final, extracted)
+     - 24
+     - 109 router markers after the split's reroute, all at the first and third channels' mouths in the band (x = 40 to 60 um and 160 to 180 um, y = 220 to 240 um); 23 slew misses after the split, 8 after the swaps
+     - 52.1%
+     - ``partition_route_23.rst``
+   * - top-route-9
+     - ``beckum_wcb``
+     - ``make top-route`` from synthesis on 83e7d46 with the flow of 3ae946a, on partition-route-23's ECO-stage views; then the ECO stage on the final views (``make -o build/beckum_wcb/8_drt.odb ... top-gds``), stopped by hand 30% into its reroute, since it could not end within the session. Placed -0.006 (TNS -0.018); tree -0.041, hold -0.008; global route -0.079 (TNS -5.57), hold +0.001
+     - -0.230 (route, extracted)
+     - -44.5
+     - -0.034 (route, extracted)
+     - 0
+     - 5 router markers after the route stage's five passes
+     - 80.8%
+     - ``top_route_9.rst``
+   * - partition-signoff-8
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --record -j 4`` on partition-route-23's final database and GDS (3ae946a's configuration), 2 h 10 min beside the top's detailed route
+     - +0.0025 (SS; +0.049 TT, +0.071 FF)
+     - 0.000
+     - -0.064 at SS, -0.045 at TT, -0.036 at FF, input ports, both modes
+     - 24
+     - SIGNOFF FAIL: 21 pass; failed gatesim (24 of 24 on seed 1's random start, the top's bus check), drc (12 markers in five rules, four without a row then) and slack (shift's hold items had no rows, the setup row nothing under it); open routing (109 markers, 23 shorts), lvs (21 shorts) and electrical (slew 8, 2 and 1 pins); IR 0.44% VDD, 0.78% VSS; 63.6 mW
+     - 52.1%
+     - ``partition_route_23.rst``
+   * - partition-gatesim-8
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --only gatesim -j 4`` with the top RTL of 2eca1c8 (bus check waits for a reset in simulation) on partition-route-23's synthesized and final netlists, 45 minutes
+     - 
+     - 
+     - 
+     - 
+     - PASS, 24 of 24 items
+     - 
+     - ``partition_route_23.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
-ECO and swaps (partition-route-21, ``8_vt.odb``, no fill), and
+ECO, split and swaps (partition-route-23, ``8_vt.odb``, no fill), and
 ``img/partition_channels.png`` the partition after its clock tree
 (partition-route-11), both drawn by ``scripts/layout_image.py``: macros dark blue,
 standard cells shaded by density, signal pins red along the north edge.

@@ -11,8 +11,8 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 
 ![The routed partition](runs/img/partition_routed.png)
 
-The partition after its post-route ECO and swaps (run partition-route-21,
-the flow of 8475840 with the corner-buffer rule of 71e0da8), drawn from its
+The partition after its post-route ECO, split and swaps (run
+partition-route-23, RTL of 83e7d46, flow of 0039cd3), drawn from its
 `8_vt` database without fill by
 `scripts/layout_image.py`: macros
 dark blue, standard cells shaded by density, signal pins red on the north
@@ -29,39 +29,38 @@ the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
 arbiter and egress FIFO, pins red.
 
-The design is **not signed off**, and the current RTL has not been laid
-out to the end at either level. The RTL of 83e7d46 mends three faults that
-the testbench now shows: a sector written into the row of a page whose
+The design is **not signed off**. The RTL of 83e7d46 mends three faults
+that the testbench now shows: a sector written into the row of a page whose
 read-ahead had filled the buffer held every credit of its partition until
 the back end drained, the top's `in_ready`, `drain_ready` and `out_valid`
 were still high at the edge at which the reset acts, and a partition with
 no free slot evicted its oldest partial page right behind the page that a
-32-move chain had queued. The layout run on it, partition-route-23
-(`runs/partition_route_23.rst`), got through the post-route ECO stage:
-placed -0.092 ns, -0.005 ns on the global route after repair with 24
-overflowing gcells, -0.050 ns extracted after the route stage with 384
-router markers, nearly all at the first and third channels' mouths in the
-band, and after the ECO 69 markers and -0.180 ns behind a repair buffer's
-net that the new route took round (620 ps of slew), the case that the
-split stage answers. The split stage was stopped with the session's end.
-Every layout and sign-off figure below is of the RTL before 83e7d46. On it
-the partition's latest whole sign-off run (partition-signoff-7, on
-partition-route-21) ends SIGNOFF OPEN: 22 checks pass, and everything that
-fails is on the pending list: 47 router markers, 4 drc markers and 4 LVS
-shorts, setup at SS by 0.051 ns on one read-bus endpoint and slew at 102
-pins, both behind nets that the post-route ECO's new route took round the
-fourth channel's congested mouth, and input-port hold (-0.076 ns at SS,
--0.039 ns at FF). The clock tree stage now lifts the row clock gates into
-the band, and a split stage after the ECO buffers long nets along their
-routed path and routes the design again on its guides. The top was built
-to GDS on partition-route-21's views (top-route-8): sign-off
-(top-signoff-6, timing and electrical checks only) meets setup at every
-corner (+0.0025 ns at SS) and misses hold at FF by 0.0029 ns on four scan
-inputs of the arbiter's FIFO; 113 pins exceed the slew limit, and its
-route left 14 markers. Flat timing of both levels (flat-4, on top-route-8
-and partition-route-21) misses setup at SS by 0.052 ns inside the
-partitions (partition-route-21's own miss) and by 0.017 ns across a
-boundary, and hold at FF by 0.0032 ns on the top's FIFO.
+32-move chain had queued.
+
+The partition on that RTL is laid out to GDS (partition-route-23,
+`runs/partition_route_23.rst`): placed -0.092 ns, -0.180 ns after the
+post-route ECO behind a repair net that the new route took round, then
+-0.075 ns after the split stage, which buffered 107 long nets along their
+routed path and routed the design again, and -0.007 ns in the flow's own
+report after the swaps. Its whole sign-off run (partition-signoff-8) ends
+SIGNOFF FAIL: 21 checks pass, setup meets at every corner, and the misses
+are input-port hold (-0.064 ns at SS, -0.036 ns at FF, in both modes),
+slew on 8 pins at SS, and the router's 109 markers, all at the first and
+third channels' mouths in the north band, with the 21 LVS shorts and 12
+deck markers among them. Gate-level simulation failed there too, on a
+power-up value of the top's own single-driver assertion; the enable now
+waits for a reset in simulation, and the top's netlist is unchanged.
+
+The top on the same RTL (top-route-9, `runs/top_route_9.rst`) is placed
+(-0.006 ns), clocked, globally routed without overflow (-0.079 ns) and
+detail-routed with 5 markers (-0.230 ns extracted); its ECO stage, on the
+final partition's views, was still running at the end of the session, so
+it has no final database, GDS or sign-off. The top's sign-off figures
+below are of the RTL before 83e7d46 (top-route-8 on partition-route-21):
+sign-off (top-signoff-6, timing and electrical checks only) met setup at
+every corner (+0.0025 ns at SS) and missed hold at FF by 0.0029 ns on four
+scan inputs of the arbiter's FIFO; flat timing (flat-4) missed setup at SS
+by 0.052 ns inside the partitions and by 0.017 ns across a boundary.
 
 ## Targets and results
 
@@ -76,16 +75,16 @@ boundary, and hold at FF by 0.0032 ns on the top's FIFO.
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
-| partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-21, 8475840 |
+| partition utilization at RTL freeze | 54% | 52.1% routed: the flow sizes for 50% to route, a miss | partition-route-23, 0039cd3 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% of the synthesized cells; the post-route swaps leave 483 partition cells in LVT and 103 in SLVT (about 0.2% of its cells), and 4,969 top cells in LVT and 181 (about 0.3% of the top's 56,888 cells) in SLVT | partition-route-21, top-route-8 (final netlist) |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's left 4,969 top cells in LVT and 181 (about 0.3% of the top's 56,888 cells) in SLVT | partition-route-23 (swap stage log), top-route-8 (final netlist) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | top global and detailed route | no overflow, no marker | no overflow; 8 markers after the route stage, 14 after the ECO's reroute (3 shorts); sign-off's routing check not run on it (8 on top-route-7, top-signoff-5) | top-route-8, daa562b |
-| partition global and detailed route | no overflow, no marker | 7 overflow with the clock gates in the band (145 on route-21); 161 markers after the route stage's six passes (165), 105 and 54 of them at the first and third channels' mouths, none by the clock gates; on route-21, 41 after the ECO stage's twelve passes and sign-off's routing check 47 markers (32 of them M4 shorts of the clock leaf nets that the new rule removes), its deck 4 | partition-route-22 (route stage), 798b7cd; partition-route-21, partition-signoff-7 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup -0.051 ns at SS on one read-bus endpoint behind a net that the ECO's route detoured (every other path and port met, `scan_out[7]` too); hold -0.076 ns at SS, -0.050 ns at TT, -0.039 ns at FF (input ports); top: setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-7 on partition-route-21, ecc1a82; top-signoff-6 on top-route-8, ed5ae3d |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.46% VDD, 0.76% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-7; top-signoff-5 |
-| clock slew at TT | at most 60 ps | passes at both levels (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-7; top-signoff-5 |
-| partition power, workload at TT | none | 63.6 mW | partition-signoff-7 |
+| partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top (RTL before 83e7d46): setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-8 on partition-route-23, 3ae946a; top-signoff-6 on top-route-8, ed5ae3d |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8; top-signoff-5 |
+| clock slew at TT | at most 60 ps | passes at both levels: the partition 34.5 ps (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-8; top-signoff-5 |
+| partition power, workload at TT | none | 63.6 mW | partition-signoff-8 |
 | flat timing across both levels | met | func at SS: setup -0.052 ns (TNS -1.02 ns), inside partition 7 on partition-route-21's own miss; across the boundaries -0.017 ns out of partition 0 into the egress merge and -0.013 ns into partition 3 on `ing_data_valid`; hold +0.015 ns; func at FF: setup +0.213 ns, hold -0.0032 ns on the top's FIFO scan inputs, every boundary at least +0.0077 ns; shift at SS passes, at FF the same hold miss; port budgets: 589 of 5,144 pins over 200 ps | flat-4: `make flat-timing` on top-signoff-6 (top-route-8) with partition-signoff-7's partitions (partition-route-21), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
@@ -111,9 +110,12 @@ Closed:
   twelve runs, passing signoff's bench, coverage and mutant checks at both
   levels on 83e7d46 (mutants: partition 30 of 30 and 18 of 20 in control,
   top 27 of 30 and 19 of 20; survivors analysed in `doc/testbench.rst`).
-  Gate-level simulation of the netlists from random starts and from all
-  ones passed on the RTL before 83e7d46 and has not run on it, since it
-  needs the final netlists.
+  Gate-level simulation of the partition's synthesized and final netlists
+  in the top's bench, from three random starts and from all ones, passes
+  all 24 items on partition-route-23 with the bus-check fix of 2eca1c8
+  (partition-gatesim-8; it failed all 24 on seed 1 before the fix, in
+  partition-signoff-8). The top's own gate-level run needs its final
+  netlist.
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
   padding of crowded spots by area and by signal pins, a buffer at every
@@ -157,44 +159,36 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The current RTL (83e7d46) has been laid out only as far as the
-  partition's post-route ECO (partition-route-23, -0.180 ns extracted, 69
-  router markers, 140 slew misses); its split, swap and final stages, its
-  sign-off, and the whole top on its views are still to run. The top's figures here are of the RTL before it, whose reset ports
+- The top on the current RTL (top-route-9) has reached its ECO stage only;
+  its swap and final stages, GDS, hand-off views and sign-off, flat timing
+  and the scan shift through the top's final database are still to run.
+  The top's figures here are of the RTL before 83e7d46, whose reset ports
   and read-ahead hold are now known faults.
-- The partition's route is not clean (partition-route-21,
-  `runs/partition_route_21.rst`): 41 router markers after the ECO stage,
-  and sign-off's routing check 47, 32 of them M4 shorts of two clock leaf
-  nets that joined the row clock gates of two channels across the macro
-  columns; its drc deck finds 4 M4 bends and LVS 4 shorts
-  (partition-signoff-7). The clock tree stage now lifts the gates into the
-  band: partition-route-22 overflows in 7 gcells (145) and its ECO's route
-  ends at 9 markers, but that run has no final database: its ECO's
-  extraction reads -0.284 ns behind another detoured new net, and the
-  split stage, which then routed only the changed nets over the kept
-  wires, stopped in its detailed route on a register pin without an access
-  point (`runs/partition_route_22.rst`). The split stage now routes the
-  whole design again on its guides. Partition-route-23 overflows in 24
-  gcells at the first and third channels' mouths, its route stage leaves
-  384 markers there and its ECO 69 (`runs/partition_route_23.rst`).
-- Partition timing: setup misses at SS by 0.051 ns on one read-bus
-  endpoint, and 102 pins exceed 0.32 ns of slew (worst 1.43 ns): the ECO
-  stage repairs slew on the route stage's parasitics and then routes every
-  net again, and its new route took a buffer's net round the fourth
-  channel's congested mouth (73.9 fF). The swap stage now gives slew
-  violators' drivers faster twins (141 to 102 pins). The input ports miss
-  hold at every corner (-0.076 ns at SS, -0.039 ns at FF): the hold check
-  takes the mean clock arrival, from which the budgets count,
-  early-derated with no common-path credit. A trial that routes only the
-  changed nets again after a second repair kept every other wire and took
-  the router's markers from 41 to 27, but left the detoured nets as they
-  were, since the repair buffers by Steiner estimate
-  (`runs/partition_eco_fix_trial.rst`). The new split stage buffers such
-  nets along their routed path; on partition-route-22, whose ECO
-  extraction reads -0.284 ns behind a detoured net, its route of the
-  changed nets alone stopped in each of three starts with a register scan
-  pin left without an access point (DRT-1231). It now routes the whole
-  design again, and has not yet completed a run.
+- The partition's route is not clean (partition-route-23,
+  `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
+  stage's full reroute leaves 109 router markers, every one at the first
+  and third channels' mouths in the north band, where the band's lowest
+  rows hold 54% to 72% cell area against about 43% elsewhere in it.
+  Sign-off counts the same 109 markers (23 shorts by net), 21 LVS shorts
+  and 12 deck markers in five rules (partition-signoff-8). The stages
+  after the route do not spread those cells, so the next step is at
+  placement: less cell area at the two mouths.
+- Partition timing (partition-signoff-8): setup meets at every corner
+  (+0.0025 ns at SS). The input ports miss hold at every corner in both
+  modes (-0.064 ns at SS, -0.036 ns at FF): the hold check takes the mean
+  clock arrival, from which the budgets count, early-derated with no
+  common-path credit. 8 pins exceed 0.32 ns of slew at SS (2 at TT, 1 at
+  FF), the worst the directory tables' four clock gate outputs (0.39 ns);
+  the split stage took the misses after the ECO from 140 to 23, and the
+  swap stage to 8.
+- Gate-level simulation of the partition (partition-signoff-8) failed all
+  24 items on seed 1's random start, at 2 ns, in the top's single-driver
+  assertion, whose enable count had started at two with every reset zone
+  copy high. The count now also waits, in simulation only, until every
+  zone copy has been low at once (2eca1c8); the top's synthesized netlist
+  is unchanged, and the gate-level check alone passes 24 of 24
+  (partition-gatesim-8). The partition's whole run has not been repeated
+  since.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
