@@ -924,7 +924,7 @@ markers.
      - ``partition_route_23.rst``
    * - top-route-9
      - ``beckum_wcb``
-     - ``make top-route`` from synthesis on 83e7d46 with the flow of 3ae946a, on partition-route-23's ECO-stage views; then the ECO stage on the final views (``make -o build/beckum_wcb/8_drt.odb ... top-gds``), stopped by hand 30% into its reroute, since it could not end within the session. Placed -0.006 (TNS -0.018); tree -0.041, hold -0.008; global route -0.079 (TNS -5.57), hold +0.001
+     - ``make top-route`` from synthesis on 83e7d46 with the flow of 3ae946a, on partition-route-23's ECO-stage views; then the ECO stage on the final views (``make -o build/beckum_wcb/8_drt.odb ... top-gds``), stopped 30% into its reroute, since it could not end within the session. Placed -0.006 (TNS -0.018); tree -0.041, hold -0.008; global route -0.079 (TNS -5.57), hold +0.001
      - -0.230 (route, extracted)
      - -44.5
      - -0.034 (route, extracted)

@@ -27,7 +27,7 @@ two makes:
 The second make started at 04:23. Its ECO stage added, moved or resized
 2,061 cells (hold margin 15 ps: hold +0.015 ns on the route's parasitics
 and estimates, setup -0.230 ns) and was 30% into the first pass of its
-full reroute after 17 minutes when it was stopped by hand at 05:02, since
+full reroute after 17 minutes when it was stopped at 05:02, since
 it could not end before the session did and the CI dry run needed the
 cores. So this run has no ECO, swap or final database yet; the next make
 starts again from ``8_drt.odb``. The

@@ -5,6 +5,20 @@ if {[info exists ::env(DAMAGE)]} {
   source $::env(DAMAGE)
 }
 
+# PHYSICAL-ONLY CELLS
+# Fill, decap and tap cells carry no signal. A final database holds about
+# 960,000 of them, which took the shift simulation past its time-out, so
+# this netlist leaves them out; the database is not written back.
+set left_out 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master] || [string match TAPCELL* $master]} {
+    odb::dbInst_destroy $inst
+    incr left_out
+  }
+}
+puts "left out $left_out fill, decap and tap cells"
+
 # PORT NAMES
 # A net that keeps a port's name after leaving that port is written under the
 # port's name, which joins it to the port in the netlist.
