@@ -259,12 +259,8 @@ module beckum_wcb
   // The single-driver assertion waits until every zone copy has been high for
   // two cycles, because a partition's egress registers keep their power-up
   // values until its pin register has passed the reset on. The count restarts
-  // while any copy is low and stops at two. In simulation the check also
-  // waits until every zone copy has been low at once: until a reset has
-  // reached every zone, the count and the zone copies hold power-up values,
-  // and a random start can hold the count at two with every copy high. That
-  // register starts cleared, as the units' own check registers do. Synthesis
-  // sees only the count, whose sole load is the assertion.
+  // while any copy is low and stops at two, so a start with every flop at one
+  // leaves the check off until a reset.
   logic [1:0] release_count;
   logic       bus_checked;
 
@@ -275,20 +271,7 @@ module beckum_wcb
       release_count <= release_count + 2'd1;
   end
 
-`ifdef SYNTHESIS
   assign bus_checked = (release_count == 2'd2);
-`else
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_zone == '0)
-      reset_seen <= 1'b1;
-  end
-
-  assign bus_checked = reset_seen && (release_count == 2'd2);
-`endif
 
   // PARTITIONS
   logic [PARTITIONS:0][7:0] scan_chain;
