@@ -949,7 +949,7 @@ markers.
      - 
      - 
      - 
-     - PASS, 24 of 24 items
+     - PASS, 24 of 24 items; the fix was then reverted, since its `` `ifdef SYNTHESIS `` fails signoff's design check (rtl/tool_switches) in the CI dry run of 87a1197
      - 
      - ``partition_route_23.rst``
 

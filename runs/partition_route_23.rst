@@ -159,12 +159,16 @@ gatesim, drc and slack; open: routing, lvs and electrical.
   reached any zone. Seeds 2 and 3 and the all-ones start passed. The
   assertion's enable count had started at two with every zone copy high,
   both power-up values, so the check judged partitions' power-up outputs.
-  The units' own checks wait for a reset from registers that start cleared;
-  the top's count now also waits, in simulation only, until every zone
-  copy has been low at once. The top's synthesized netlist is the same,
-  byte for byte (2eca1c8). ``signoff run signoff/wcb_partition.toml
-  --only gatesim -j 4`` with that RTL on this run's netlists
-  (partition-gatesim-8, 45 minutes) passed all 24 items.
+  The units' own checks wait for a reset from registers that start cleared.
+  A trial (2eca1c8) made the top's count also wait, in simulation only,
+  until every zone copy had been low at once; the top's synthesized
+  netlist stayed the same, byte for byte, and ``signoff run
+  signoff/wcb_partition.toml --only gatesim -j 4`` with that RTL on this
+  run's netlists (partition-gatesim-8, 45 minutes) passed all 24 items.
+  But the trial put the new register under `` `ifdef SYNTHESIS ``, and the
+  CI dry run's design check failed it (``rtl/tool_switches``: one tool
+  reads other code than another), so it was reverted. The miss stands as
+  ``wcb_partition:gatesim:*``.
 
 .. image:: img/partition_route_23_drt.png
 

@@ -48,8 +48,9 @@ are input-port hold (-0.064 ns at SS, -0.036 ns at FF, in both modes),
 slew on 8 pins at SS, and the router's 109 markers, all at the first and
 third channels' mouths in the north band, with the 21 LVS shorts and 12
 deck markers among them. Gate-level simulation failed there too, on a
-power-up value of the top's own single-driver assertion; the enable now
-waits for a reset in simulation, and the top's netlist is unchanged.
+power-up value of the top's own single-driver assertion; a trial fix
+passed it but used a tool switch that signoff's design check rejects, so
+it is not in the RTL, and the miss is listed.
 
 The top on the same RTL (top-route-9, `runs/top_route_9.rst`) is placed
 (-0.006 ns), clocked, globally routed without overflow (-0.079 ns) and
@@ -111,11 +112,9 @@ Closed:
   levels on 83e7d46 (mutants: partition 30 of 30 and 18 of 20 in control,
   top 27 of 30 and 19 of 20; survivors analysed in `doc/testbench.rst`).
   Gate-level simulation of the partition's synthesized and final netlists
-  in the top's bench, from three random starts and from all ones, passes
-  all 24 items on partition-route-23 with the bus-check fix of 2eca1c8
-  (partition-gatesim-8; it failed all 24 on seed 1 before the fix, in
-  partition-signoff-8). The top's own gate-level run needs its final
-  netlist.
+  in the top's bench fails all 24 items on the first random start
+  (partition-signoff-8, next list); seeds 2 and 3 and the all-ones start
+  pass. The top's own gate-level run needs its final netlist.
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
   padding of crowded spots by area and by signal pins, a buffer at every
@@ -184,11 +183,13 @@ Open, listed in `signoff/pending` with their figures:
 - Gate-level simulation of the partition (partition-signoff-8) failed all
   24 items on seed 1's random start, at 2 ns, in the top's single-driver
   assertion, whose enable count had started at two with every reset zone
-  copy high. The count now also waits, in simulation only, until every
-  zone copy has been low at once (2eca1c8); the top's synthesized netlist
-  is unchanged, and the gate-level check alone passes 24 of 24
-  (partition-gatesim-8). The partition's whole run has not been repeated
-  since.
+  copy high. A trial that also waited, in simulation only, until every
+  zone copy had been low at once passed 24 of 24 (partition-gatesim-8),
+  with the top's netlist unchanged, but it used `` `ifdef SYNTHESIS ``,
+  which signoff's design check fails (`rtl/tool_switches`), so it was
+  reverted and the miss stands as `wcb_partition:gatesim:*`. The fix to
+  land is a register that every tool reads and that starts cleared, as
+  the units' own check registers do.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
@@ -259,7 +260,7 @@ bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
 dry run of `.ci/run` on a fresh clone of 83e7d46, with an empty HOME and
 only the tool paths in its environment, passed in 1,111 s (18.5 minutes)
 beside the partition's detailed route, inside the 20-minute aim (838 s on
-62da3e2 beside the top's drc run, 1,438 s on 782ee24). In the ebd3bd3 run the partition's placement stages
+62da3e2 beside the top's drc run, 1,438 s on 782ee24). A dry run on 87a1197 failed after 1,476 s, beside shift simulations, on the design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a trial fix, since reverted); every other CI step passed in it, and the RTL is again that of 83e7d46. In the ebd3bd3 run the partition's placement stages
 took 47 s and 181 s (753 s and 411 s before the channel procedures counted
 each pin's channel once a call, `runs/partition_lift_speed.rst`); the
 top's mutant run (14 minutes) sets the time.
