@@ -170,6 +170,16 @@ gatesim, drc and slack; open: routing, lvs and electrical.
   reads other code than another), so it was reverted. The miss stands as
   ``wcb_partition:gatesim:*``.
 
+On the final database (``make THREADS=8
+SCAN_DB=build/wcb_partition/9_final.odb scan-sim``, and the floorplan check
+with ``PARTITION_DB`` set to it): the floorplan check passes every item,
+utilization 52.06%; the partition's shift run passes, 8 chains and 3,054
+shift cycles in 821 s, once the netlist writer left out the 964,134 fill,
+decap and tap cells (the first two runs, with and then without them,
+stopped at the 900 s time-out, the second beside a CI dry run); the top's
+shift run through it, with top-route-9's placed top
+(``tests/scan/run_top.sh``), passes with 25,714 shift cycles.
+
 .. image:: img/partition_route_23_drt.png
 
 The routed partition after the route stage (``8_drt.odb``, drawn by

@@ -147,6 +147,12 @@ Closed:
   `check-utilization` hold the partition to the specification's 54% plus
   or minus two points, and `make signoff` runs the scan shift simulations
   and the floorplan check's chain trace on both levels' final databases.
+  On partition-route-23's final database the floorplan check passes every
+  item (utilization 52.06%), the partition's shift run passes (8 chains,
+  3,054 shift cycles, 821 s, close to the run's 900 s time-out), and so
+  does the top's through it with top-route-9's placed top (25,714 shift
+  cycles); the netlists for these runs leave out fill, decap and tap
+  cells (3195bb6).
 - The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
   Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
   (`doc/integration.rst`, Hand-off views); written so far only from a
