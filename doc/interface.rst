@@ -236,7 +236,9 @@ Where requests meet
      - the started sector keeps the row; the drain waits for it and for the
        one sector already credited, at most two sectors (256 cycles), and the
        partition gives no new credit until the waiting read has finished that
-       sector; the pages stay whole and in order
+       sector or filled the read-ahead buffer, so a back end slower than the
+       read can meet a further wait in the same sector; the pages stay whole
+       and in order
    * - an overwrite in a partition with no free slot
      - waits for the eviction of the oldest partial page; if that is the page
        being overwritten, the old sector drains with it and the overwrite

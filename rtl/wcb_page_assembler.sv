@@ -244,10 +244,10 @@ module wcb_page_assembler
   end
 
   // A read that has waited on a row keeps ingress credits back until it has
-  // finished that sector, so that a stream of overwrites into the row cannot
-  // hold it again after the sector already credited. A read stopped by the
-  // full read-ahead buffer waits for the back end, not for the row, and keeps
-  // no credit back.
+  // finished that sector or filled the read-ahead buffer, so a back end
+  // slower than the read can meet a further wait in the same sector. A read
+  // stopped by the full read-ahead buffer waits for the back end, not for the
+  // row, and keeps no credit back.
   logic read_hold;
 
   assign read_hold = page_active_q && reserved_q != 5'(BUFFER_BEATS) && (row_busy || read_waiting)
