@@ -259,10 +259,22 @@ module beckum_wcb
   // The single-driver assertion waits until every zone copy has been high for
   // two cycles, because a partition's egress registers keep their power-up
   // values until its pin register has passed the reset on. The count restarts
-  // while any copy is low and stops at two, so a start with every flop at one
-  // leaves the check off until a reset.
+  // while any copy is low and stops at two. It also waits until every zone
+  // copy has been low at once: until a reset has reached every zone, the
+  // count and the zone copies hold power-up values, and a start at random
+  // values can hold the count at two with every copy high. That register
+  // starts cleared, as the units' own check registers do. Neither register
+  // drives anything but the assertion.
   logic [1:0] release_count;
+  logic       reset_seen;
   logic       bus_checked;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_zone == '0)
+      reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_zone != '1)
@@ -271,7 +283,7 @@ module beckum_wcb
       release_count <= release_count + 2'd1;
   end
 
-  assign bus_checked = (release_count == 2'd2);
+  assign bus_checked = reset_seen && (release_count == 2'd2);
 
   // PARTITIONS
   logic [PARTITIONS:0][7:0] scan_chain;

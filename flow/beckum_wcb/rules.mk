@@ -1,7 +1,7 @@
 TOP := build/beckum_wcb
 TOP_FLOW := flow/beckum_wcb
 TOP_RTL := $(call design_files,designs/beckum_wcb.json)
-TOP_THREADS := 4
+TOP_THREADS := 8
 PARTITION_VIEWS := build/wcb_partition/views
 TOP_VIEWS := $(PARTITION_VIEWS)/wcb_partition.lef $(PARTITION_VIEWS)/wcb_partition_SS.lib \
 	$(PARTITION_VIEWS)/wcb_partition_FF.lib $(PARTITION_VIEWS)/wcb_partition_TT.lib
