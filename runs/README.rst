@@ -952,6 +952,16 @@ markers.
      - PASS, 24 of 24 items; the fix was then reverted, since its `` `ifdef SYNTHESIS `` fails signoff's design check (rtl/tool_switches) in the CI dry run of 87a1197
      - 
      - ``partition_route_23.rst``
+   * - partition-gatesim-9
+     - ``wcb_partition``
+     - ``signoff run signoff/wcb_partition.toml --only gatesim -j 4`` with the top RTL of 97f32b4 (bus check waits until every zone copy has been low at once, a register cleared at start, no tool switch) on partition-route-23's synthesized and final netlists, 2,464 s beside two top layout runs
+     - 
+     - 
+     - 
+     - 
+     - 24 of 25 items pass, every gate-level item; the 25th failed because the pending row ``wcb_partition:gatesim:*`` then had nothing under it, and the row was removed
+     - 
+     - ``partition_route_23.rst``
 
 The picture ``img/partition_routed.png`` is the partition after its post-route
 ECO, split and swaps (partition-route-23, ``8_vt.odb``, no fill), and

@@ -48,9 +48,11 @@ are input-port hold (-0.064 ns at SS, -0.036 ns at FF, in both modes),
 slew on 8 pins at SS, and the router's 109 markers, all at the first and
 third channels' mouths in the north band, with the 21 LVS shorts and 12
 deck markers among them. Gate-level simulation failed there too, on a
-power-up value of the top's own single-driver assertion; a trial fix
-passed it but used a tool switch that signoff's design check rejects, so
-it is not in the RTL, and the miss is listed.
+power-up value of the top's own single-driver assertion. The top's RTL
+now keeps that check off until a reset has reached every zone, and the
+partition's gate-level run passes all 24 items with it
+(partition-gatesim-9); the change maps the top differently, so the top is
+laid out again from synthesis on it.
 
 The top on the same RTL (top-route-9, `runs/top_route_9.rst`) is placed
 (-0.006 ns), clocked, globally routed without overflow (-0.079 ns) and
@@ -112,9 +114,9 @@ Closed:
   levels on 83e7d46 (mutants: partition 30 of 30 and 18 of 20 in control,
   top 27 of 30 and 19 of 20; survivors analysed in `doc/testbench.rst`).
   Gate-level simulation of the partition's synthesized and final netlists
-  in the top's bench fails all 24 items on the first random start
-  (partition-signoff-8, next list); seeds 2 and 3 and the all-ones start
-  pass. The top's own gate-level run needs its final netlist.
+  in the top's bench passes all 24 items, three random starts and the
+  all-ones start (partition-gatesim-9, on the top RTL of the bus check's
+  fix). The top's own gate-level run needs its final netlist.
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
   padding of crowded spots by area and by signal pins, a buffer at every
@@ -186,16 +188,6 @@ Open, listed in `signoff/pending` with their figures:
   FF), the worst the directory tables' four clock gate outputs (0.39 ns);
   the split stage took the misses after the ECO from 140 to 23, and the
   swap stage to 8.
-- Gate-level simulation of the partition (partition-signoff-8) failed all
-  24 items on seed 1's random start, at 2 ns, in the top's single-driver
-  assertion, whose enable count had started at two with every reset zone
-  copy high. A trial that also waited, in simulation only, until every
-  zone copy had been low at once passed 24 of 24 (partition-gatesim-8),
-  with the top's netlist unchanged, but it used `` `ifdef SYNTHESIS ``,
-  which signoff's design check fails (`rtl/tool_switches`), so it was
-  reverted and the miss stands as `wcb_partition:gatesim:*`. The fix to
-  land is a register that every tool reads and that starts cleared, as
-  the units' own check registers do.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
