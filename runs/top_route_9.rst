@@ -1,5 +1,5 @@
-Top-route-9: the top on the repaired RTL, through its route stage
-=================================================================
+Top-route-9: the top on the repaired RTL, to GDS
+================================================
 
 What was run
 ------------
@@ -24,20 +24,26 @@ two makes:
   ``make top-gds`` on a clean checkout lays out every stage on the final
   views.
 
-The second make started at 04:23. Its ECO stage added, moved or resized
-2,061 cells (hold margin 15 ps: hold +0.015 ns on the route's parasitics
-and estimates, setup -0.230 ns) and was 30% into the first pass of its
-full reroute after 17 minutes when it was stopped at 05:02, since
-it could not end before the session did and the CI dry run needed the
-cores. So this run has no ECO, swap or final database yet; the next make
-starts again from ``8_drt.odb``. The
-detailed route was held paused for 23 minutes while the partition's split
-stage routed (both together would have needed about 54 GB of the 47).
+The second make started at 04:23 and was stopped at 05:02, 30% into the
+ECO stage's first reroute pass, for the end of that session. A third,
+``make -o build/beckum_wcb/8_drt.odb THREADS=8
+PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb top-gds`` from a
+checkout of c829aeb (the same RTL and flow; only a document and a comment
+differ), ran the ECO, swap and final stages, the GDS and the hand-off
+views from 06:26, beside top-route-10's layout, a gate-level run, both
+levels' bench and mutant runs and a CI dry run.
 
 Stage times at 4 threads (the route at 8), beside the partition's split,
 swap and final stages and its sign-off run: grid 487 s, global placement
 445 s, detailed placement 736 s, tree 1,147 s, global route 2,564 s,
-detailed route 9,966 s with the pause (peak 20.1 GB).
+detailed route 9,966 s with the pause (peak 20.1 GB); then ECO 11,991 s
+(its reroute at 8 threads, peak about 19.5 GB), swaps 1,136 s and the
+final stage about 30 minutes (3,856,443 fill and decap cells).
+
+The partition's GDS was streamed again in this make at 10:31, from the
+same final DEF: the comment change of c829aeb had made make synthesize the
+partition again, which gave the same netlist, byte for byte, so no
+partition stage ran again, but make then took the GDS as out of date.
 
 Results
 -------
@@ -76,8 +82,44 @@ Results
      - -0.034
      - five passes: 11,349, 1,633, 917, 30, 5 markers (top-route-8:
        -0.266 ns, 8 markers)
+   * - ECO, extracted
+     - -0.235
+     - -38.2
+     - -0.002
+     - 20 input ports buffered; hold repair with a 15 ps margin put in 700
+       buffers for 695 endpoints (hold +0.015 ns on the route's
+       parasitics and estimates); 2,061 cells added, moved or resized and
+       44,238 nets routed again in five passes: 12,549, 1,892, 979, 32 and
+       5 markers; 139 slew and capacitance misses
+   * - swaps
+     - +0.005
+     - 0.000
+     - -0.002
+     - 5,205 cells to LVT and 16 to SLVT for setup, 5 drivers for slew;
+       130 pins over the slew limit (top-route-8: +0.005 ns after 5,331
+       swaps)
+   * - final, extracted
+     - +0.005
+     - 0.000
+     - -0.002
+     - the flow's own report; GDS of 188 cells with the partition's
+       layout; the shift run through this database and
+       partition-route-23's final one passes (8 chains, 25,714 shift
+       cycles, 526 s, ``make scan-sim-top`` with ``TOP_SCAN_DB`` and
+       ``PARTITION_SCAN_DB`` on the final databases)
 
 - As on top-route-7 and top-route-8, the extracted route reads about
   150 ps worse than the global route (``signoff/pending``,
   top_route_timing). The ECO stage's repair and the swap stage are the
   steps that closed it on top-route-8.
+- The ECO's five markers (build report ``8_eco_drc.rpt``) all stand on M6
+  at y = 277.2 to 277.7 um, under the supply stacks along the spine band:
+  four spacing markers to VSS (at x = 869.7, 1,145.1, 1,512.3 and
+  1,587.9 um) and one short, ``g_part[3].egr_data[235]`` to ``net8858`` at
+  x = 961.4 um. The same partition pin was in a short at the same height
+  on top-route-7 and top-route-8 (to ``merged_in[1467]`` and
+  ``merged_in[1138]``), so that spot, and not the router's passes, is
+  where the next top run has to look; it was not traced here.
+
+The picture ``img/top_routed.png`` is this run's ``8_vt`` database without
+fill, drawn by ``scripts/layout_image.py`` at 1,800 pixels.
