@@ -1,5 +1,5 @@
-Top-route-10: the top on the bus check's fix, through its global route
-=====================================================================
+Top-route-10: the top on the bus check's fix, through its route stage
+====================================================================
 
 What was run
 ------------
@@ -22,7 +22,11 @@ top-route-9's netlist. Hence the new run from synthesis.
 It ran beside top-route-9's ECO stage, partition-gatesim-9 and both levels'
 bench and mutant runs, so its stage times are longer than a run alone:
 grid 639 s, global placement 646 s, detailed placement 1,010 s, tree
-1,635 s, global route 3,068 s.
+1,635 s, global route 3,068 s, detailed route 9,357 s (2 h 28 min of
+routing at 8 threads, peak 16.5 GB). The make then started the ECO stage,
+which was stopped by hand at once: it could not end within the session,
+and beside the top's sign-off run it would have run the machine out of
+memory. The next make on this build folder starts at the ECO stage.
 
 Results
 -------
@@ -56,3 +60,19 @@ Results
      - +0.001
      - no overflow (M2 23.8%, M4 23.0% used), 2,017,847 um; top-route-9:
        -0.079 ns, TNS -5.57
+   * - detailed route, extracted
+     - -0.220
+     - -34.0
+     - -0.043
+     - five passes: 11,337, 1,480, 838, 33 and 5 markers; top-route-9:
+       -0.230 ns, TNS -44.5, 5 markers
+
+- The route's five markers (build report ``8_drt_drc.rpt``) stand at
+  y = 277.1 to 277.9 um on M5 and M6, under the supply stacks along the
+  spine band, as top-route-9's five after its ECO do: three M6 spacing
+  markers to VSS (x = 610.5, 1,512.3 and 1,587.9 um) and two shorts at
+  partition pins, ``g_part[6].egr_data[108]`` to VSS on M5 at
+  x = 1,695.9 um and ``g_part[7].egr_data[143]`` to ``_03945_`` on M6 at
+  x = 1,955.1 um. Two layouts from different netlists meeting the same
+  markers at the same height point at the partition's pin row against the
+  top's grid there, not at the netlist.

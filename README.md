@@ -23,7 +23,7 @@ the band.
 
 ![The routed top](runs/img/top_routed.png)
 
-The top after its post-route ECO and swaps (run top-route-8, drawn from
+The top after its post-route ECO and swaps (run top-route-9, drawn from
 its `8_vt` database without fill by `scripts/layout_image.py`):
 the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
@@ -152,13 +152,14 @@ Closed:
   On partition-route-23's final database the floorplan check passes every
   item (utilization 52.06%), the partition's shift run passes (8 chains,
   3,054 shift cycles, 821 s, close to the run's 900 s time-out), and so
-  does the top's through it with top-route-9's placed top (25,714 shift
-  cycles); the netlists for these runs leave out fill, decap and tap
-  cells (3195bb6).
+  does the top's through it and top-route-9's final database (8 chains,
+  25,714 shift cycles, 526 s); the netlists for these runs leave out
+  fill, decap and tap cells (3195bb6).
 - The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
   Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
-  (`doc/integration.rst`, Hand-off views); written so far only from a
-  placed top, to try the script.
+  (`doc/integration.rst`, Hand-off views); written from top-route-9's
+  final database and SPEF (960 timing groups in each Liberty view, 476 s
+  for the four sessions).
 - The top's structure check (the descriptor bits that the interface leaves
   zero or ignored are listed with its reasons) and its RTL comparison of
   every register (the arbiter's page queue is two packed vectors, which
@@ -258,7 +259,7 @@ bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
 dry run of `.ci/run` on a fresh clone of 83e7d46, with an empty HOME and
 only the tool paths in its environment, passed in 1,111 s (18.5 minutes)
 beside the partition's detailed route, inside the 20-minute aim (838 s on
-62da3e2 beside the top's drc run, 1,438 s on 782ee24). A dry run on 87a1197 failed after 1,476 s, beside shift simulations, on the design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a trial fix, since reverted); every other CI step passed in it, and the RTL is again that of 83e7d46. In the ebd3bd3 run the partition's placement stages
+62da3e2 beside the top's drc run, 1,438 s on 782ee24). A dry run on eef40fd, with the bus check's fix, passed in 1,470 s at a lower priority beside two top layout runs and a top sign-off run. A dry run on 87a1197 had failed on the design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a trial fix, since reverted). In the ebd3bd3 run the partition's placement stages
 took 47 s and 181 s (753 s and 411 s before the channel procedures counted
 each pin's channel once a call, `runs/partition_lift_speed.rst`); the
 top's mutant run (14 minutes) sets the time.
