@@ -924,14 +924,24 @@ markers.
      - ``partition_route_23.rst``
    * - top-route-9
      - ``beckum_wcb``
-     - ``make top-route`` from synthesis on 83e7d46 with the flow of 3ae946a, on partition-route-23's ECO-stage views; then the ECO stage on the final views (``make -o build/beckum_wcb/8_drt.odb ... top-gds``), stopped 30% into its reroute, since it could not end within the session. Placed -0.006 (TNS -0.018); tree -0.041, hold -0.008; global route -0.079 (TNS -5.57), hold +0.001
-     - -0.230 (route, extracted)
-     - -44.5
-     - -0.034 (route, extracted)
+     - ``make top-route`` from synthesis on 83e7d46 with the flow of 3ae946a, on partition-route-23's ECO-stage views; then the ECO, swap and final stages, GDS and hand-off views on the final views (``make -o build/beckum_wcb/8_drt.odb ... top-gds`` from a checkout of c829aeb, the ECO 3 h 20 min beside other runs). Placed -0.006 (TNS -0.018); tree -0.041, hold -0.008; global route -0.079 (TNS -5.57), hold +0.001; route -0.230 (TNS -44.5), hold -0.034; ECO -0.235 (TNS -38.2), hold -0.002
+     - +0.005 (swaps and final, extracted)
+     - 0.000
+     - -0.002 (final, extracted)
      - 0
-     - 5 router markers after the route stage's five passes
+     - 5 router markers after the ECO's five passes, all on M5 and M6 at y = 277 um under the spine's supply stacks; 5,205 LVT and 16 SLVT swaps, 130 slew pins; shift through both final databases passes (25,714 cycles)
      - 80.8%
      - ``top_route_9.rst``
+   * - top-route-10
+     - ``beckum_wcb``
+     - ``make PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb top-gds`` from synthesis on 97f32b4 (bus check's fix, top stages at 8 threads) in a build folder of its own, on partition-route-23's final views, beside top-route-9's ECO and sign-off; stopped by hand as its ECO stage began. Synthesis 26,632 cells; placed -0.006 (TNS -0.046); tree -0.041, hold +0.003; global route -0.115 (TNS -5.78), hold +0.001
+     - -0.220 (route, extracted)
+     - -34.0
+     - -0.043 (route, extracted)
+     - 0
+     - 5 router markers after the route's five passes, at y = 277 um on M5 and M6 as on top-route-9
+     - 80.8%
+     - ``top_route_10.rst``
    * - partition-signoff-8
      - ``wcb_partition``
      - ``signoff run signoff/wcb_partition.toml --record -j 4`` on partition-route-23's final database and GDS (3ae946a's configuration), 2 h 10 min beside the top's detailed route
