@@ -35,7 +35,10 @@ read-ahead had filled the buffer held every credit of its partition until
 the back end drained, the top's `in_ready`, `drain_ready` and `out_valid`
 were still high at the edge at which the reset acts, and a partition with
 no free slot evicted its oldest partial page right behind the page that a
-32-move chain had queued.
+32-move chain had queued. The RTL of 97f32b4 also keeps the top's
+single-driver assertion off until a reset has reached every zone; before
+it, a random start could leave the check enabled on power-up values, and
+the partition's gate-level run failed every item on one start.
 
 The partition on that RTL is laid out to GDS (partition-route-23,
 `runs/partition_route_23.rst`): placed -0.092 ns, -0.180 ns after the
@@ -47,23 +50,25 @@ SIGNOFF FAIL: 21 checks pass, setup meets at every corner, and the misses
 are input-port hold (-0.064 ns at SS, -0.036 ns at FF, in both modes),
 slew on 8 pins at SS, and the router's 109 markers, all at the first and
 third channels' mouths in the north band, with the 21 LVS shorts and 12
-deck markers among them. Gate-level simulation failed there too, on a
-power-up value of the top's own single-driver assertion. The top's RTL
-now keeps that check off until a reset has reached every zone, and the
-partition's gate-level run passes all 24 items with it
-(partition-gatesim-9); the change maps the top differently, so the top is
-laid out again from synthesis on it.
+deck markers among them. Its gate-level run, which failed there on the
+top's single-driver assertion, passes all 24 items on the RTL of 97f32b4
+(partition-gatesim-9). The partition's netlist is the same on both RTLs.
 
-The top on the same RTL (top-route-9, `runs/top_route_9.rst`) is placed
-(-0.006 ns), clocked, globally routed without overflow (-0.079 ns) and
-detail-routed with 5 markers (-0.230 ns extracted); its ECO stage, on the
-final partition's views, was still running at the end of the session, so
-it has no final database, GDS or sign-off. The top's sign-off figures
-below are of the RTL before 83e7d46 (top-route-8 on partition-route-21):
-sign-off (top-signoff-6, timing and electrical checks only) met setup at
-every corner (+0.0025 ns at SS) and missed hold at FF by 0.0029 ns on four
-scan inputs of the arbiter's FIFO; flat timing (flat-4) missed setup at SS
-by 0.052 ns inside the partitions and by 0.017 ns across a boundary.
+The top is laid out to GDS on the RTL before the bus check's fix
+(top-route-9, c829aeb, `runs/top_route_9.rst`), on the final partition's
+views: placed -0.006 ns, -0.079 ns on the global route with no overflow,
+-0.230 ns routed and extracted with 5 markers, -0.235 ns after the ECO,
+and +0.005 ns in the flow's final report after 5,221 post-route swaps. Its
+hand-off views (LEF, SS, TT and FF Liberty, netlist, SPEF, SDC) are
+written from the final database, and the top's shift run through both
+levels' final databases passes. Its sign-off run without the deck (top-signoff-7, from a checkout of c829aeb) was still running at the end of the session; by then lock, size, design, structure, bench, crossings, gate-level simulation (24 of 24), placement and grid had passed, LVS had found one short (a partition pin on M6 at y = 277 um, the router's own marker), and equivalence and RTL comparison stayed open only on the 41 partition scan inputs of their `tool:` rows, as before; routing, timing, electrical, power, IR and the levels check had not reported, and the deck was left out (about five hours at a top). Flat timing (flat-5, on its netlist and SPEF) misses setup at SS by 0.024 ns, every miss across a partition boundary, and hold at FF by 0.002 ns on one path inside the top.
+
+The fix changes how synthesis maps the top (26,632 cells against 26,643),
+though the register it adds drives only the assertion, so the top is being
+laid out again on it (top-route-10, `runs/top_route_10.rst`): routed with
+5 markers, -0.220 ns extracted; its ECO, swap and final stages and its
+sign-off are still to run. Until then the top's GDS is top-route-9's,
+whose netlist is not the one that this checkout's synthesis writes.
 
 ## Targets and results
 
@@ -82,13 +87,13 @@ by 0.052 ns inside the partitions and by 0.017 ns across a boundary.
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
 | SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's left 4,969 top cells in LVT and 181 (about 0.3% of the top's 56,888 cells) in SLVT | partition-route-23 (swap stage log), top-route-8 (final netlist) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| top global and detailed route | no overflow, no marker | no overflow; 8 markers after the route stage, 14 after the ECO's reroute (3 shorts); sign-off's routing check not run on it (8 on top-route-7, top-signoff-5) | top-route-8, daa562b |
+| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage and 5 after the ECO's reroute, all at y = 277 um under the spine's supply stacks; LVS 1 short (top-signoff-7); top-route-10: 5 markers after its route | top-route-9, c829aeb; top-route-10, 97f32b4 |
 | partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top (RTL before 83e7d46): setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-8 on partition-route-23, 3ae946a; top-signoff-6 on top-route-8, ed5ae3d |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8; top-signoff-5 |
 | clock slew at TT | at most 60 ps | passes at both levels: the partition 34.5 ps (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-8; top-signoff-5 |
 | partition power, workload at TT | none | 63.6 mW | partition-signoff-8 |
-| flat timing across both levels | met | func at SS: setup -0.052 ns (TNS -1.02 ns), inside partition 7 on partition-route-21's own miss; across the boundaries -0.017 ns out of partition 0 into the egress merge and -0.013 ns into partition 3 on `ing_data_valid`; hold +0.015 ns; func at FF: setup +0.213 ns, hold -0.0032 ns on the top's FIFO scan inputs, every boundary at least +0.0077 ns; shift at SS passes, at FF the same hold miss; port budgets: 589 of 5,144 pins over 200 ps | flat-4: `make flat-timing` on top-signoff-6 (top-route-8) with partition-signoff-7's partitions (partition-route-21), and `make check-port-budgets` |
+| flat timing across both levels | met | func at SS: setup -0.024 ns (TNS -0.87 ns), every miss across a boundary: out of partition 0 into the egress merge -0.024 ns, into partitions 0 and 3 through `cfg_flush` -0.017 and -0.009 ns, out of partition 5 -0.011 ns; hold +0.026 ns; func at FF: setup +0.219 ns, hold -0.002 ns on one path inside the top (`out_data[7]_reg` into the arbiter's FIFO), every boundary at least +0.0154 ns; shift at SS passes, at FF the same hold miss; port budgets: 604 of 5,144 pins over 200 ps | flat-5: `make flat-timing` on top-signoff-7 (top-route-9) with partition-signoff-8's partitions (partition-route-23), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -167,11 +172,12 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The top on the current RTL (top-route-9) has reached its ECO stage only;
-  its swap and final stages, GDS, hand-off views and sign-off, flat timing
-  and the scan shift through the top's final database are still to run.
-  The top's figures here are of the RTL before 83e7d46, whose reset ports
-  and read-ahead hold are now known faults.
+- The top on the current RTL (top-route-10, with the bus check's fix) is
+  routed only; its ECO, swap and final stages, GDS, hand-off views and
+  sign-off are still to run. The top laid out to GDS is top-route-9, on
+  the RTL before the fix; its sign-off run (top-signoff-7) had not
+  finished its routing, timing, electrical, power, IR and levels checks
+  at the end of the session, and its deck was not run.
 - The partition's route is not clean (partition-route-23,
   `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
   stage's full reroute leaves 109 router markers, every one at the first
