@@ -24,6 +24,81 @@ set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 810 "before the ECO: [slack_summary]"
 utl::info FLW 813 "before the ECO: [eco_electrical_violations $build_dir/reports/8_eco_electrical_before.rpt] slew and capacitance violations"
 
+# SPINE STRAP ENDS OVER THE PARTITIONS' PIN ROW
+# The partitions' pins stand on M5 along their north edge. The spine's VSS
+# straps reach down past the first spine row to the M8 stripe that straddles
+# that edge, and their stacks onto it put M6 and M7 pads 0.1 um above the
+# pins, some straight over a pin: the detailed router's last markers and
+# LVS's short stood there. Each such strap is cut back to its first rail via
+# (about 1 um above the edge) and its stack onto that stripe is removed; the
+# strap keeps its stacks onto the VSS stripes higher in the band. This runs
+# before the incremental global route starts, so that both routers see the
+# new shapes. Returns the number of straps cut back.
+proc trim_strap_ends_over_partitions {reach_um} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set cut 0
+  set removed 0
+  set edits {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set boxes [$swire getWires]
+      foreach strap $boxes {
+        if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M5"} continue
+        if {[$strap getWireShapeType] ne "STRIPE"} continue
+        set x0 [$strap xMin]; set x1 [$strap xMax]; set y0 [$strap yMin]; set y1 [$strap yMax]
+        set edge ""
+        foreach e $edges {
+          lassign $e ex0 ex1 ey
+          if {$x0 >= $ex0 && $x1 <= $ex1 && $y0 >= $ey && $y0 < $ey + $reach} { set edge $ey }
+        }
+        if {$edge eq ""} continue
+        # The strap's lowest via down to M4 is its first rail connection.
+        set first ""
+        foreach b $boxes {
+          if {![$b isVia] || [$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMin] < $y0 || [$b yMax] > $y1} continue
+          set via [$b getBlockVia]
+          if {$via eq "NULL"} { set via [$b getTechVia] }
+          if {[[$via getBottomLayer] getName] ne "M4"} continue
+          if {$first eq "" || [$b yMin] < $first} { set first [$b yMin] }
+        }
+        if {$first eq "" || $first <= $y0} continue
+        set doomed {}
+        foreach b $boxes {
+          if {[$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMin] < $edge || [$b yMax] > $first} continue
+          if {$b eq $strap} continue
+          if {![$b isVia] && [[$b getTechLayer] getName] ni {M6 M7}} continue
+          lappend doomed $b
+        }
+        lappend edits [list $swire $strap $first $doomed]
+      }
+    }
+  }
+  # Shapes are removed only after every strap has been read, since the box
+  # lists read above would otherwise hold removed shapes.
+  foreach edit $edits {
+    lassign $edit swire strap first doomed
+    foreach b $doomed {
+      odb::dbSBox_destroy $b
+      incr removed
+    }
+    set layer [$strap getTechLayer]
+    set x0 [$strap xMin]; set x1 [$strap xMax]; set y1 [$strap yMax]
+    odb::dbSBox_destroy $strap
+    odb::dbSBox_create $swire $layer $x0 $first $x1 $y1 STRIPE
+    incr cut
+  }
+  utl::info FLW 818 "$cut spine straps cut back from the partitions' pin row, $removed via and pad shapes removed"
+  return $cut
+}
+trim_strap_ends_over_partitions 1.0
+
 # INCREMENTAL ROUTE
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
