@@ -45,14 +45,14 @@ The partition on that RTL is laid out to GDS (partition-route-23,
 post-route ECO behind a repair net that the new route took round, then
 -0.075 ns after the split stage, which buffered 107 long nets along their
 routed path and routed the design again, and -0.007 ns in the flow's own
-report after the swaps. Its whole sign-off run (partition-signoff-8) ends
-SIGNOFF FAIL: 21 checks pass, setup meets at every corner, and the misses
-are input-port hold (-0.064 ns at SS, -0.036 ns at FF, in both modes),
-slew on 8 pins at SS, and the router's 109 markers, all at the first and
-third channels' mouths in the north band, with the 21 LVS shorts and 12
-deck markers among them. Its gate-level run, which failed there on the
-top's single-driver assertion, passes all 24 items on the RTL of 97f32b4
-(partition-gatesim-9). The partition's netlist is the same on both RTLs.
+report after the swaps. Its whole sign-off run on the current RTL
+(partition-signoff-9) ends SIGNOFF OPEN: 23 checks pass, gate-level
+simulation (24 of 24) among them, none fails, setup meets at every corner,
+and the open items, each under its pending row, are input-port hold
+(-0.064 ns at SS, -0.036 ns at FF, in both modes), slew on 8 pins at SS,
+and the router's 109 markers, all at the first and third channels' mouths
+in the north band, with the 21 LVS shorts and 12 deck markers among them.
+The partition's netlist is the same on the RTL of 83e7d46 and of 97f32b4.
 
 The top is laid out to GDS on the RTL before the bus check's fix
 (top-route-9, c829aeb, `runs/top_route_9.rst`), on the final partition's
@@ -88,11 +88,11 @@ whose netlist is not the one that this checkout's synthesis writes.
 | SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's left 4,969 top cells in LVT and 181 (about 0.3% of the top's 56,888 cells) in SLVT | partition-route-23 (swap stage log), top-route-8 (final netlist) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage and 5 after the ECO's reroute, all at y = 277 um under the spine's supply stacks; LVS 1 short (top-signoff-7); top-route-10: 5 markers after its route | top-route-9, c829aeb; top-route-10, 97f32b4 |
-| partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top (RTL before 83e7d46): setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-8 on partition-route-23, 3ae946a; top-signoff-6 on top-route-8, ed5ae3d |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8; top-signoff-5 |
-| clock slew at TT | at most 60 ps | passes at both levels: the partition 34.5 ps (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-8; top-signoff-5 |
-| partition power, workload at TT | none | 63.6 mW | partition-signoff-8 |
+| partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 and -9 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top (RTL before 83e7d46): setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-8 (3ae946a) and -9 on partition-route-23; top-signoff-6 on top-route-8, ed5ae3d |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8 and -9; top-signoff-5 |
+| clock slew at TT | at most 60 ps | passes at both levels: the partition 34.5 ps (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-8 and -9; top-signoff-5 |
+| partition power, workload at TT | none | 63.6 mW | partition-signoff-8 and -9 |
 | flat timing across both levels | met | func at SS: setup -0.024 ns (TNS -0.87 ns), every miss across a boundary: out of partition 0 into the egress merge -0.024 ns, into partitions 0 and 3 through `cfg_flush` -0.017 and -0.009 ns, out of partition 5 -0.011 ns; hold +0.026 ns; func at FF: setup +0.219 ns, hold -0.002 ns on one path inside the top (`out_data[7]_reg` into the arbiter's FIFO), every boundary at least +0.0154 ns; shift at SS passes, at FF the same hold miss; port budgets: 604 of 5,144 pins over 200 ps | flat-5: `make flat-timing` on top-signoff-7 (top-route-9) with partition-signoff-8's partitions (partition-route-23), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
@@ -184,10 +184,10 @@ Open, listed in `signoff/pending` with their figures:
   and third channels' mouths in the north band, where the band's lowest
   rows hold 54% to 72% cell area against about 43% elsewhere in it.
   Sign-off counts the same 109 markers (23 shorts by net), 21 LVS shorts
-  and 12 deck markers in five rules (partition-signoff-8). The stages
+  and 12 deck markers in five rules (partition-signoff-8, the same in -9). The stages
   after the route do not spread those cells, so the next step is at
   placement: less cell area at the two mouths.
-- Partition timing (partition-signoff-8): setup meets at every corner
+- Partition timing (partition-signoff-8 and -9): setup meets at every corner
   (+0.0025 ns at SS). The input ports miss hold at every corner in both
   modes (-0.064 ns at SS, -0.036 ns at FF): the hold check takes the mean
   clock arrival, from which the budgets count, early-derated with no
