@@ -1,5 +1,5 @@
-Top-route-10: the top on the bus check's fix, through its route stage
-====================================================================
+Top-route-10: the top on the bus check's fix
+============================================
 
 What was run
 ------------
@@ -26,7 +26,15 @@ grid 639 s, global placement 646 s, detailed placement 1,010 s, tree
 routing at 8 threads, peak 16.5 GB). The make then started the ECO stage,
 which was stopped by hand at once: it could not end within the session,
 and beside the top's sign-off run it would have run the machine out of
-memory. The next make on this build folder starts at the ECO stage.
+memory.
+
+In the next session the same make, in the same build folder, went on from
+the route database with the ECO stage of ec83a9c, which cuts the spine's
+VSS straps back from the partitions' pin row before its reroute (below).
+The partition's views were written again first, to the same content, and
+no earlier stage ran again. The ECO took 10,816 s (2 h 24 min of it the
+reroute of every signal net, peak 26.4 GB) beside partition-signoff-9, and
+the swap stage 928 s.
 
 Results
 -------
@@ -66,13 +74,45 @@ Results
      - -0.043
      - five passes: 11,337, 1,480, 838, 33 and 5 markers; top-route-9:
        -0.230 ns, TNS -44.5, 5 markers
+   * - ECO, extracted
+     - -0.252
+     - -38.0
+     - +0.001
+     - 18 input ports buffered, hold repaired with a 15 ps margin, 2,218
+       cells added, moved or resized; five passes: 8,902, 1,338, 700, 22
+       and 0 markers; 120 slew and capacitance misses (1,233 before);
+       top-route-9: -0.235 ns, hold -0.002 ns, 5 markers
+   * - swaps, extracted
+     - +0.005
+     - 0.000
+     - +0.001
+     - 4,467 cells to LVT and 18 to SLVT for setup, 11 drivers for slew;
+       106 pins over the slew limit; top-route-9: +0.005 ns, 130 pins
 
-- The route's five markers (build report ``8_drt_drc.rpt``) stand at
-  y = 277.1 to 277.9 um on M5 and M6, under the supply stacks along the
-  spine band, as top-route-9's five after its ECO do: three M6 spacing
-  markers to VSS (x = 610.5, 1,512.3 and 1,587.9 um) and two shorts at
-  partition pins, ``g_part[6].egr_data[108]`` to VSS on M5 at
-  x = 1,695.9 um and ``g_part[7].egr_data[143]`` to ``_03945_`` on M6 at
-  x = 1,955.1 um. Two layouts from different netlists meeting the same
-  markers at the same height point at the partition's pin row against the
-  top's grid there, not at the netlist.
+- The route's five markers (build report ``8_drt_drc.rpt``) stood at
+  y = 277.1 to 277.9 um on M5 and M6, as top-route-9's five after its ECO
+  did: three M6 spacing markers to VSS (x = 610.5, 1,512.3 and 1,587.9 um)
+  and two shorts at partition pins, ``g_part[6].egr_data[108]`` to VSS on
+  M5 at x = 1,695.9 um and ``g_part[7].egr_data[143]`` to ``_03945_`` on
+  M6 at x = 1,955.1 um.
+- Their cause, read from the route database: the partitions' top edge is
+  at y = 277.56 um, with their pins on M5 in the 0.5 um below it. The M8
+  VSS stripe at y = 276.24 to 277.84 um straddles that edge, and the
+  spine's VSS straps (M5, every 5.4 um) reached down to y = 277.656 um to
+  land on it, 0.1 um above the pins, with stacks that left M6 and M7 pads
+  at y = 277.664 to 277.832 um. The spine's first VSS rail via is at
+  y = 278.617 um, so no spine rail lies on that stretch. ``g_part[6].egr_data[108]``
+  (x = 1,695.888 to 1,695.912 um) stands straight under the strap at
+  x = 1,695.84 to 1,695.96 um; since the placements' pitch (252.72 um) is no
+  multiple of the strap pitch, the straps meet other pins in each placement.
+- The ECO stage of ec83a9c cuts each such strap back to its first rail via
+  and removes its stack onto that stripe (361 straps, 1,444 via and pad
+  shapes), before the incremental global route. Each strap keeps its stacks
+  onto the VSS stripes higher in the spine band, and the stage's supply
+  check passes. The reroute then ended with no marker.
+- The grid stage itself still builds the long straps and the ECO stage
+  cuts them; moving the cut into the grid stage changes every later stage,
+  so it waits for the next top run from the grid stage.
+
+The picture ``img/top_routed.png`` is this run's ``8_vt`` database without
+fill, drawn by ``scripts/layout_image.py`` at 1,800 pixels.

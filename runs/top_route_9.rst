@@ -119,7 +119,8 @@ Results
   x = 961.4 um. The same partition pin was in a short at the same height
   on top-route-7 and top-route-8 (to ``merged_in[1467]`` and
   ``merged_in[1138]``), so that spot, and not the router's passes, is
-  where the next top run has to look; it was not traced here.
+  where the next top run has to look; it was not traced here (see
+  ``top_route_10.rst`` for the cause and the ECO stage's cut).
 
-The picture ``img/top_routed.png`` is this run's ``8_vt`` database without
-fill, drawn by ``scripts/layout_image.py`` at 1,800 pixels.
+The picture ``img/top_routed.png`` was drawn from this run's ``8_vt``
+database until top-route-10's replaced it.

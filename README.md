@@ -23,7 +23,7 @@ the band.
 
 ![The routed top](runs/img/top_routed.png)
 
-The top after its post-route ECO and swaps (run top-route-9, drawn from
+The top after its post-route ECO and swaps (run top-route-10, drawn from
 its `8_vt` database without fill by `scripts/layout_image.py`):
 the eight partitions dark blue under the spine band, the west zone with the
 ingress router and configuration registers, the east zone with the drain
