@@ -8,7 +8,10 @@ YOSYS ?= yosys
 PYTHON ?= python3
 SIGNOFF ?= signoff
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-THREADS := 6
+# The partition's layout stages run at 8 threads, as partition-route-23 did;
+# a stage's stamp records the count, so another count lays the partition out
+# again. CI's strand sets 6.
+THREADS := 8
 
 export FLOW_HOME
 
@@ -85,7 +88,7 @@ ci-strands: ci-top
 # is printed whole when it ends.
 .PHONY: ci-strands
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-strands
+	$(MAKE) -j 3 --output-sync=target THREADS=6 ci-strands
 
 # FULL SIGN-OFF
 # Both levels are rebuilt to GDS, the partition is signed off before the top
