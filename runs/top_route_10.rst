@@ -33,8 +33,23 @@ the route database with the ECO stage of ec83a9c, which cuts the spine's
 VSS straps back from the partitions' pin row before its reroute (below).
 The partition's views were written again first, to the same content, and
 no earlier stage ran again. The ECO took 10,816 s (2 h 24 min of it the
-reroute of every signal net, peak 26.4 GB) beside partition-signoff-9, and
-the swap stage 928 s.
+reroute of every signal net, peak 26.4 GB) beside partition-signoff-9, the
+swap stage 928 s and the final stage 1,522 s (fill, 110,050 router patches
+written to the DEF). The make then went on to the partition's GDS, which
+the top's GDS rule names: its stamps, written at THREADS=8, did not match
+the Makefile's 6, so it synthesized the partition again and rewrote its
+floorplan, grid and global placement databases before it was stopped by
+hand in detailed placement (the Makefile now says 8). The partition's
+routed, final and GDS files were not touched. The top's GDS and hand-off
+views were then made with ``make -o build/wcb_partition/9_final.gds
+PARTITION_VIEW_SOURCE=build/wcb_partition/9_final.odb top-gds``: GDS of
+180 cells, LEF, and SS, TT and FF Liberty with 960 timing groups each
+(about 90 s a corner), netlist, SPEF and SDC.
+
+The top's shift run through both final databases
+(``TOP_DB=build/beckum_wcb/9_final.odb
+PARTITION_DB=build/wcb_partition/9_final.odb tests/scan/run_top.sh
+design``) passes: 8 chains, 25,714 shift cycles, no mismatch, 471 s.
 
 Results
 -------
@@ -88,6 +103,11 @@ Results
      - +0.001
      - 4,467 cells to LVT and 18 to SLVT for setup, 11 drivers for slew;
        106 pins over the slew limit; top-route-9: +0.005 ns, 130 pins
+   * - final, extracted
+     - +0.005
+     - 0.000
+     - +0.001
+     - the flow's own report on the filled layout
 
 - The route's five markers (build report ``8_drt_drc.rpt``) stood at
   y = 277.1 to 277.9 um on M5 and M6, as top-route-9's five after its ECO

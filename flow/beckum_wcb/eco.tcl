@@ -139,6 +139,31 @@ foreach port [get_ports -filter "direction == input"] {
 }
 utl::info FLW 815 "$port_buffers input ports buffered"
 
+# OUTPUT PORT BUFFERS
+# Sign-off also wants a buffer or an inverter between logic and each output
+# port. in_ready and out_valid come from the gates that hold them low while
+# their unit's reset acts.
+set output_buffers 0
+foreach port [get_ports -filter "direction == output"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set gate 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set gate 1
+    }
+  }
+  if {!$gate} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name output_buffer_$output_buffers -net_name output_buffer_${output_buffers}_net
+  incr output_buffers
+}
+utl::info FLW 819 "$output_buffers output ports buffered"
+
 # HOLD
 # As in the clock tree stage, the two larger delay cells stay out. The
 # margin covers the change from the route stage's parasitics to the
