@@ -134,5 +134,98 @@ Results
   cuts them; moving the cut into the grid stage changes every later stage,
   so it waits for the next top run from the grid stage.
 
+Sign-off and flat timing
+------------------------
+
+Top-signoff-8 ran as three ``signoff run signoff/beckum_wcb.toml --only``
+runs side by side, each with its own ``--out``, from the working tree at
+8208052 on this run's GDS with partition-route-23's views, GDS and netlist:
+8a (lvs, routing, placement, grid, macros, power, ir; ``-j 2``), 8b
+(parasitics, corners, slack, electrical, clocks, sdc, constrained,
+exceptions, levels, goals; ``-j 2``) and 8c (equiv, rtl, size, structure,
+crossings; ``-j 2``). The deck (about five hours at a top), mutants,
+coverage, faults, lock, design, bench and gatesim were left out. Lock,
+design and bench ran on this RTL in the CI dry run; the top's gatesim last
+ran in top-signoff-7, on the RTL before the bus check's fix.
+
+- Pass: placement, grid, macros, parasitics, corners, sdc, constrained,
+  exceptions, size, structure and crossings.
+- Setup meets at every corner: +0.0052 ns at SS, +0.163 ns at TT,
+  +0.242 ns at FF (func).
+- slack, open: hold at FF misses by 0.0051 ns in both modes on one input,
+  ``rst_n`` into ``rst_port_reg``. Its input delay counts from the clock
+  at ``out_data[19]_reg`` in the east zone (0.663 ns at FF), and five
+  delay cells of the ECO's hold repair stand on the path; the flow's final
+  report reads hold at +0.0007 ns.
+- electrical, failed: slew over 0.32 ns on 106 pins at SS in both modes
+  (pending rows), and ``port_buffers``: ``in_ready`` and ``out_valid``
+  meet logic with no buffer, since each is the gate that holds the port
+  low while its unit's reset acts, and the ECO stage buffered only inputs.
+  That item had no pending row. The ECO stage now also buffers an output
+  port that a gate drives; tried on this run's final database, it put a
+  BUFx2 on each of the two. It takes effect at the next top run, and the
+  miss has a pending row for this layout.
+- clocks, failed: the port registers' clock arrivals spread 0.096 ns at SS
+  (442 of 950 over) and 0.067 ns at TT (1 over) against 0.0588 ns; FF
+  passes with 0.051 ns. Sink arrivals at SS read from the check's
+  ``sta.tsv``: the ingress router's registers 1.07 to 1.12 ns, the output
+  registers 1.12 to 1.15 ns, the merge registers over the partitions 1.18
+  to 1.22 ns and ``g_reset_zone[3].rst_copy_reg`` 1.24 ns. Top-signoff-6
+  passed this check on top-route-8; what changed was not traced. Both
+  items now have pending rows.
+- equiv and rtl, open: only the 41 partition ``scan_in`` pins of their
+  ``tool:`` rows, as on every top since top-signoff-1 (signoff 1.6d).
+- power and ir, open: both still stop on the locked limits' macro powers
+  (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
+- levels, open: partition-signoff-9 says OPEN.
+- goals: error, since the run measured no bench figure (bench was left out
+  of 8b); not a design miss, but no figure either.
+- lvs: no short on the whole layout (top-route-9 had one at the pin row);
+  the check failed only because the pending row beckum_wcb:lvs:shorts had
+  nothing under it, and the row is removed.
+- routing: the check runs strip by strip from the west. The first strip
+  (x below 61 um) has 3 markers: min width and end-of-line keep-out on M3
+  (``_16232_`` against ``net11277`` at 17.8, 157.0 um) and corner spacing
+  on M2 (``_16402_`` and ``_16407_`` at 13.9, 183.0 um), none of which the
+  router's own check reported; the second (61 to 413 um) has none. The
+  third strip was still running when these results were written.
+
+Flat-6 (``make flat-timing check-port-budgets`` with
+``CHECKS_BUILD=build/checks_flat6``, the top's netlist and SPEF from 8b's
+``layout/final.v`` and ``parasitics/*.spef``, the partition's from
+partition-signoff-8, 36 minutes beside the sign-off runs; 1,355
+unannotated drivers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ns)
+     - hold (ns)
+     - notes
+   * - func SS
+     - -0.018
+     - +0.018
+     - TNS -0.052 ns; into partition 0 through ``egr_credit``
+       (``g_part[0].credit_line_reg`` into ``credit_q_reg``) and out of it
+       through ``egr_last`` (-0.004 ns, into ``merged_in[1527]_reg``)
+   * - func FF
+     - +0.237
+     - +0.0004
+     -
+   * - shift SS
+     - +5.30
+     - +0.018
+     -
+   * - shift FF
+     - +5.61
+     - +0.0005
+     -
+
+705 of 5,144 partition pins take more than 200 ps inside the partition at
+SS (604 on flat-5), the scan inputs up to 443 ps
+(``g_part[4].u_part/scan_in[7]``), the worst functional output 227 ps
+(``g_part[0].u_part/egr_data[153]``).
+
 The picture ``img/top_routed.png`` is this run's ``8_vt`` database without
 fill, drawn by ``scripts/layout_image.py`` at 1,800 pixels.

@@ -54,21 +54,30 @@ and the router's 109 markers, all at the first and third channels' mouths
 in the north band, with the 21 LVS shorts and 12 deck markers among them.
 The partition's netlist is the same on the RTL of 83e7d46 and of 97f32b4.
 
-The top is laid out to GDS on the RTL before the bus check's fix
-(top-route-9, c829aeb, `runs/top_route_9.rst`), on the final partition's
-views: placed -0.006 ns, -0.079 ns on the global route with no overflow,
--0.230 ns routed and extracted with 5 markers, -0.235 ns after the ECO,
-and +0.005 ns in the flow's final report after 5,221 post-route swaps. Its
-hand-off views (LEF, SS, TT and FF Liberty, netlist, SPEF, SDC) are
-written from the final database, and the top's shift run through both
-levels' final databases passes. Its sign-off run without the deck (top-signoff-7, from a checkout of c829aeb) was still running at the end of the session; by then lock, size, design, structure, bench, crossings, gate-level simulation (24 of 24), placement and grid had passed, LVS had found one short (a partition pin on M6 at y = 277 um, the router's own marker), and equivalence and RTL comparison stayed open only on the 41 partition scan inputs of their `tool:` rows, as before; routing, timing, electrical, power, IR and the levels check had not reported, and the deck was left out (about five hours at a top). Flat timing (flat-5, on its netlist and SPEF) misses setup at SS by 0.024 ns, every miss across a partition boundary, and hold at FF by 0.002 ns on one path inside the top.
-
-The fix changes how synthesis maps the top (26,632 cells against 26,643),
-though the register it adds drives only the assertion, so the top is being
-laid out again on it (top-route-10, `runs/top_route_10.rst`): routed with
-5 markers, -0.220 ns extracted; its ECO, swap and final stages and its
-sign-off are still to run. Until then the top's GDS is top-route-9's,
-whose netlist is not the one that this checkout's synthesis writes.
+The top is laid out to GDS on the current RTL (top-route-10, RTL of
+97f32b4, ECO stage of ec83a9c, `runs/top_route_10.rst`), on the final
+partition's views: placed -0.006 ns, -0.115 ns on the global route with no
+overflow, -0.220 ns routed and extracted with 5 markers, -0.252 ns after
+the ECO with no marker, and +0.005 ns in the flow's final report after
+4,496 post-route swaps. The ECO stage cuts the spine's VSS straps back from
+the partitions' pin row, where every marker and short of the earlier top
+routes stood. Its hand-off views (LEF, SS, TT and FF Liberty, netlist,
+SPEF, SDC) are written from the final database, and the top's shift run
+through both levels' final databases passes (8 chains, 25,714 cycles).
+Its sign-off without the deck (top-signoff-8, three runs of parts of the
+checks from a checkout of 8208052, `runs/top_route_10.rst`): setup meets at
+every corner (+0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF); hold at
+FF misses by 0.005 ns on one input, `rst_n` into `rst_port_reg`; 106 pins
+exceed the slew limit at SS; `in_ready` and `out_valid` leave through gates
+with no output buffer, a failing item that the ECO stage now mends for the
+next top run; the port registers' clock arrivals spread 0.096 ns at SS,
+past the 0.0588 ns bar; equivalence and RTL comparison stay open only on
+the 41 partition scan inputs of their `tool:` rows. LVS finds no short
+(top-route-9 had one at the pin row), and the routing check found 3
+markers in the west zone in the strips that had reported by the end of the
+session. Flat
+timing of both levels (flat-6) misses setup at SS by 0.018 ns, only at
+partition 0's boundary, and meets hold in both modes at both corners.
 
 ## Targets and results
 
@@ -79,21 +88,21 @@ whose netlist is not the one that this checkout's synthesis writes.
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, CI dry run on 83e7d46 |
 | line and branch coverage | 90% | partition 100% (597 lines, 263 branches); top 930 of 931 lines and 419 of 420 branches, the arbiter's `else` arm at `wcb_drain_arbiter.sv` line 221 unreached (`doc/testbench.rst`); one reasoned exclusion | signoff coverage in the CI dry run on 83e7d46 |
 | top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses), then -0.048 with the second electrical repair (met) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475; top-route-8, 015aeee |
-| top after its clock tree, `func` | slack at least 0 | setup -0.037 ns at SS (TNS -0.187 ns), hold +0.001 ns at FF; on the global route estimate -0.070 ns (TNS -4.52 ns), hold 0.000 ns, no overflow (top-route-7: -0.013 and -0.066 ns) | top-route-8 on partition-route-21's final views, 015aeee |
+| top after its clock tree, `func` | slack at least 0 | setup -0.041 ns at SS (TNS -0.103 ns), hold +0.003 ns at FF; on the global route -0.115 ns (TNS -5.78 ns), hold +0.001 ns, no overflow (top-route-9: -0.041 and -0.079 ns) | top-route-10 on partition-route-23's final views, 97f32b4 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
 | partition utilization at RTL freeze | 54% | 52.1% routed: the flow sizes for 50% to route, a miss | partition-route-23, 0039cd3 |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's left 4,969 top cells in LVT and 181 (about 0.3% of the top's 56,888 cells) in SLVT | partition-route-23 (swap stage log), top-route-8 (final netlist) |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%) | partition-route-23, top-route-10 (swap stage logs) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage and 5 after the ECO's reroute, all at y = 277 um under the spine's supply stacks; LVS 1 short (top-signoff-7); top-route-10: 5 markers after its route | top-route-9, c829aeb; top-route-10, 97f32b4 |
+| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; LVS no short; sign-off's routing check 3 markers (M3 min width and end-of-line, M2 corner spacing) in the west zone, x below 61 um, in the strips reported by the session's end (x below 413 um) | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
 | partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 and -9 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top (RTL before 83e7d46): setup +0.0025 ns at SS, hold -0.0029 ns at FF on 4 scan inputs of the arbiter's FIFO (partitions timed by their views) | partition-signoff-8 (3ae946a) and -9 on partition-route-23; top-signoff-6 on top-route-8, ed5ae3d |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top: setup +0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF; hold -0.0051 ns at FF on one input, rst_n into rst_port_reg, in both modes (partitions timed by their views) | partition-signoff-8 (3ae946a) and -9 on partition-route-23; top-signoff-8 on top-route-10 |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8 and -9; top-signoff-5 |
 | clock slew at TT | at most 60 ps | passes at both levels: the partition 34.5 ps (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-8 and -9; top-signoff-5 |
 | partition power, workload at TT | none | 63.6 mW | partition-signoff-8 and -9 |
-| flat timing across both levels | met | func at SS: setup -0.024 ns (TNS -0.87 ns), every miss across a boundary: out of partition 0 into the egress merge -0.024 ns, into partitions 0 and 3 through `cfg_flush` -0.017 and -0.009 ns, out of partition 5 -0.011 ns; hold +0.026 ns; func at FF: setup +0.219 ns, hold -0.002 ns on one path inside the top (`out_data[7]_reg` into the arbiter's FIFO), every boundary at least +0.0154 ns; shift at SS passes, at FF the same hold miss; port budgets: 604 of 5,144 pins over 200 ps | flat-5: `make flat-timing` on top-signoff-7 (top-route-9) with partition-signoff-8's partitions (partition-route-23), and `make check-port-budgets` |
+| flat timing across both levels | met | func at SS: setup -0.018 ns (TNS -0.052 ns), only at partition 0's boundary: into it through `egr_credit` -0.018 ns and out of it through `egr_last` -0.004 ns; hold +0.018 ns; func at FF: setup +0.237 ns, hold +0.0004 ns; shift passes at SS and FF; port budgets: 705 of 5,144 pins over 200 ps | flat-6: `make flat-timing` on top-signoff-8's netlist and SPEF (top-route-10) with partition-signoff-8's (partition-route-23), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -157,14 +166,14 @@ Closed:
   On partition-route-23's final database the floorplan check passes every
   item (utilization 52.06%), the partition's shift run passes (8 chains,
   3,054 shift cycles, 821 s, close to the run's 900 s time-out), and so
-  does the top's through it and top-route-9's final database (8 chains,
-  25,714 shift cycles, 526 s); the netlists for these runs leave out
+  does the top's through it and top-route-10's final database (8 chains,
+  25,714 shift cycles, 471 s; top-route-9's also passed); the netlists for these runs leave out
   fill, decap and tap cells (3195bb6).
 - The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
   Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
-  (`doc/integration.rst`, Hand-off views); written from top-route-9's
-  final database and SPEF (960 timing groups in each Liberty view, 476 s
-  for the four sessions).
+  (`doc/integration.rst`, Hand-off views); written from top-route-10's
+  final database and SPEF (960 timing groups in each Liberty view, about
+  90 s a corner).
 - The top's structure check (the descriptor bits that the interface leaves
   zero or ignored are listed with its reasons) and its RTL comparison of
   every register (the arbiter's page queue is two packed vectors, which
@@ -172,12 +181,20 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The top on the current RTL (top-route-10, with the bus check's fix) is
-  routed only; its ECO, swap and final stages, GDS, hand-off views and
-  sign-off are still to run. The top laid out to GDS is top-route-9, on
-  the RTL before the fix; its sign-off run (top-signoff-7) had not
-  finished its routing, timing, electrical, power, IR and levels checks
-  at the end of the session, and its deck was not run.
+- The top's sign-off (top-signoff-8 on top-route-10) ran as three parts of
+  the checks, without the deck (about five hours at a top), mutants,
+  coverage and faults. Lock, design and bench ran in the CI dry run on
+  this RTL; the top's gate-level simulation last ran in top-signoff-7, on
+  the RTL before the bus check's fix, and not on this layout's netlist. Pass: placement, grid, macros, parasitics, corners, sdc,
+  constrained, exceptions, size, structure, crossings and LVS (no short).
+  Failed, now under pending rows: electrical (106 slew pins, and no buffer
+  at `in_ready` and `out_valid`) and clocks (port-register skew at SS and
+  TT); open: slack (one hold path at FF), equiv and rtl (`tool:` rows),
+  power and IR (the locked macro powers), levels (the partition's run is
+  OPEN). Goals errs, since that run measured no bench figure. The routing
+  check had reported 3 markers in the west zone (x below 61 um) and none
+  from 61 to 413 um when these results were written; its other strips were
+  still running. A whole run with the new rows has not been made.
 - The partition's route is not clean (partition-route-23,
   `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
   stage's full reroute leaves 109 router markers, every one at the first
@@ -197,19 +214,28 @@ Open, listed in `signoff/pending` with their figures:
   swap stage to 8.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- The top meets setup at sign-off (top-signoff-6, +0.0025 ns at SS) only
-  after 5,331 post-route swaps: its extracted route reads about 190 ps worse
-  than its global route (-0.266 against -0.070 ns on top-route-8), on the
-  egress merge through several partitions' slices in one cycle, launched
-  and captured on opposite branches of the clock trunk; the cause was not
-  traced. Hold misses at FF by 0.0029 ns on four scan inputs of the
-  arbiter's FIFO, a direct wire between neighbouring registers, which the
-  ECO's hold repair read as met on the route stage's parasitics; it needs a
-  delay cell and a route of that net (`signoff/pending`,
-  beckum_wcb:slack:hold/func/FF and hold/shift/FF). The placed timing is
-  inside the trial bound (-0.048 ns against -0.059 ns).
-- `tool:` rows, retried in top-signoff-5 and again on signoff 1.6d
-  (top-tool-retry) with the same outcome. The top's
+- Top timing (top-signoff-8 on top-route-10): setup meets at every corner
+  (+0.0052 ns at SS) after 4,496 post-route swaps; the extracted route
+  reads about 105 ps worse than the global route (-0.220 against
+  -0.115 ns) and the ECO 32 ps worse again; the cause was not traced. Hold
+  misses at FF by 0.0051 ns, in both modes, on one input: `rst_n` into
+  `rst_port_reg`, whose input delay counts from a clock pin in the east
+  zone while the register sits in the west; the ECO's hold repair put five
+  delay cells there and read the path as met (`signoff/pending`,
+  beckum_wcb:slack:hold/func/FF and hold/shift/FF). 106 pins exceed
+  0.32 ns of slew at SS, most of them scan inputs of the arbiter's
+  registers, whose driving registers the swap stage does not swap.
+  `in_ready` and `out_valid` leave through gates with no output buffer
+  (beckum_wcb:electrical:port_buffers); the ECO stage now buffers such a
+  port, which takes effect at the next top run. The clock arrivals at the
+  port registers spread by 0.096 ns at SS and 0.067 ns at TT against
+  0.0588 ns (beckum_wcb:clocks:port_skew rows): the ingress router's
+  registers in the west zone are clocked at 1.07 to 1.12 ns at SS, the
+  reset copies and merge registers over the partitions at up to 1.24 ns;
+  top-route-8 passed this item, and the change was not traced. The placed
+  timing is inside the trial bound (-0.006 ns against -0.059 ns).
+- `tool:` rows, retried in top-signoff-5, again on signoff 1.6d
+  (top-tool-retry) and in top-signoff-8, with the same outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
   proved) fail only on the 41
   partition `scan_in` pins that the top's scan stitch joins to the top's
@@ -219,31 +245,23 @@ Open, listed in `signoff/pending` with their figures:
   `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
   change a partition's function, and `make scan-sim-top`, which shifts
   through every chain.
-- Flat timing of both levels (flat-4: top-route-8 with partition-route-21's
-  partitions) misses setup at SS by 0.052 ns inside the partitions, on
-  partition-route-21's own miss, and by 0.017 ns out of partition 0 into
-  the egress merge and 0.013 ns into partition 3, where sign-off at the
-  top, which times the partitions by their views, reads +0.0025 ns; hold at
-  FF misses by 0.0032 ns on the top's FIFO scan inputs only. The hold miss
-  into partition 6's input register of flat-3 is gone. 589 of 5,144
-  partition pins take more than their 200 ps inside the partition (1,008 in
-  flat-3). The IR sum has no top input (next item).
+- Flat timing of both levels (flat-6: top-route-10 with partition-route-23's
+  partitions) misses setup at SS by 0.018 ns, only at partition 0's
+  boundary: into it through `egr_credit` and out of it through `egr_last`
+  (-0.004 ns), where the top's flow, which times the partitions by their
+  views, reads +0.005 ns; hold meets in both modes at both corners. 705 of
+  5,144 partition pins take more than their 200 ps inside the partition
+  (604 in flat-5), the scan inputs up to 443 ps. The IR sum has no top
+  input (next item).
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
-- The top's route keeps 14 markers from the ECO's five-pass reroute on
-  top-route-8 (8 on top-route-7), 3 of them shorts, and 113 pins exceed
-  0.32 ns of slew at SS, most of them scan inputs of the arbiter's FIFO
-  registers, whose driving registers the swap stage does not swap.
-  Sign-off's routing, LVS and layout checks did not run on top-route-8:
-  its first start was stopped by the out-of-memory killer beside the
-  partition's route, and the second took the timing and electrical checks
-  only. The drc deck has not finished on a top since top-route-5
-  (top-signoff-4), so the top's last deck figures are from then: alone on
-  top-route-8 (top-drc-8) it cut 1,402 windows in about 25 minutes and then
-  checked about 70 in 15 minutes at 4 jobs, about five hours in all, and
-  was stopped for the end of the session.
+- The top's drc deck has not finished on a top since top-route-5
+  (top-signoff-4): alone on top-route-8 (top-drc-8) it cut 1,402 windows
+  in about 25 minutes and then checked about 70 in 15 minutes at 4 jobs,
+  about five hours in all, and was stopped for the end of the session. It
+  was not run on top-route-10.
 
 ## Building and testing
 
