@@ -187,8 +187,12 @@ ran in top-signoff-7, on the RTL before the bus check's fix.
   (x below 61 um) has 3 markers: min width and end-of-line keep-out on M3
   (``_16232_`` against ``net11277`` at 17.8, 157.0 um) and corner spacing
   on M2 (``_16402_`` and ``_16407_`` at 13.9, 183.0 um), none of which the
-  router's own check reported; the second (61 to 413 um) has none. The
-  third strip was still running when these results were written.
+  router's own check reported; the second (61 to 413 um) has none; the
+  third (413 to 901 um) has 6 on M3 at x = 734.8 um in the spine band: a
+  corner-spacing marker between ``net7691`` and ``net7967`` at y = 280.2 um
+  and a metal-spacing and four end-of-line keep-out markers on ``net7510``
+  alone at y = 296.97 um. The strips east of 901 um were still running
+  when these results were written.
 
 Flat-6 (``make flat-timing check-port-budgets`` with
 ``CHECKS_BUILD=build/checks_flat6``, the top's netlist and SPEF from 8b's

@@ -73,9 +73,10 @@ with no output buffer, a failing item that the ECO stage now mends for the
 next top run; the port registers' clock arrivals spread 0.096 ns at SS,
 past the 0.0588 ns bar; equivalence and RTL comparison stay open only on
 the 41 partition scan inputs of their `tool:` rows. LVS finds no short
-(top-route-9 had one at the pin row), and the routing check found 3
-markers in the west zone in the strips that had reported by the end of the
-session. Flat
+(top-route-9 had one at the pin row), and the routing check found 9
+markers, on M2 and M3 in the west zone and at x = 735 um in the spine
+band, in the strips that had reported when these results were written
+(x below 901 um). Flat
 timing of both levels (flat-6) misses setup at SS by 0.018 ns, only at
 partition 0's boundary, and meets hold in both modes at both corners.
 
@@ -96,7 +97,7 @@ partition 0's boundary, and meets hold in both modes at both corners.
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
 | SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%) | partition-route-23, top-route-10 (swap stage logs) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; LVS no short; sign-off's routing check 3 markers (M3 min width and end-of-line, M2 corner spacing) in the west zone, x below 61 um, in the strips reported by the session's end (x below 413 um) | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
+| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; LVS no short; sign-off's routing check 9 markers on M2 and M3 in the strips reported when these results were written (x below 901 um): 3 in the west zone below x = 61 um, 6 at x = 735 um in the spine band | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
 | partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 and -9 |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top: setup +0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF; hold -0.0051 ns at FF on one input, rst_n into rst_port_reg, in both modes (partitions timed by their views) | partition-signoff-8 (3ae946a) and -9 on partition-route-23; top-signoff-8 on top-route-10 |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8 and -9; top-signoff-5 |
@@ -192,9 +193,9 @@ Open, listed in `signoff/pending` with their figures:
   TT); open: slack (one hold path at FF), equiv and rtl (`tool:` rows),
   power and IR (the locked macro powers), levels (the partition's run is
   OPEN). Goals errs, since that run measured no bench figure. The routing
-  check had reported 3 markers in the west zone (x below 61 um) and none
-  from 61 to 413 um when these results were written; its other strips were
-  still running. A whole run with the new rows has not been made.
+  check had reported 9 markers when these results were written: 3 in the
+  west zone (x below 61 um), none from 61 to 413 um and 6 at x = 735 um in
+  the spine band; its strips east of 901 um were still running. A whole run with the new rows has not been made.
 - The partition's route is not clean (partition-route-23,
   `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
   stage's full reroute leaves 109 router markers, every one at the first
@@ -283,7 +284,7 @@ bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
 dry run of `.ci/run` on a fresh clone of 83e7d46, with an empty HOME and
 only the tool paths in its environment, passed in 1,111 s (18.5 minutes)
 beside the partition's detailed route, inside the 20-minute aim (838 s on
-62da3e2 beside the top's drc run, 1,438 s on 782ee24). A dry run on eef40fd, with the bus check's fix, passed in 1,470 s at a lower priority beside two top layout runs and a top sign-off run. A dry run on 87a1197 had failed on the design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a trial fix, since reverted). In the ebd3bd3 run the partition's placement stages
+62da3e2 beside the top's drc run, 1,438 s on 782ee24). A dry run on eef40fd, with the bus check's fix, passed in 1,470 s at a lower priority beside two top layout runs and a top sign-off run. A dry run on 6df7d9c passed in 1,102 s at a lower priority beside top sign-off runs. A dry run on 87a1197 had failed on the design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a trial fix, since reverted). In the ebd3bd3 run the partition's placement stages
 took 47 s and 181 s (753 s and 411 s before the channel procedures counted
 each pin's channel once a call, `runs/partition_lift_speed.rst`); the
 top's mutant run (14 minutes) sets the time.
