@@ -183,16 +183,16 @@ ran in top-signoff-7, on the RTL before the bus check's fix.
 - lvs: no short on the whole layout (top-route-9 had one at the pin row);
   the check failed only because the pending row beckum_wcb:lvs:shorts had
   nothing under it, and the row is removed.
-- routing: the check runs strip by strip from the west. The first strip
-  (x below 61 um) has 3 markers: min width and end-of-line keep-out on M3
-  (``_16232_`` against ``net11277`` at 17.8, 157.0 um) and corner spacing
-  on M2 (``_16402_`` and ``_16407_`` at 13.9, 183.0 um), none of which the
-  router's own check reported; the second (61 to 413 um) has none; the
-  third (413 to 901 um) has 6 on M3 at x = 734.8 um in the spine band: a
-  corner-spacing marker between ``net7691`` and ``net7967`` at y = 280.2 um
-  and a metal-spacing and four end-of-line keep-out markers on ``net7510``
-  alone at y = 296.97 um. The strips east of 901 um were still running
-  when these results were written.
+- routing: no marker. Its run folder holds per-strip reports at two tile
+  sizes that list markers on M2 and M3, but its ``violations.txt`` is
+  empty and its verdict counts none; how it sifts them was not read. It
+  failed only because the pending rows beckum_wcb:routing:rules/*
+  and beckum_wcb:routing:shorts had nothing under them; both rows are
+  removed. The check took 7,416 s of the run.
+- A fourth run (8d: clocks, electrical, slack, levels) to see the new
+  pending rows read was stopped by the out-of-memory killer beside the
+  routing check (its FF timing session, 10.8 GB), so no run has read them
+  yet.
 
 Flat-6 (``make flat-timing check-port-budgets`` with
 ``CHECKS_BUILD=build/checks_flat6``, the top's netlist and SPEF from 8b's

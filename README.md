@@ -73,10 +73,8 @@ with no output buffer, a failing item that the ECO stage now mends for the
 next top run; the port registers' clock arrivals spread 0.096 ns at SS,
 past the 0.0588 ns bar; equivalence and RTL comparison stay open only on
 the 41 partition scan inputs of their `tool:` rows. LVS finds no short
-(top-route-9 had one at the pin row), and the routing check found 9
-markers, on M2 and M3 in the west zone and at x = 735 um in the spine
-band, in the strips that had reported when these results were written
-(x below 901 um). Flat
+(top-route-9 had one at the pin row), and the routing check finds no
+marker. Flat
 timing of both levels (flat-6) misses setup at SS by 0.018 ns, only at
 partition 0's boundary, and meets hold in both modes at both corners.
 
@@ -97,7 +95,7 @@ partition 0's boundary, and meets hold in both modes at both corners.
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
 | SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%) | partition-route-23, top-route-10 (swap stage logs) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; LVS no short; sign-off's routing check 9 markers on M2 and M3 in the strips reported when these results were written (x below 901 um): 3 in the west zone below x = 61 um, 6 at x = 735 um in the spine band | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
+| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; sign-off's routing check no marker, LVS no short | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
 | partition global and detailed route | no overflow, no marker | 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-23, partition-signoff-8 and -9 |
 | setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top: setup +0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF; hold -0.0051 ns at FF on one input, rst_n into rst_port_reg, in both modes (partitions timed by their views) | partition-signoff-8 (3ae946a) and -9 on partition-route-23; top-signoff-8 on top-route-10 |
 | static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8 and -9; top-signoff-5 |
@@ -187,15 +185,17 @@ Open, listed in `signoff/pending` with their figures:
   coverage and faults. Lock, design and bench ran in the CI dry run on
   this RTL; the top's gate-level simulation last ran in top-signoff-7, on
   the RTL before the bus check's fix, and not on this layout's netlist. Pass: placement, grid, macros, parasitics, corners, sdc,
-  constrained, exceptions, size, structure, crossings and LVS (no short).
+  constrained, exceptions, size, structure, crossings, and routing and LVS
+  (no marker, no short; each failed only on its emptied pending rows, now
+  removed).
   Failed, now under pending rows: electrical (106 slew pins, and no buffer
   at `in_ready` and `out_valid`) and clocks (port-register skew at SS and
   TT); open: slack (one hold path at FF), equiv and rtl (`tool:` rows),
   power and IR (the locked macro powers), levels (the partition's run is
-  OPEN). Goals errs, since that run measured no bench figure. The routing
-  check had reported 9 markers when these results were written: 3 in the
-  west zone (x below 61 um), none from 61 to 413 um and 6 at x = 735 um in
-  the spine band; its strips east of 901 um were still running. A whole run with the new rows has not been made.
+  OPEN). Goals errs, since that run measured no bench figure. A run of
+  the timing checks with the new rows (top-signoff-8d) was stopped by the
+  out-of-memory killer beside the routing check, so no run has yet read
+  them.
 - The partition's route is not clean (partition-route-23,
   `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
   stage's full reroute leaves 109 router markers, every one at the first
