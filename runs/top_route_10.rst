@@ -191,8 +191,10 @@ ran in top-signoff-7, on the RTL before the bus check's fix.
   removed. The check took 7,416 s of the run.
 - A fourth run (8d: clocks, electrical, slack, levels) to see the new
   pending rows read was stopped by the out-of-memory killer beside the
-  routing check (its FF timing session, 10.8 GB), so no run has read them
-  yet.
+  routing check (its FF timing session, 10.8 GB). A fifth, alone (8e:
+  clocks, electrical, slack, levels, bench, goals; ``-j 4``, 50 minutes),
+  read them: clocks, electrical, slack and levels OPEN, bench (15 of 15)
+  and goals (3 of 3) pass.
 
 Flat-6 (``make flat-timing check-port-budgets`` with
 ``CHECKS_BUILD=build/checks_flat6``, the top's netlist and SPEF from 8b's

@@ -192,10 +192,9 @@ Open, listed in `signoff/pending` with their figures:
   at `in_ready` and `out_valid`) and clocks (port-register skew at SS and
   TT); open: slack (one hold path at FF), equiv and rtl (`tool:` rows),
   power and IR (the locked macro powers), levels (the partition's run is
-  OPEN). Goals errs, since that run measured no bench figure. A run of
-  the timing checks with the new rows (top-signoff-8d) was stopped by the
-  out-of-memory killer beside the routing check, so no run has yet read
-  them.
+  OPEN). A later part (top-signoff-8e: clocks, electrical, slack, levels,
+  bench, goals) read the new rows: every one of those checks is OPEN or
+  passes, and bench and goals pass.
 - The partition's route is not clean (partition-route-23,
   `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
   stage's full reroute leaves 109 router markers, every one at the first
