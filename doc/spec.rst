@@ -345,6 +345,14 @@ loads, because a single flop cannot reset the whole strip within a cycle.
 Synthesis merges equal flops, so every copy is written as a procedure of its
 own with a ``keep`` attribute.
 
+The units reset at the edge after their zone copy falls, the fourth edge at
+which ``rst_n`` is sampled low. The registers behind ``in_ready`` (router,
+``rst_half[0]``), ``drain_ready`` and ``out_valid`` (arbiter, ``rst_half[1]``)
+also read their half copy, a stage ahead of the zone copy, and are cleared
+at the edge before, so that the three ports are low when the fourth edge
+samples them. Each of the three ports is its register, through an inverter
+only, so no reset copy launches a port path.
+
 .. list-table::
    :header-rows: 1
 

@@ -30,9 +30,10 @@ module beckum_wcb
   // The port register sits at the north centre and two spine stages carry the
   // reset to the four zones. The top's own units are reset from the zone
   // registers, which are low from the third edge that samples rst_n low, so
-  // the units reset at the fourth and gate in_ready, drain_ready and
-  // out_valid with their zone copy to hold them low at that edge too. Every
-  // partition registers the zone reset once more at its pin.
+  // the units reset at the fourth. The registers of in_ready, drain_ready and
+  // out_valid, which are the ports, are also cleared from their half's copy,
+  // a stage ahead of the zone's, so that the ports are low at the fourth edge
+  // itself. Every partition registers the zone reset once more at its pin.
   logic             rst_port;
   logic [1:0]       rst_half;
   logic [ZONES-1:0] rst_zone;
@@ -84,6 +85,7 @@ module beckum_wcb
   wcb_ingress_router u_router (
     .clk                (clk),
     .rst_n              (rst_zone[0]),
+    .rst_early_n        (rst_half[0]),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
     .in_last            (in_last),
@@ -187,6 +189,7 @@ module beckum_wcb
   wcb_drain_arbiter u_arbiter (
     .clk           (clk),
     .rst_n         (rst_zone[3]),
+    .rst_early_n   (rst_half[1]),
     .drain_valid   (drain_valid),
     .drain_ready   (drain_ready),
     .page_ready    (report_ready),

@@ -4,6 +4,7 @@ module wcb_drain_arbiter
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_early_n,  // low one edge before rst_n
 
   // DRAIN REQUESTS
   input  logic                              drain_valid,
@@ -35,7 +36,7 @@ module wcb_drain_arbiter
   output logic [63:0]                       out_desc
 );
 
-  logic out_valid_q;   // out_valid before the reset gate
+  logic out_valid_q;   // the out_valid register
 
   // A credit comes back nine cycles after it is issued: six to the east egress
   // stage, one to the output register, one to the transfer and one to the next
@@ -176,12 +177,13 @@ module wcb_drain_arbiter
   assign below_limit   = start ? (requests_held == 5'd15) : (requests_held == 5'd14);
 
   // The partitions register their reset once more than this unit, so
-  // drain_ready waits one further cycle after reset. The ports are low from
-  // the edge at which the reset acts, not only after it; inside, every
-  // register that the handshakes feed is reset at that edge.
+  // drain_ready waits one further cycle after reset. drain_ready and out_valid
+  // are their registers, which are cleared at the edge before the reset acts,
+  // from the reset copy one stage ahead of rst_n: both ports are low at the
+  // edge at which the reset acts, and the handshakes inside stay with them.
   logic ready_q;
 
-  assign drain_ready = ready_q & rst_n;
+  assign drain_ready = ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +195,7 @@ module wcb_drain_arbiter
       started     <= 1'b1;
       handshake   <= drain_valid & ready_q;
       requests    <= 4'(requests_held - 5'(start));
-      ready_q     <= started & !(at_limit | (below_limit & drain_valid & ready_q));
+      ready_q     <= rst_early_n & started & !(at_limit | (below_limit & drain_valid & ready_q));
     end
   end
 
@@ -369,7 +371,7 @@ module wcb_drain_arbiter
   assign out_entry  = {out_first, out_last, out_err, out_payload};
   assign out_source = fifo_empty ? egress_entry : fifo_entry[read_pointer];
   assign out_held   = out_valid_q ? out_entry : out_source;
-  assign out_valid  = out_valid_q & rst_n;
+  assign out_valid  = out_valid_q;
   assign out_next   = out_ready ? out_source : out_held;
 
   always_comb begin
@@ -384,7 +386,7 @@ module wcb_drain_arbiter
       out_last  <= 1'b0;
       out_err   <= 1'b0;
     end else begin
-      out_valid_q <= out_ready ? valid_next[1] : valid_next[0];
+      out_valid_q <= rst_early_n & (out_ready ? valid_next[1] : valid_next[0]);
       {out_first, out_last, out_err} <= out_next[ENTRY_BITS-1 -: 3];
     end
   end

@@ -4,6 +4,7 @@ module wcb_ingress_router
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_early_n,  // low one edge before rst_n
 
   // HOST STREAM
   input  logic                         in_valid,
@@ -82,9 +83,10 @@ module wcb_ingress_router
   logic                 consume;
   logic                 ready_q;
 
-  // The port is low from the edge at which the reset acts, not only after
-  // it. Inside, every register that accept feeds is reset at that edge.
-  assign in_ready  = ready_q & rst_n;
+  // in_ready is its register. The register is cleared at the edge before the
+  // reset acts, from the reset copy one stage ahead of rst_n, so the port is
+  // low at the edge at which the reset acts and accept stays with it.
+  assign in_ready  = ready_q;
   assign accept    = in_valid & ready_q;
   assign head_free = !head_valid | consume;
 
@@ -97,7 +99,7 @@ module wcb_ingress_router
       if (head_free)
         head_valid <= skid_valid | accept;
       skid_valid <= !head_free & (skid_valid | accept);
-      ready_q    <= head_free | !(skid_valid | accept);
+      ready_q    <= rst_early_n & (head_free | !(skid_valid | accept));
     end
   end
 

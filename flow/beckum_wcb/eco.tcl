@@ -3,6 +3,7 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
 source flow/lib/eco.tcl
+source [file join [file dirname [info script]] reset_gate_patch.tcl]
 add_partition_views
 
 # POST-ROUTE ECO
@@ -105,6 +106,13 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 set placed [eco_begin]
 
+# PORT RESET GATES
+# A routed netlist synthesized before the current form of the reset gates of
+# in_ready, drain_ready and out_valid gets that form here (see the patch's
+# own comment); on a netlist synthesized from the current RTL this finds
+# nothing to change.
+reset_gate_patch::apply
+
 # ELECTRICAL REPAIR
 # The delay cells are no repair buffers. The nets that repair_design splits
 # have no parasitics in this session (EST-0027), so it sees no wire on them,
@@ -141,8 +149,8 @@ utl::info FLW 815 "$port_buffers input ports buffered"
 
 # OUTPUT PORT BUFFERS
 # Sign-off also wants a buffer or an inverter between logic and each output
-# port. in_ready and out_valid come from the gates that hold them low while
-# their unit's reset acts.
+# port. With the port reset gates in their current form every output port
+# leaves through an inverter or a buffer, and this finds none to buffer.
 set output_buffers 0
 foreach port [get_ports -filter "direction == output"] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -171,6 +179,16 @@ utl::info FLW 819 "$output_buffers output ports buffered"
 # links as met with 8 ps, and sign-off missed them by 2.9 ps at FF.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 15.0
+
+# RESET PORT HOLD
+# Sign-off counts rst_n's minimum input delay from the earliest clock
+# arrival among the port registers, and rst_port_reg is clocked later than
+# that: on top-route-10 it read rst_n to rst_port_reg/D at -5.1 ps at FF
+# (top-signoff-8), where this repair had kept its margin. One more delay
+# cell (about 21 ps at FF) goes before the register; the path's setup slack
+# at SS was 0.46 ns.
+insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins rst_port_reg/D] \
+  -buffer_name rst_port_hold -net_name rst_port_hold_net
 utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
 
 # PLACE AND ROUTE THE CHANGES
