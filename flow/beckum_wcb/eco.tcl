@@ -3,7 +3,6 @@ source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
 source flow/lib/eco.tcl
-source [file join [file dirname [info script]] reset_gate_patch.tcl]
 add_partition_views
 
 # POST-ROUTE ECO
@@ -106,13 +105,6 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 set placed [eco_begin]
 
-# PORT RESET GATES
-# A routed netlist synthesized before the current form of the reset gates of
-# in_ready, drain_ready and out_valid gets that form here (see the patch's
-# own comment); on a netlist synthesized from the current RTL this finds
-# nothing to change.
-reset_gate_patch::apply
-
 # ELECTRICAL REPAIR
 # The delay cells are no repair buffers. The nets that repair_design splits
 # have no parasitics in this session (EST-0027), so it sees no wire on them,
@@ -149,8 +141,9 @@ utl::info FLW 815 "$port_buffers input ports buffered"
 
 # OUTPUT PORT BUFFERS
 # Sign-off also wants a buffer or an inverter between logic and each output
-# port. With the port reset gates in their current form every output port
-# leaves through an inverter or a buffer, and this finds none to buffer.
+# port. On the current RTL every output port leaves its register or logic
+# through an inverter or a buffer, so this should find none to buffer; it
+# stays for any port that synthesis drives from a gate.
 set output_buffers 0
 foreach port [get_ports -filter "direction == output"] {
   set bterm [$block findBTerm [get_full_name $port]]

@@ -162,8 +162,8 @@ $(TOP)/8_drt.odb: $(TOP)/stamps/8_drt
 	@cat $(TOP)/reports/8_drt.summary
 
 # POST-ROUTE ECO: new cells on the routed layout, their nets routed again.
-$(TOP)/stamps/8_eco: $(TOP)/8_drt.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/reset_gate_patch.tcl \
-		flow/lib/extract.tcl flow/lib/eco.tcl FORCE
+$(TOP)/stamps/8_eco: $(TOP)/8_drt.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl flow/lib/extract.tcl \
+		flow/lib/eco.tcl FORCE
 	$(top_stamp)
 
 $(TOP)/8_eco.odb: $(TOP)/stamps/8_eco

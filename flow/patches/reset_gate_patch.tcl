@@ -20,6 +20,11 @@
 # synthesized from the current RTL. On a netlist synthesized from the
 # current RTL each port is already an inverter on its register's QN, and the
 # procedure changes nothing. Returns the number of ports patched.
+#
+# This file is not part of the build. The top's ECO stage at commit 568a399
+# sourced it and called reset_gate_patch::apply right after eco_begin, to
+# give a top routed from the earlier RTL the current form; a top laid out
+# from the current RTL needs no patch.
 
 namespace eval reset_gate_patch {
   variable ports {

@@ -38,40 +38,50 @@ no free slot evicted its oldest partial page right behind the page that a
 32-move chain had queued. The RTL of 97f32b4 also keeps the top's
 single-driver assertion off until a reset has reached every zone; before
 it, a random start could leave the check enabled on power-up values, and
-the partition's gate-level run failed every item on one start.
+the partition's gate-level run failed every item on one start. The RTL of
+568a399 makes `in_ready`, `drain_ready` and `out_valid` the outputs of
+their own registers, which read the reset copy of their half (`rst_half`)
+and clear at the edge before the reset acts, so that each port leaves its
+register through an inverter and no zone reset copy launches a port path;
+on the RTL before it each of the three was a gate of its register and the
+unit's zone copy. The partition's synthesized netlist is the same on all
+of these RTLs (the same checksum as partition-signoff-9's input).
 
 The partition on that RTL is laid out to GDS (partition-route-23,
 `runs/partition_route_23.rst`): placed -0.092 ns, -0.180 ns after the
 post-route ECO behind a repair net that the new route took round, then
 -0.075 ns after the split stage, which buffered 107 long nets along their
 routed path and routed the design again, and -0.007 ns in the flow's own
-report after the swaps. Its whole sign-off run on the current RTL
+report after the swaps. Its whole sign-off run on the RTL of 97f32b4
 (partition-signoff-9) ends SIGNOFF OPEN: 23 checks pass, gate-level
 simulation (24 of 24) among them, none fails, setup meets at every corner,
 and the open items, each under its pending row, are input-port hold
 (-0.064 ns at SS, -0.036 ns at FF, in both modes), slew on 8 pins at SS,
 and the router's 109 markers, all at the first and third channels' mouths
 in the north band, with the 21 LVS shorts and 12 deck markers among them.
-The partition's netlist is the same on the RTL of 83e7d46 and of 97f32b4.
+The partition's bench runs inside the top's RTL, so its sign-off needs a
+whole run again on 568a399; none has finished.
 
-The top is laid out to GDS on the current RTL (top-route-10, RTL of
-97f32b4, ECO stage of ec83a9c, `runs/top_route_10.rst`), on the final
-partition's views: placed -0.006 ns, -0.115 ns on the global route with no
+The top has not been laid out on the current RTL. Its last layout,
+top-route-10 (RTL of 97f32b4, ECO stage of ec83a9c,
+`runs/top_route_10.rst`), predates the port registers of 568a399: there
+`in_ready` and `out_valid` leave through gates and the zone copy
+`g_reset_zone[3].rst_copy_reg` launches port paths. On the final
+partition's views it was placed -0.006 ns, -0.115 ns on the global route with no
 overflow, -0.220 ns routed and extracted with 5 markers, -0.252 ns after
 the ECO with no marker, and +0.005 ns in the flow's final report after
 4,496 post-route swaps. The ECO stage cuts the spine's VSS straps back from
 the partitions' pin row, where every marker and short of the earlier top
 routes stood. Its hand-off views (LEF, SS, TT and FF Liberty, netlist,
-SPEF, SDC) are written from the final database, and the top's shift run
+SPEF, SDC) were written from the final database, and the top's shift run
 through both levels' final databases passes (8 chains, 25,714 cycles).
 Its sign-off without the deck (top-signoff-8, three runs of parts of the
 checks from a checkout of 8208052, `runs/top_route_10.rst`): setup meets at
 every corner (+0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF); hold at
 FF misses by 0.005 ns on one input, `rst_n` into `rst_port_reg`; 106 pins
 exceed the slew limit at SS; `in_ready` and `out_valid` leave through gates
-with no output buffer, a failing item that the ECO stage now mends for the
-next top run; the port registers' clock arrivals spread 0.096 ns at SS,
-past the 0.0588 ns bar; equivalence and RTL comparison stay open only on
+with no output buffer; the port registers' clock arrivals spread 0.096 ns
+at SS, past the 0.0588 ns bar, the zone copy the latest at TT and SS; equivalence and RTL comparison stay open only on
 the 41 partition scan inputs of their `tool:` rows. LVS finds no short
 (top-route-9 had one at the pin row), and the routing check finds no
 marker. Flat
@@ -226,13 +236,19 @@ Open, listed in `signoff/pending` with their figures:
   0.32 ns of slew at SS, most of them scan inputs of the arbiter's
   registers, whose driving registers the swap stage does not swap.
   `in_ready` and `out_valid` leave through gates with no output buffer
-  (beckum_wcb:electrical:port_buffers); the ECO stage now buffers such a
-  port, which takes effect at the next top run. The clock arrivals at the
+  (beckum_wcb:electrical:port_buffers). The clock arrivals at the
   port registers spread by 0.096 ns at SS and 0.067 ns at TT against
   0.0588 ns (beckum_wcb:clocks:port_skew rows): the ingress router's
   registers in the west zone are clocked at 1.07 to 1.12 ns at SS, the
-  reset copies and merge registers over the partitions at up to 1.24 ns;
-  top-route-8 passed this item, and the change was not traced. The placed
+  reset copies and merge registers over the partitions at up to 1.24 ns,
+  the latest of them `g_reset_zone[3].rst_copy_reg` at TT and SS, which
+  launches `drain_ready` and `out_valid` through their gates; top-route-8,
+  whose ports came straight from registers, passed this item. The RTL of
+  568a399 takes the zone copies off the port paths (each port its
+  register through an inverter), and the ECO stage also buffers any
+  output port driven by logic; neither has been laid out. Whether the
+  west router registers against the merge registers stay over the bar at
+  SS was not traced. The placed
   timing is inside the trial bound (-0.006 ns against -0.059 ns).
 - `tool:` rows, retried in top-signoff-5, again on signoff 1.6d
   (top-tool-retry) and in top-signoff-8, with the same outcome. The top's
@@ -257,6 +273,15 @@ Open, listed in `signoff/pending` with their figures:
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
+- Neither level has been laid out or signed off on the RTL of 568a399.
+  The partition's netlist is unchanged, so its layout at 8 threads
+  repeats partition-route-23; the top's is new from synthesis. Both need
+  whole sign-off runs. `flow/patches/reset_gate_patch.tcl` is outside the
+  build: the ECO stage of 568a399 called it to give a top routed from the
+  RTL before that commit the registers' form. Tried alone on top-route-10's
+  route database it patched the three ports, and a second call found
+  nothing to patch; the ECO run with it did not finish, and a top laid out
+  from the current RTL needs no patch.
 - The top's drc deck has not finished on a top since top-route-5
   (top-signoff-4): alone on top-route-8 (top-drc-8) it cut 1,402 windows
   in about 25 minutes and then checked about 70 in 15 minutes at 4 jobs,
