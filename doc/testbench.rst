@@ -322,7 +322,7 @@ branches at each level.
      - 263 of 263 (100%)
      - 1
    * - ``beckum_wcb``
-     - 930 of 931 (99.9%)
+     - 934 of 935 (99.9%)
      - 419 of 420 (99.8%)
      - 1
 
