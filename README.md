@@ -274,8 +274,11 @@ Open, listed in `signoff/pending` with their figures:
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
 - Neither level has been laid out or signed off on the RTL of 568a399.
-  The partition's netlist is unchanged, so its layout at 8 threads
-  repeats partition-route-23; the top's is new from synthesis. Both need
+  The partition's synthesized netlist is unchanged, but its layout does
+  not repeat exactly: partition-route-24, the same flow and netlist at 8
+  threads as partition-route-23, placed alike (-0.092 ns, 50.9%) and came
+  out of the tree stage with 3,725 hold buffers against 3,815 (TNS -0.475
+  against -0.468 ns). The top's layout is new from synthesis. Both need
   whole sign-off runs. `flow/patches/reset_gate_patch.tcl` is outside the
   build: the ECO stage of 568a399 called it to give a top routed from the
   RTL before that commit the registers' form. Tried alone on top-route-10's
