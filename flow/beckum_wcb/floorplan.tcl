@@ -410,10 +410,14 @@ proc pin_x {iterms} {
   return [expr {[ord::dbu_to_microns [expr {round($sum / [llength $iterms])}]]}]
 }
 
-# A register that a spine stage has already set out stays there.
+# A register that a spine stage has already set out stays there. A stage
+# whose registers are not found at all stops the floorplan.
 proc preplace_at {name centre registers} {
   global band_rows core_top
   set half_width 10.0
+  if {![llength $registers]} {
+    utl::error FLW 408 "stage $name: no register found"
+  }
   set free [lmap inst $registers { expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst} }]
   if {![llength $free]} {
     utl::info FLW 407 "stage $name: its registers are already set out with a spine stage"
@@ -423,14 +427,33 @@ proc preplace_at {name centre registers} {
 }
 
 set zone_x {}
+set zone_copies {}
 for {set zone 0} {$zone < 4} {incr zone} {
   set pins [concat [partition_pins [lindex $partitions [expr {2 * $zone}]] rst_n] \
     [partition_pins [lindex $partitions [expr {2 * $zone + 1}]] rst_n]]
   lappend zone_x [pin_x $pins]
-  preplace_at reset_zone_$zone [lindex $zone_x end] [registers_named [list "g_reset_zone*$zone*.rst_copy_reg"]]
+  set copy [registers_named [list "g_reset_zone*$zone*.rst_copy_reg"]]
+  lappend zone_copies $copy
+  preplace_at reset_zone_$zone [lindex $zone_x end] $copy
 }
-preplace_at reset_half_0 [expr {([lindex $zone_x 0] + [lindex $zone_x 1]) / 2.0}] [registers_named {rst_half*0*_reg}]
-preplace_at reset_half_1 [expr {([lindex $zone_x 2] + [lindex $zone_x 3]) / 2.0}] [registers_named {rst_half*1*_reg}]
+# A half copy is found by what it drives, not by its name: synthesis names a
+# register after a net that it drives, and a half copy that also clears a
+# unit's port register takes the name of that unit's port
+# (u_router.rst_early_n_reg for rst_half[0], u_arbiter.rst_early_n_reg for
+# rst_half[1]). The D pins of its two zone copies come from it through
+# inverters and buffers only.
+proc reset_half_of {half copies} {
+  set found [registers_before [data_pins $copies] 4]
+  if {[llength $found] != 1} {
+    utl::error FLW 409 "reset half $half: [llength $found] registers drive its zone copies' D pins, not 1"
+  }
+  utl::info FLW 410 "reset half $half: [[lindex $found 0] getName]"
+  return $found
+}
+preplace_at reset_half_0 [expr {([lindex $zone_x 0] + [lindex $zone_x 1]) / 2.0}] \
+  [reset_half_of 0 [concat [lindex $zone_copies 0] [lindex $zone_copies 1]]]
+preplace_at reset_half_1 [expr {([lindex $zone_x 2] + [lindex $zone_x 3]) / 2.0}] \
+  [reset_half_of 1 [concat [lindex $zone_copies 2] [lindex $zone_copies 3]]]
 # The earlier registers of the same delay lines are spread evenly between
 # the drop and the east zone, first stage nearest the arbiter.
 set east_zone_edge [expr {$last_x + $partition_width + $row_halo}]
