@@ -450,10 +450,21 @@ proc reset_half_of {half copies} {
   utl::info FLW 410 "reset half $half: [[lindex $found 0] getName]"
   return $found
 }
-preplace_at reset_half_0 [expr {([lindex $zone_x 0] + [lindex $zone_x 1]) / 2.0}] \
-  [reset_half_of 0 [concat [lindex $zone_copies 0] [lindex $zone_copies 1]]]
-preplace_at reset_half_1 [expr {([lindex $zone_x 2] + [lindex $zone_x 3]) / 2.0}] \
-  [reset_half_of 1 [concat [lindex $zone_copies 2] [lindex $zone_copies 3]]]
+# The inverter that gives the half copy's true output to its zone copies also
+# clears the unit's port registers, and left free the placer pulled it to
+# those registers: in a trial the arbiter's half copy at 1,601 um reached
+# g_reset_zone[2]'s copy at 809 um through an inverter at 2,101 um, -0.61 ns
+# at SS. That logic goes in the row above its half copy.
+for {set half 0} {$half < 2} {incr half} {
+  set copies [concat [lindex $zone_copies [expr {2 * $half}]] [lindex $zone_copies [expr {2 * $half + 1}]]]
+  set centre [expr {([lindex $zone_x [expr {2 * $half}]] + [lindex $zone_x [expr {2 * $half + 1}]]) / 2.0}]
+  preplace_at reset_half_$half $centre [reset_half_of $half $copies]
+  set logic [logic_before $copies 4]
+  if {[llength $logic]} {
+    preplace reset_half_${half}_logic [expr {$centre - 10.0}] [expr {$band_rows + $row_height}] \
+      [expr {$centre + 10.0}] $core_top $logic
+  }
+}
 # The earlier registers of the same delay lines are spread evenly between
 # the drop and the east zone, first stage nearest the arbiter.
 set east_zone_edge [expr {$last_x + $partition_width + $row_halo}]
