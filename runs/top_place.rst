@@ -156,3 +156,56 @@ Top clock tree
 The clock tree builds after this placement are recorded in ``top_cts.rst``
 (top-cts-1 to top-cts-6). The records of commit 2c32fdc called the build
 that is top-cts-5 there "top-cts-1".
+
+Placement trials on the RTL of 568a399
+--------------------------------------
+
+The RTL of 568a399 makes ``in_ready``, ``drain_ready`` and ``out_valid``
+their registers, cleared a stage ahead from the half copies of the reset.
+Before the top was laid out on it, its placement was tried three times on
+views of the placed partition (partition-route-24's ``5_dpl``, no clock
+tree), at 6 threads beside that partition's route:
+``make TOP_THREADS=6 PARTITION_VIEW_SOURCE=build/wcb_partition/5_dpl.odb
+top-place``. The clock tree stage cannot follow on such views, which have
+no clock tree path arcs (FLW-0442), and the figures are not comparable
+with placements on the routed partition's views. Setup is func at SS on
+placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - WNS (ns)
+     - TNS (ns)
+     - worst path
+   * - top-place-17
+     - a9346d9
+     - -1.929
+     - -4.98
+     - ``u_arbiter.rst_early_n_reg`` (the half copy ``rst_half[1]``) to
+       ``g_reset_zone[2].rst_copy_reg``: 31 cells, 2 mm east and back
+   * - top-place-18
+     - 2e5fa9e: half copies found by what they drive
+     - -0.607
+     - -0.83
+     - the same pair, through the half copy's inverter at 2,101 um
+   * - top-place-19
+     - 49b8fb3: that inverter set out above its half copy
+     - -0.008
+     - -0.052
+     - ``g_part[0].ready_report_reg`` and the ``merged_in`` registers,
+       8 ps at most; hold -0.006 ns
+
+Synthesis names a register after a net that it drives. Each half copy now
+also clears a unit's port register, so it took that unit's port name
+(``u_router.rst_early_n_reg``, ``u_arbiter.rst_early_n_reg``), the
+floorplan's pattern ``rst_half*_reg`` matched nothing, and both copies fell
+into the west zone's fence with the router's registers. The floorplan now
+finds each half copy as the one register in front of its zone copies' D
+pins and stops on a reset stage with no register. In top-place-18 the
+inverter that gives the half copy's true output to both its zone copies
+and the arbiter's port-register clear had been pulled to the arbiter. The
+zone copy of zone 2 stands in the spine stage of channel 2 (809 um), not
+midway between its partitions' pins; the floorplan's stage order lets a
+spine stage keep it, and this was left as it is.
