@@ -278,7 +278,14 @@ Open, listed in `signoff/pending` with their figures:
   not repeat exactly: partition-route-24, the same flow and netlist at 8
   threads as partition-route-23, placed alike (-0.092 ns, 50.9%) and came
   out of the tree stage with 3,725 hold buffers against 3,815 (TNS -0.475
-  against -0.468 ns). The top's layout is new from synthesis. Both need
+  against -0.468 ns). The top's layout is new from synthesis. Placement
+  trials of the top on this RTL, on views of the placed partition
+  (top-place-17 to -19, `runs/top_place.rst`), found the floorplan losing
+  the reset's half copies, which synthesis now names after the units'
+  ports, and then their inverter; with both mended the top places at
+  -0.008 ns there. On that placed netlist sign-off's structure check
+  passes and its RTL comparison misses only the 41 partition scan inputs
+  of its `tool:` row (a probe run, not a sign-off). Both need
   whole sign-off runs. `flow/patches/reset_gate_patch.tcl` is outside the
   build: the ECO stage of 568a399 called it to give a top routed from the
   RTL before that commit the registers' form. Tried alone on top-route-10's
