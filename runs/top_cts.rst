@@ -208,3 +208,22 @@ What is still open
 * The scan stitch was not changed. With the chains' neighbouring flops on one
   group's tree, shift hold no longer runs into the buffer limit.
 * Not run: global route and later stages, and sign-off.
+
+Top-cts-7: a trial on the RTL of 568a399
+----------------------------------------
+
+Before the top was laid out on the RTL of 568a399 (the port registers
+cleared a stage ahead from the reset's half copies), its placement and
+clock tree were tried on views of partition-route-24's ``6_cts`` database,
+which has its clock tree but no route, with the floorplan of 49b8fb3 at 6
+threads, beside that partition's route: ``make TOP_THREADS=6
+PARTITION_VIEW_SOURCE=build/wcb_partition/6_cts.odb top-cts``. Placed on
+these views the top read -0.089 ns (TNS -0.212 ns, func at SS, ideal
+clocks), its worst path partition 4's ``egr_page_buffered`` into the
+arbiter's ``buffered_seen[4]_reg`` across about 900 um of buffers. After the
+tree it reads -0.0001 ns (TNS -0.0001 ns, ``merged_in[487]_reg``) with hold
++0.010 ns, after 1,550 hold buffers; the partitions' clock pins stand 36 to
+47 ps before the balance target at SS. The clock-arrival spread of the port
+registers was not measured; sign-off's clock check on the laid-out top
+will give it. The trial's views differ from the final partition's, so
+these figures only show that the tree stage builds on this RTL.
