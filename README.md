@@ -276,14 +276,19 @@ Open, listed in `signoff/pending` with their figures:
 - Neither level has been laid out or signed off on the RTL of 568a399.
   The partition's synthesized netlist is unchanged, but its layout does
   not repeat exactly: partition-route-24, the same flow and netlist at 8
-  threads as partition-route-23, placed alike (-0.092 ns, 50.9%) and came
+  threads as partition-route-23, placed alike (-0.092 ns, 50.9%), came
   out of the tree stage with 3,725 hold buffers against 3,815 (TNS -0.475
-  against -0.468 ns). The top's layout is new from synthesis. Placement
+  against -0.468 ns) and out of the route with 356 markers against 384
+  (-0.043 ns extracted; `runs/partition_route_24.rst`). Its ECO, split,
+  swap and final stages have not run to their end. The top's layout is new from synthesis. Placement
   trials of the top on this RTL, on views of the placed partition
   (top-place-17 to -19, `runs/top_place.rst`), found the floorplan losing
   the reset's half copies, which synthesis now names after the units'
   ports, and then their inverter; with both mended the top places at
-  -0.008 ns there. On that placed netlist sign-off's structure check
+  -0.008 ns there, and a clock tree trial on views of the partition's
+  tree database (top-cts-7, `runs/top_cts.rst`) builds at -0.0001 ns with
+  hold +0.010 ns. On the placed netlist of top-place-19 sign-off's
+  structure check
   passes and its RTL comparison misses only the 41 partition scan inputs
   of its `tool:` row (a probe run, not a sign-off). Both need
   whole sign-off runs. `flow/patches/reset_gate_patch.tcl` is outside the
