@@ -59,5 +59,14 @@ Setup at SS and hold as the flow's own reports give them.
      - -0.050 ns (TNS -4.42 ns), hold -0.090 ns; six passes: 21,142,
        6,505, 5,540, 1,188, 734, 374 markers; 384 in the report
 
+.. image:: img/partition_route_24_drt.png
+
+The routed partition (``8_drt.odb``), drawn by ``scripts/layout_image.py``
+(``openroad -python -exit scripts/layout_image.py
+build/wcb_partition/8_drt.odb runs/img/partition_route_24_drt.png 900``):
+macros dark blue, standard cells shaded by density, signal pins red on the
+north edge. It is not to be told from partition-route-23's picture of the
+same stage.
+
 Not run yet on this layout: the ECO, split, swap and final stages, the GDS,
 the partition's views, and sign-off.
