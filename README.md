@@ -47,7 +47,7 @@ on the RTL before it each of the three was a gate of its register and the
 unit's zone copy. The partition's synthesized netlist is the same on all
 of these RTLs (the same checksum as partition-signoff-9's input).
 
-The partition on that RTL is laid out to GDS (partition-route-23,
+The partition is laid out to GDS on the RTL of 83e7d46 (partition-route-23,
 `runs/partition_route_23.rst`): placed -0.092 ns, -0.180 ns after the
 post-route ECO behind a repair net that the new route took round, then
 -0.075 ns after the split stage, which buffered 107 long nets along their
