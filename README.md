@@ -324,7 +324,9 @@ dry run of `.ci/run` on a fresh clone of 568a399, with an empty HOME and
 only the tool paths in its environment, passed in 1,094 s (18.2 minutes)
 at a lower priority beside the partition's flow, inside the 20-minute aim
 (1,111 s on 83e7d46 beside the partition's detailed route, 1,102 s on
-6df7d9c beside top sign-off runs). A dry run on 87a1197 had failed on the
+6df7d9c beside top sign-off runs). A dry run on b9a7e52, with the
+floorplan's reset fixes, passed in 1,395 s at the lowest priority beside
+the partition's post-route ECO stage. A dry run on 87a1197 had failed on the
 design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a
 trial fix, since reverted). In the ebd3bd3 run the partition's placement stages
 took 47 s and 181 s (753 s and 411 s before the channel procedures counted
