@@ -24,9 +24,13 @@ run only.
 
 Stage times: synthesis 54 s, floorplan 22 s, grid 145 s, global placement
 145 s, detailed placement 398 s, tree 1,273 s, global route 1,992 s, route
-8,645 s (six passes). The ECO stage started at 01:29 and had not ended
-when this record was written; the split, swap and final stages and the GDS
-have not run.
+8,645 s (six passes). The ECO stage started at 01:29. Before its edits it
+read 224 slew and capacitance misses; it buffered 8 output ports and
+changed 449 cells, which left setup at -0.043 ns and hold at -0.085 ns on
+the route's parasitics, and began the reroute of 62,095 nets. Its first two
+passes (29,072 and 6,786 markers) took about 70 minutes, and it was stopped
+in its third pass at the end of the session, so no ECO database was saved.
+The split, swap and final stages and the GDS have not run.
 
 Results
 -------
@@ -68,5 +72,5 @@ macros dark blue, standard cells shaded by density, signal pins red on the
 north edge. It is not to be told from partition-route-23's picture of the
 same stage.
 
-Not run yet on this layout: the ECO, split, swap and final stages, the GDS,
-the partition's views, and sign-off.
+Not run yet on this layout: the ECO stage to its end, the split, swap and
+final stages, the GDS, the partition's views, and sign-off.
