@@ -27,9 +27,11 @@ Stage times: synthesis 54 s, floorplan 22 s, grid 145 s, global placement
 8,645 s (six passes). The ECO stage started at 01:29. Before its edits it
 read 224 slew and capacitance misses; it buffered 8 output ports and
 changed 449 cells, which left setup at -0.043 ns and hold at -0.085 ns on
-the route's parasitics, and began the reroute of 62,095 nets. Its first two
-passes (29,072 and 6,786 markers) took about 70 minutes, and it was stopped
-in its third pass at the end of the session, so no ECO database was saved.
+the route's parasitics, and began the reroute of 62,095 nets. Six passes
+(29,072, 6,786, 5,463, 915, 612 and 310 markers) took about 1 h 40 min
+(partition-route-23's: 21,186, 6,337, 5,132, 874, 480, 329), and the stage
+was stopped by hand at 03:27 in its seventh pass, since it could not end
+and be recorded within the session; no ECO database was saved.
 The split, swap and final stages and the GDS have not run.
 
 Results

@@ -280,8 +280,8 @@ Open, listed in `signoff/pending` with their figures:
   out of the tree stage with 3,725 hold buffers against 3,815 (TNS -0.475
   against -0.468 ns) and out of the route with 356 markers against 384
   (-0.043 ns extracted; `runs/partition_route_24.rst`). Its ECO stage
-  was stopped in its reroute, and its split, swap and final stages have
-  not run. The top's layout is new from synthesis. Placement
+  was stopped by hand in its reroute (310 markers after six passes), and
+  its split, swap and final stages have not run. The top's layout is new from synthesis. Placement
   trials of the top on this RTL, on views of the placed partition
   (top-place-17 to -19, `runs/top_place.rst`), found the floorplan losing
   the reset's half copies, which synthesis now names after the units'
