@@ -255,10 +255,102 @@ final stage (349 s) and the GDS followed. ``make partition-gaps`` on
     metal gaps: total 0
     metal gaps: PASS
 
+Sign-off of partition-route-26 (partition-signoff-10)
+-----------------------------------------------------
+
+``signoff run signoff/wcb_partition.toml -j 6 --record`` on route-26's
+``9_final.odb`` and ``9_final.gds``, from the working tree of 02a937d with
+the pending rows of partition-route-23's router markers, LVS shorts and deck
+markers and the row ``partition_metal_gaps`` taken out first; 3,010 s beside
+the top's early stages (top-route-11). Then ``make partition-gaps`` on the
+same GDS with no gap row, ``signoff run ... --only ir,slack,electrical -j 3``
+(partition-signoff-10b) after the pending rows were written to this
+layout's figures, and ``signoff run ... --only drc --seed 1 -j 4``
+(partition-drc-seed1), whose windows hold the third mouth's place at
+x = 165.033 um, y = 223.083 um.
+
+Verdict of the whole run: SIGNOFF FAIL, 24 checks pass, and ir, slack and
+electrical fail. Electrical failed also on two pending rows (slew at TT and
+FF) under which nothing failed any more; they were removed. With the rows
+written to this layout (partition-signoff-10b), electrical and slack are
+OPEN and ir still fails (below, under the row written for it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition-signoff-10 (partition-route-26)
+     - partition-signoff-8 (partition-route-23)
+   * - routing
+     - pass: 0 rule violations, 0 shorts, 0 of 62,516 nets open
+     - 109 markers, 23 shorts
+   * - lvs
+     - pass: 0 shorts, 0 of 62,518 nets open
+     - 21 shorts
+   * - drc (deck, 140 of 700 windows)
+     - pass: 258 rules, database and GDS agree
+     - 12 markers in five rules
+   * - metal gaps, whole die (``make partition-gaps``)
+     - 0, PASS with no gap row
+     - not measured (47 on partition-route-25's route stage)
+   * - setup, func
+     - +0.005 ns at SS, +0.053 ns at TT, +0.078 ns at FF
+       (ing_data[92] into data_q[92]_reg)
+     - +0.0025 ns at SS
+   * - output budget, func
+     - -0.052 ns at SS on scan_out[4] (3 of 319 endpoints;
+       scan_out[7] -0.012, scan_out[6] -0.003); +0.020 ns at TT
+     - met
+   * - hold, both modes
+     - -0.055 ns at SS, -0.037 ns at TT, -0.029 ns at FF, the input ports
+       (316 or 317 endpoints)
+     - -0.064, -0.045 and -0.036 ns
+   * - slew
+     - 4 pins at SS (the directory tables' clock gate outputs, up to
+       0.3905 ns); TT and FF pass (worst 0.296 ns)
+     - 8 at SS, 2 at TT, 1 at FF
+   * - port skew
+     - 0.011 ns at SS, 0 of 635 port registers over 0.0588 ns
+     - passed
+   * - IR drop
+     - VDD 0.62%, VSS 1.013% against 1% (7.09 mV)
+     - VDD 0.44%, VSS 0.78%
+   * - power (workload, TT)
+     - 64.1 mW
+     - 63.6 mW
+   * - gate-level simulation
+     - 24 of 24, synthesized and final netlists, four starts each
+     - 24 of 24 (partition-gatesim-9)
+
+The checks lock, size, structure, design, equiv, bench, placement,
+coverage, crossings, rtl, grid, parasitics, corners, exceptions,
+constrained, clocks, sdc, power, macros and mutants pass as well.
+
+Three misses are new on this layout, each now under a pending row with its
+figures:
+
+- ``scan_out[4]`` misses the functional output budget at SS by 0.052 ns:
+  its chain's last register, ``u_assembler.buffer_q[5][172]_reg``, drives
+  the pin through two repair buffers (``wire4429``, ``wire4428``), 0.223 ns
+  from its clock pin. The flow's own constraints give ``scan_out`` the
+  shift budget in every stage (mode ``flow`` of
+  ``constraints/wcb_partition.sdc``), so neither the repairs nor the swap
+  stage saw this path.
+- VSS drops 1.013% (7.09 mV) in the top row at x = 90 to 92 um,
+  y = 272.7 um, among channel split buffers (``channel_split_1017`` to
+  ``_1097``), where 285 cells stand within 6 x 3 um. The cause was not
+  traced further.
+- Slew at SS on the directory tables' four clock gate outputs (0.386 to
+  0.3905 ns), as on partition-route-23; the other four pins of that layout
+  pass.
+
+The run's figures went to ``signoff.csv`` (``--record``).
+
 Not run
 -------
 
 Route-25 stopped after its route stage, since its flow is the one before
-the change. Route-26's sign-off (the drc deck, LVS, routing, timing at
-every corner) has not run, so its 2,707 swaps and its hold and slew
-figures are the flow's own only.
+the change, so no final GDS of the flow before the mend was measured: the
+gap check's failing case on a real layout is route-25's routed database.
+The top has not yet been laid out on route-26's views to the end
+(top-route-11, ``top_route_11.rst``).

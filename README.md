@@ -12,105 +12,53 @@ sector slots in eight slot rows and a page assembler with SEC-DED check bits
 ![The routed partition](runs/img/partition_routed.png)
 
 The partition after its post-route ECO, split and swaps (run
-partition-route-23, RTL of 83e7d46, flow of 0039cd3), drawn from its
-`8_vt` database without fill by
-`scripts/layout_image.py`: macros
-dark blue, standard cells shaded by density, signal pins red on the north
-edge. The row registers stand beside their macros' pins in the four
-channels, the directory tables at the west end of the north band, the
-output registers under their pins, and the rest of the logic spreads over
-the band.
+partition-route-26, flow of 15cabde), drawn from its `8_vt` database
+without fill by `scripts/layout_image.py`: macros dark blue, standard cells
+shaded by density, signal pins red on the north edge. The row registers
+stand beside their macros' pins in the four channels, the directory tables
+at the west end of the north band, the output registers under their pins,
+and the rest of the logic spreads over the band; the strips left empty
+above each channel's mouth are the placement blockages that keep the
+mouths free of cells.
 
 ![The routed top](runs/img/top_routed.png)
 
-The top after its post-route ECO and swaps (run top-route-10, drawn from
-its `8_vt` database without fill by `scripts/layout_image.py`):
-the eight partitions dark blue under the spine band, the west zone with the
-ingress router and configuration registers, the east zone with the drain
-arbiter and egress FIFO, pins red.
+The top after its post-route ECO and swaps (run top-route-10, on the RTL
+before 568a399, drawn from its `8_vt` database without fill by
+`scripts/layout_image.py`): the eight partitions dark blue under the spine
+band, the west zone with the ingress router and configuration registers,
+the east zone with the drain arbiter and egress FIFO, pins red.
 
-The design is **not signed off**. The RTL of 83e7d46 mends three faults
-that the testbench now shows: a sector written into the row of a page whose
-read-ahead had filled the buffer held every credit of its partition until
-the back end drained, the top's `in_ready`, `drain_ready` and `out_valid`
-were still high at the edge at which the reset acts, and a partition with
-no free slot evicted its oldest partial page right behind the page that a
-32-move chain had queued. The RTL of 97f32b4 also keeps the top's
-single-driver assertion off until a reset has reached every zone; before
-it, a random start could leave the check enabled on power-up values, and
-the partition's gate-level run failed every item on one start. The RTL of
-568a399 makes `in_ready`, `drain_ready` and `out_valid` the outputs of
-their own registers, which read the reset copy of their half (`rst_half`)
-and clear at the edge before the reset acts, so that each port leaves its
-register through an inverter and no zone reset copy launches a port path;
-on the RTL before it each of the three was a gate of its register and the
-unit's zone copy. The partition's synthesized netlist is the same on all
-of these RTLs (the same checksum as partition-signoff-9's input).
+The design is **not signed off**.
 
-The partition is laid out to GDS on the RTL of 83e7d46 (partition-route-23,
-`runs/partition_route_23.rst`): placed -0.092 ns, -0.180 ns after the
-post-route ECO behind a repair net that the new route took round, then
--0.075 ns after the split stage, which buffered 107 long nets along their
-routed path and routed the design again, and -0.007 ns in the flow's own
-report after the swaps. Its whole sign-off run on the RTL of 97f32b4
-(partition-signoff-9) ends SIGNOFF OPEN: 23 checks pass, gate-level
-simulation (24 of 24) among them, none fails, setup meets at every corner,
-and the open items, each under its pending row, are input-port hold
-(-0.064 ns at SS, -0.036 ns at FF, in both modes), slew on 8 pins at SS,
-and the router's 109 markers, all at the first and third channels' mouths
-in the north band, with the 21 LVS shorts and 12 deck markers among them.
-The partition's bench runs inside the top's RTL, so its sign-off needs a
-whole run again on 568a399; none has finished.
+**Partition.** Its final GDS is partition-route-26 (flow of 15cabde, which
+keeps the channel mouths in the north band free of cells, on the netlist
+synthesized from the current RTL; `runs/partition_route_26.rst`). Its whole
+sign-off run, partition-signoff-10, ends SIGNOFF FAIL: 24 checks pass, among
+them the DRC deck, LVS (no short, no open), routing (no marker), gate-level
+simulation (24 of 24) and setup at every corner (+0.005 ns at SS); it fails
+on four items, each now under a pending row with this layout's figures:
 
-The router's markers at the mouths are also metal gaps under the kit's
-smallest spacing that sign-off's DRC does not report: the flow's deck filters
-the M1 to M3 spacing rules by edge length, so a gap at a line end or via pad
-matches no rule, and it reads only some windows of the die. Our own check
-(`make partition-gaps`, `doc/checks.rst`) measures every such gap over the
-whole die. On the routed partition of partition-route-25 (the flow before
-15cabde, route stage) it finds 47, from 2 to 23 nm (M2 4, M3 35, M4 6,
-M5 2), every one at one of the router's metal spacing markers at the
-mouths. The flow now keeps the mouths free of cells (15cabde): placement
-blockages over each mouth's lowest rows, and cells sent up into the band
-spread over the bins above it. On the same netlist the global route then
-overflows in 1 gcell against 11, and the route stage leaves 26 markers
-against 248 and 5 gaps at 3 places against 47, each a signal wire on M3
-beside a VSS via pad (partition-route-26, `runs/partition_route_26.rst`).
-After the ECO stage's reroute it has no router marker and no gap on the
-whole die. Timing is the cost so far: setup reads -0.120 ns on the route
-against -0.0665 ns, on the page assembler's buffer write enable and the
-reset register's fanout, and -0.461 ns after the ECO, behind an ECO buffer
-whose rerouted net took 828 ps of wire, the case that the split stage
-answers. The split stage's full reroute then ends with no marker at
--0.124 ns, the swap stage (2,707 cells) reaches 0.000 ns in the flow's own
-report, and `make partition-gaps` finds no gap on the final GDS. Its
-sign-off has not run.
+- hold at the input ports, -0.055 ns at SS, -0.037 ns at TT and
+  -0.029 ns at FF in both modes;
+- the functional output budget of three `scan_out` ports at SS,
+  -0.052 ns on `scan_out[4]`;
+- slew at SS on the directory tables' four clock gate outputs (up to
+  0.3905 ns against 0.32 ns);
+- static VSS drop, 1.013% against 1%, in the top row at x = 90 to 92 um.
 
-The top has not been laid out on the current RTL. Its last layout,
-top-route-10 (RTL of 97f32b4, ECO stage of ec83a9c,
-`runs/top_route_10.rst`), predates the port registers of 568a399: there
-`in_ready` and `out_valid` leave through gates and the zone copy
-`g_reset_zone[3].rst_copy_reg` launches port paths. On the final
-partition's views it was placed -0.006 ns, -0.115 ns on the global route with no
-overflow, -0.220 ns routed and extracted with 5 markers, -0.252 ns after
-the ECO with no marker, and +0.005 ns in the flow's final report after
-4,496 post-route swaps. The ECO stage cuts the spine's VSS straps back from
-the partitions' pin row, where every marker and short of the earlier top
-routes stood. Its hand-off views (LEF, SS, TT and FF Liberty, netlist,
-SPEF, SDC) were written from the final database, and the top's shift run
-through both levels' final databases passes (8 chains, 25,714 cycles).
-Its sign-off without the deck (top-signoff-8, three runs of parts of the
-checks from a checkout of 8208052, `runs/top_route_10.rst`): setup meets at
-every corner (+0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF); hold at
-FF misses by 0.005 ns on one input, `rst_n` into `rst_port_reg`; 106 pins
-exceed the slew limit at SS; `in_ready` and `out_valid` leave through gates
-with no output buffer; the port registers' clock arrivals spread 0.096 ns
-at SS, past the 0.0588 ns bar, the zone copy the latest at TT and SS; equivalence and RTL comparison stay open only on
-the 41 partition scan inputs of their `tool:` rows. LVS finds no short
-(top-route-9 had one at the pin row), and the routing check finds no
-marker. Flat
-timing of both levels (flat-6) misses setup at SS by 0.018 ns, only at
-partition 0's boundary, and meets hold in both modes at both corners.
+`make partition-gaps` finds no metal gap under the kit's smallest spacing
+on that GDS, over the whole die, with no gap row in `signoff/pending`.
+
+**Top.** No top is laid out on the current RTL or on partition-route-26.
+The last complete top, top-route-10 (`runs/top_route_10.rst`), is of the
+RTL before 568a399 and of partition-route-23, and its sign-off
+(top-signoff-8, parts of the checks, no DRC deck) fails its port buffers
+and port-register skew on the reset gates that 568a399 replaced. The top
+on the current RTL and partition-route-26's views, top-route-11
+(`runs/top_route_11.rst`), has run through its global route: -0.093 ns
+at SS with no overflow, hold +0.001 ns at FF. Its detailed route, ECO,
+swaps, final stage, gap check and sign-off have not run to the end.
 
 ## Targets and results
 
@@ -121,20 +69,20 @@ partition 0's boundary, and meets hold in both modes at both corners.
 | drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, CI dry run on 568a399 |
 | line and branch coverage | 90% | partition 100% (597 lines, 263 branches); top 934 of 935 lines and 419 of 420 branches, the arbiter's `else` arm at `wcb_drain_arbiter.sv` line 223 unreached (`doc/testbench.rst`); one reasoned exclusion | signoff coverage in the CI dry run on 568a399 |
 | top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses), then -0.048 with the second electrical repair (met) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475; top-route-8, 015aeee |
-| top after its clock tree, `func` | slack at least 0 | setup -0.041 ns at SS (TNS -0.103 ns), hold +0.003 ns at FF; on the global route -0.115 ns (TNS -5.78 ns), hold +0.001 ns, no overflow (top-route-9: -0.041 and -0.079 ns) | top-route-10 on partition-route-23's final views, 97f32b4 |
+| top after its clock tree, `func` | slack at least 0 | setup -0.043 ns at SS (TNS -0.139 ns), hold -0.008 ns at FF; on the global route -0.093 ns (TNS -5.07 ns), hold +0.001 ns, no overflow (top-route-10 on the RTL before 568a399: -0.041 and -0.115 ns) | top-route-11 on partition-route-26's final views, RTL of 568a399 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
 | partition setup and hold after the clock tree | slack at least 0 | setup -0.045 ns at SS (input paths through the new pin buffers); on the global route after repair -0.060 ns on two endpoints, hold -0.056 ns | partition-route-19, e92d54f |
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
-| partition utilization at RTL freeze | 54% | 52.1% routed: the flow sizes for 50% to route, a miss | partition-route-23, 0039cd3 |
+| partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-26, 15cabde (split and swap stage reports) |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 483 cells into LVT and 107 into SLVT for setup and 21 drivers for slew (about 1% of its cells), and the top's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%) | partition-route-23, top-route-10 (swap stage logs) |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 2,546 cells into LVT and 159 into SLVT for setup and 2 drivers for slew (159 SLVT cells against 47,512 synthesized cells, about 0.3%), and top-route-10's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%) | partition-route-26, top-route-10 (swap stage logs) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; sign-off's routing check no marker, LVS no short | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
-| partition global and detailed route | no overflow, no marker | partition-route-25 (flow before 15cabde): 11 overflowing gcells, 248 markers after the route stage, all at the mouths, with 47 metal gaps under the floor (`make partition-gaps`); partition-route-26 (15cabde): 1 overflowing gcell, 26 markers after the route stage with 5 metal gaps at 3 places, no marker and no gap after the ECO stage (-0.461 ns there), and after the split stage (-0.124 ns); no gap on its final GDS; not signed off. Partition-route-23: 24 overflowing gcells; 384 markers after the route stage, 69 after the ECO's reroute and 109 after the split stage's full reroute, all at the first and third channels' mouths in the north band; sign-off's routing check 109 markers (23 shorts by net), LVS 21 shorts, the deck 12 markers in 140 of 700 windows | partition-route-25 and -26; partition-route-23, partition-signoff-8 and -9 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0025 ns at SS, +0.049 at TT, +0.071 at FF; hold -0.064 ns at SS, -0.045 ns at TT, -0.036 ns at FF on the input ports, in both modes; top: setup +0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF; hold -0.0051 ns at FF on one input, rst_n into rst_port_reg, in both modes (partitions timed by their views) | partition-signoff-8 (3ae946a) and -9 on partition-route-23; top-signoff-8 on top-route-10 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.44% VDD, 0.78% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-8 and -9; top-signoff-5 |
-| clock slew at TT | at most 60 ps | passes at both levels: the partition 34.5 ps (the top's lone reset zone registers now hang from taps halfway to them) | partition-signoff-8 and -9; top-signoff-5 |
-| partition power, workload at TT | none | 63.6 mW | partition-signoff-8 and -9 |
+| partition global and detailed route | no overflow, no marker | 1 overflowing gcell at global route (x = 162.45 um, y = 217.17 um); 26 router markers after the route stage, none after the ECO stage's reroute and none after the split stage's full reroute; sign-off's routing check no marker, LVS no short and no open, the DRC deck no marker, and `make partition-gaps` no metal gap on the whole die (the flow before 15cabde: 11 overflowing gcells, 248 markers and 47 gaps after the route stage, partition-route-25) | partition-route-26, 15cabde; partition-signoff-10 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.005 ns at SS, +0.053 ns at TT, +0.078 ns at FF; output budget -0.052 ns at SS on `scan_out[4]` in func (a miss); hold -0.055 ns at SS, -0.037 ns at TT, -0.029 ns at FF on the input ports, in both modes (a miss); top (RTL before 568a399): setup +0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF; hold -0.0051 ns at FF on one input, rst_n into rst_port_reg, in both modes (partitions timed by their views) | partition-signoff-10 on partition-route-26; top-signoff-8 on top-route-10 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.62% VDD, 1.013% VSS (a miss), fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-10; top-signoff-5 |
+| clock slew at TT | at most 60 ps | passes at both levels: the partition 46.8 ps (the top's lone reset zone registers hang from taps halfway to them) | partition-signoff-10; top-signoff-5 |
+| partition power, workload at TT | none | 64.1 mW | partition-signoff-10 |
 | flat timing across both levels | met | func at SS: setup -0.018 ns (TNS -0.052 ns), only at partition 0's boundary: into it through `egr_credit` -0.018 ns and out of it through `egr_last` -0.004 ns; hold +0.018 ns; func at FF: setup +0.237 ns, hold +0.0004 ns; shift passes at SS and FF; port budgets: 705 of 5,144 pins over 200 ps | flat-6: `make flat-timing` on top-signoff-8's netlist and SPEF (top-route-10) with partition-signoff-8's (partition-route-23), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
@@ -215,78 +163,48 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The top's sign-off (top-signoff-8 on top-route-10) ran as three parts of
-  the checks, without the deck (about five hours at a top), mutants,
-  coverage and faults. Lock, design and bench ran in the CI dry run on
-  this RTL; the top's gate-level simulation last ran in top-signoff-7, on
-  the RTL before the bus check's fix, and not on this layout's netlist. Pass: placement, grid, macros, parasitics, corners, sdc,
-  constrained, exceptions, size, structure, crossings, and routing and LVS
-  (no marker, no short; each failed only on its emptied pending rows, now
-  removed).
-  Failed, now under pending rows: electrical (106 slew pins, and no buffer
-  at `in_ready` and `out_valid`) and clocks (port-register skew at SS and
-  TT); open: slack (one hold path at FF), equiv and rtl (`tool:` rows),
-  power and IR (the locked macro powers), levels (the partition's run is
-  OPEN). A later part (top-signoff-8e: clocks, electrical, slack, levels,
-  bench, goals) read the new rows: every one of those checks is OPEN or
-  passes, and bench and goals pass.
-- Metal gaps under the kit's smallest spacing (`partition_metal_gaps`):
-  47 on the routed partition of partition-route-25 (M2 4, M3 35, M4 6,
-  M5 2; down to 2 nm against 18 nm), every one at a router marker at the
-  channel mouths. Sign-off's DRC cannot report them, since the flow's deck
-  filters the M1 to M3 spacing rules by edge length and runs in some
-  windows only; the `tool:` row `metal_gaps_drc_deck` says so, and
-  `make partition-gaps` and `make top-gaps` stand in. The flow of 15cabde
-  keeps the mouths free of cells, and its route stage leaves 5 gaps at 3
-  places (partition-route-26), each a signal wire on M3 beside a VSS via
-  pad at a router marker, none after its ECO stage's reroute, and none on
-  its final GDS. The row stays until a whole sign-off run on that GDS; no
-  top GDS has been measured.
-- The partition's route is not clean (partition-route-23,
-  `runs/partition_route_23.rst`): 24 overflowing gcells, and the split
-  stage's full reroute leaves 109 router markers, every one at the first
-  and third channels' mouths in the north band, where the band's lowest
-  rows hold 54% to 72% cell area against about 43% elsewhere in it.
-  Sign-off counts the same 109 markers (23 shorts by net), 21 LVS shorts
-  and 12 deck markers in five rules (partition-signoff-8, the same in -9). The stages
-  after the route do not spread those cells, so the next step is at
-  placement: less cell area at the two mouths.
-- Partition timing (partition-signoff-8 and -9): setup meets at every corner
-  (+0.0025 ns at SS). The input ports miss hold at every corner in both
-  modes (-0.064 ns at SS, -0.036 ns at FF): the hold check takes the mean
-  clock arrival, from which the budgets count, early-derated with no
-  common-path credit. 8 pins exceed 0.32 ns of slew at SS (2 at TT, 1 at
-  FF), the worst the directory tables' four clock gate outputs (0.39 ns);
-  the split stage took the misses after the ECO from 140 to 23, and the
-  swap stage to 8.
+- The partition's sign-off on its final GDS (partition-signoff-10 on
+  partition-route-26, `runs/partition_route_26.rst`) misses four items:
+  the input ports miss hold at every corner in both modes (-0.055 ns at
+  SS, -0.029 ns at FF), since the hold check takes the mean clock arrival,
+  from which the budgets count, early-derated with no common-path credit;
+  `scan_out[4]`, `[7]` and `[6]` miss their functional output budget at SS
+  (-0.052, -0.012 and -0.003 ns), since the flow's own constraints give
+  `scan_out` the shift budget in every stage, so neither repair nor the
+  swap stage saw these paths; 4 pins exceed 0.32 ns of slew at SS, the
+  directory tables' four clock gate outputs (up to 0.3905 ns; TT and FF
+  pass); and VSS drops 1.013% against 1% (7.09 mV) in the top row at
+  x = 90 to 92 um, among channel split buffers in a dense spot, a cause
+  not traced further (VDD 0.62%).
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- Top timing (top-signoff-8 on top-route-10): setup meets at every corner
-  (+0.0052 ns at SS) after 4,496 post-route swaps; the extracted route
-  reads about 105 ps worse than the global route (-0.220 against
-  -0.115 ns) and the ECO 32 ps worse again; the cause was not traced. Hold
-  misses at FF by 0.0051 ns, in both modes, on one input: `rst_n` into
-  `rst_port_reg`, whose input delay counts from a clock pin in the east
-  zone while the register sits in the west; the ECO's hold repair put five
-  delay cells there and read the path as met (`signoff/pending`,
-  beckum_wcb:slack:hold/func/FF and hold/shift/FF). 106 pins exceed
-  0.32 ns of slew at SS, most of them scan inputs of the arbiter's
-  registers, whose driving registers the swap stage does not swap.
-  `in_ready` and `out_valid` leave through gates with no output buffer
-  (beckum_wcb:electrical:port_buffers). The clock arrivals at the
-  port registers spread by 0.096 ns at SS and 0.067 ns at TT against
-  0.0588 ns (beckum_wcb:clocks:port_skew rows): the ingress router's
-  registers in the west zone are clocked at 1.07 to 1.12 ns at SS, the
-  reset copies and merge registers over the partitions at up to 1.24 ns,
-  the latest of them `g_reset_zone[3].rst_copy_reg` at TT and SS, which
-  launches `drain_ready` and `out_valid` through their gates; top-route-8,
-  whose ports came straight from registers, passed this item. The RTL of
-  568a399 takes the zone copies off the port paths (each port its
-  register through an inverter), and the ECO stage also buffers any
-  output port driven by logic; neither has been laid out. Whether the
-  west router registers against the merge registers stay over the bar at
-  SS was not traced. The placed
-  timing is inside the trial bound (-0.006 ns against -0.059 ns).
+- The top is not laid out on the current RTL or on partition-route-26.
+  Top-route-11 (`runs/top_route_11.rst`), on 568a399's RTL and
+  partition-route-26's views, has run through its global route (-0.093 ns
+  at SS, no overflow); its detailed route, ECO, swap and final stages,
+  its gap check (`make top-gaps`), its DRC deck and its whole sign-off
+  have not run to the end. `flow/patches/reset_gate_patch.tcl` stays
+  outside the build and CI: the ECO stage of 568a399 called it to give a
+  top routed from the RTL before that commit the port registers' form, and
+  a top laid out from the current RTL needs no patch.
+- The last complete top, top-route-10 (`runs/top_route_10.rst`), is of the
+  RTL before 568a399 and of partition-route-23. Its sign-off
+  (top-signoff-8, three parts of the checks without the deck, mutants,
+  coverage and faults) passes placement, grid, macros, parasitics,
+  corners, sdc, constrained, exceptions, size, structure, crossings,
+  routing (no marker) and LVS (no short), and leaves open: setup met only
+  after 4,496 post-route swaps (+0.0052 ns at SS; the extracted route reads
+  about 105 ps worse than the global route, a cause not traced); hold at
+  FF -0.0051 ns on `rst_n` into `rst_port_reg`; 106 pins over 0.32 ns of
+  slew at SS, most of them scan inputs of the arbiter's registers;
+  `in_ready` and `out_valid` leaving through gates with no output buffer;
+  and the port registers' clock arrivals spread by 0.096 ns at SS and
+  0.067 ns at TT against 0.0588 ns, the latest `g_reset_zone[3].rst_copy_reg`,
+  which there launches `drain_ready` and `out_valid` through their gates.
+  The RTL of 568a399 takes the zone copies off the port paths, each of the
+  three ports leaving its own register through an inverter, and the ECO
+  stage buffers any output port that other logic drives; both come into a
+  top only with top-route-11.
 - `tool:` rows, retried in top-signoff-5, again on signoff 1.6d
   (top-tool-retry) and in top-signoff-8, with the same outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
@@ -298,43 +216,26 @@ Open, listed in `signoff/pending` with their figures:
   `scan_en` at 0 and with `scan_in` unread by its RTL, so those pins cannot
   change a partition's function, and `make scan-sim-top`, which shifts
   through every chain.
+- `tool:` row `metal_gaps_drc_deck`: sign-off's DRC runs the flow's deck,
+  whose M1 to M3 spacing rules, as written, keep a marker only by the
+  lengths of the edges that it touches, so a gap under 18 nm between a
+  line end or via pad and a long edge matches no rule, and it reads only
+  some windows of a large die. `make partition-gaps` and `make top-gaps`
+  stand in over the whole die (`doc/checks.rst`, Metal gaps); each fails a
+  GDS with gaps unless `signoff/pending` lists them, and neither level has
+  such a row now.
 - Flat timing of both levels (flat-6: top-route-10 with partition-route-23's
   partitions) misses setup at SS by 0.018 ns, only at partition 0's
   boundary: into it through `egr_credit` and out of it through `egr_last`
   (-0.004 ns), where the top's flow, which times the partitions by their
   views, reads +0.005 ns; hold meets in both modes at both corners. 705 of
   5,144 partition pins take more than their 200 ps inside the partition
-  (604 in flat-5), the scan inputs up to 443 ps. The IR sum has no top
-  input (next item).
+  (604 in flat-5), the scan inputs up to 443 ps. It has not run on
+  partition-route-26.
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
-- Neither level has been laid out or signed off on the RTL of 568a399.
-  The partition's synthesized netlist is unchanged, but its layout does
-  not repeat exactly: partition-route-24, the same flow and netlist at 8
-  threads as partition-route-23, placed alike (-0.092 ns, 50.9%), came
-  out of the tree stage with 3,725 hold buffers against 3,815 (TNS -0.475
-  against -0.468 ns) and out of the route with 356 markers against 384
-  (-0.043 ns extracted; `runs/partition_route_24.rst`). Its ECO stage
-  was stopped by hand in its reroute (310 markers after six passes), and
-  its split, swap and final stages have not run. The top's layout is new from synthesis. Placement
-  trials of the top on this RTL, on views of the placed partition
-  (top-place-17 to -19, `runs/top_place.rst`), found the floorplan losing
-  the reset's half copies, which synthesis now names after the units'
-  ports, and then their inverter; with both mended the top places at
-  -0.008 ns there, and a clock tree trial on views of the partition's
-  tree database (top-cts-7, `runs/top_cts.rst`) builds at -0.0001 ns with
-  hold +0.010 ns. On the placed netlist of top-place-19 sign-off's
-  structure check
-  passes and its RTL comparison misses only the 41 partition scan inputs
-  of its `tool:` row (a probe run, not a sign-off). Both need
-  whole sign-off runs. `flow/patches/reset_gate_patch.tcl` is outside the
-  build: the ECO stage of 568a399 called it to give a top routed from the
-  RTL before that commit the registers' form. Tried alone on top-route-10's
-  route database it patched the three ports, and a second call found
-  nothing to patch; the ECO run with it did not finish, and a top laid out
-  from the current RTL needs no patch.
 - The top's drc deck has not finished on a top since top-route-5
   (top-signoff-4): alone on top-route-8 (top-drc-8) it cut 1,402 windows
   in about 25 minutes and then checked about 70 in 15 minutes at 4 jobs,
