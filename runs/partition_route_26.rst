@@ -272,8 +272,8 @@ x = 165.033 um, y = 223.083 um.
 Verdict of the whole run: SIGNOFF FAIL, 24 checks pass, and ir, slack and
 electrical fail. Electrical failed also on two pending rows (slew at TT and
 FF) under which nothing failed any more; they were removed. With the rows
-written to this layout (partition-signoff-10b), electrical and slack are
-OPEN and ir still fails (below, under the row written for it).
+written to this layout (partition-signoff-10b), electrical, slack and ir
+are OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,13 @@ OPEN and ir still fails (below, under the row written for it).
      - 24 of 24, synthesized and final netlists, four starts each
      - 24 of 24 (partition-gatesim-9)
 
+The deck's second draw of windows (partition-drc-seed1, ``--seed 1``,
+1,367 s) passes too, and one of its 140 windows, x = 155.25 to 168.0 um,
+y = 216.8 to 228.4 um, holds the third mouth's place at x = 165.033 um,
+y = 223.083 um. The deck's 18 nm rules still judge only edges of some
+lengths (``tool:`` row ``metal_gaps_drc_deck``), so at that place the gap
+check over the whole die is the measure that counts.
+
 The checks lock, size, structure, design, equiv, bench, placement,
 coverage, crossings, rtl, grid, parasitics, corners, exceptions,
 constrained, clocks, sdc, power, macros and mutants pass as well.
@@ -345,6 +352,24 @@ figures:
   pass.
 
 The run's figures went to ``signoff.csv`` (``--record``).
+
+The project's own checks on the final database, as ``make signoff`` runs
+them (``make -k SCAN_DB=... PARTITION_SCAN_DB=... PARTITION_DB=...
+scan-sim partition-check`` with ``build/wcb_partition/9_final.odb``):
+
+::
+
+    SCAN PASS: 8 chains, 3054 shift cycles
+    scan design: 561 s
+    PASS utilization (52.05%)
+    PASS macro_orientation (8 columns)
+    PASS keep_out (2.0 um around 26 macros)
+    PASS pin_order (645 pins)
+    PASS scan_chains (1494, 1495, 1495, 1495, 1494, 1495, 1495, 1495)
+    PASS routing_layers (M1 to M5)
+    all floorplan checks passed
+
+Partition-signoff-10b read ir as OPEN under its new row (1,850 s).
 
 Not run
 -------

@@ -47,6 +47,11 @@ on four items, each now under a pending row with this layout's figures:
   0.3905 ns against 0.32 ns);
 - static VSS drop, 1.013% against 1%, in the top row at x = 90 to 92 um.
 
+With those rows, a rerun of ir, slack and electrical reads each OPEN
+(partition-signoff-10b). The deck also passes in a second draw of windows
+(`--seed 1`), one of which holds the place of the M3 gap found in a final
+GDS of 611599b.
+
 `make partition-gaps` finds no metal gap under the kit's smallest spacing
 on that GDS, over the whole die, with no gap row in `signoff/pending`.
 
@@ -109,9 +114,9 @@ Closed:
   levels on 568a399 (mutants: partition 30 of 30 and 18 of 20 in control,
   top 27 of 30 and 19 of 20; survivors analysed in `doc/testbench.rst`).
   Gate-level simulation of the partition's synthesized and final netlists
-  in the top's bench passes all 24 items, three random starts and the
-  all-ones start (partition-gatesim-9, on the top RTL of the bus check's
-  fix). The top's own gate-level run needs its final netlist.
+  (partition-route-26) in the top's bench passes all 24 items, three random
+  starts and the all-ones start (partition-signoff-10). The top's own
+  gate-level run needs its final netlist.
 - Both levels' flows to GDS (`make partition-gds`, `make top-gds`), with
   the macros' pins on routing tracks, output registers under their pins,
   padding of crowded spots by area and by signal pins, a buffer at every
@@ -145,12 +150,12 @@ Closed:
   `check-utilization` hold the partition to the specification's 54% plus
   or minus two points, and `make signoff` runs the scan shift simulations
   and the floorplan check's chain trace on both levels' final databases.
-  On partition-route-23's final database the floorplan check passes every
-  item (utilization 52.06%), the partition's shift run passes (8 chains,
-  3,054 shift cycles, 821 s, close to the run's 900 s time-out), and so
-  does the top's through it and top-route-10's final database (8 chains,
-  25,714 shift cycles, 471 s; top-route-9's also passed); the netlists for these runs leave out
-  fill, decap and tap cells (3195bb6).
+  On partition-route-26's final database the floorplan check passes every
+  item (utilization 52.05%) and the partition's shift run passes (8 chains,
+  3,054 shift cycles, 561 s of the run's 900 s time-out); the top's shift
+  run last passed through partition-route-23's and top-route-10's final
+  databases (8 chains, 25,714 shift cycles). The netlists for these runs
+  leave out fill, decap and tap cells.
 - The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
   Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
   (`doc/integration.rst`, Hand-off views); written from top-route-10's
