@@ -274,7 +274,7 @@ wider rules only when none is, and the 20 nm corner rule drops markers next
 to a long edge. A gap under 18 nm between a short edge, such as a line end
 or a via pad, and a long edge therefore matches no rule. Sign-off also
 runs the deck only in some windows of a large die (140 of 700 on the
-partition in partition-signoff-8).
+partition, a different draw for each --seed).
 
 ``make partition-gaps`` and ``make top-gaps`` stand in for those rules. They
 read the level's GDS (``PARTITION_GDS`` with top cell ``wcb_partition``,

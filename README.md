@@ -69,10 +69,10 @@ swaps, final stage, gap check and sign-off have not run to the end.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | signoff bench, CI dry run on 568a399 |
-| drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, CI dry run on 568a399 |
-| drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, CI dry run on 568a399 |
-| line and branch coverage | 90% | partition 100% (597 lines, 263 branches); top 934 of 935 lines and 419 of 420 branches, the arbiter's `else` arm at `wcb_drain_arbiter.sv` line 223 unreached (`doc/testbench.rst`); one reasoned exclusion | signoff coverage in the CI dry run on 568a399 |
+| ingress throughput (`bench_ingress_gbyte_s`) | at least 27.0 GB/s | 27.127 | signoff bench, CI dry run on 8ae3d96 |
+| drain throughput (`bench_drain_gbyte_s`) | at least 27.0 GB/s | 27.200 | signoff bench, CI dry run on 8ae3d96 |
+| drain latency without contention (`bench_drain_latency_cycles`) | at most 12 cycles | 9 | signoff bench, CI dry run on 8ae3d96 |
+| line and branch coverage | 90% | partition 100% (597 lines, 263 branches); top 934 of 935 lines and 419 of 420 branches, the arbiter's `else` arm at `wcb_drain_arbiter.sv` line 223 unreached (`doc/testbench.rst`); one reasoned exclusion | signoff coverage in the CI dry run on 8ae3d96 |
 | top setup WNS at SS, placed, `func` (trial bound) | -0.059 ns | -0.042 (15 um band), -0.059 and -0.047 (7:1 strip), -0.060 (34.6 um band, a miss by 1 ps); with the full flow on routed partition views -0.064, -0.071 and -0.070 (misses), then -0.048 with the second electrical repair (met) | top-place-11, 0baf2bd; top-place-12, fc6b633; top-place-13, 5e3d6a0; top-place-14, 8107c12; top-route-5, ead56a0; top-route-6, b6a5f71; top-route-7, 658c475; top-route-8, 015aeee |
 | top after its clock tree, `func` | slack at least 0 | setup -0.043 ns at SS (TNS -0.139 ns), hold -0.008 ns at FF; on the global route -0.093 ns (TNS -5.07 ns), hold +0.001 ns, no overflow (top-route-10 on the RTL before 568a399: -0.041 and -0.115 ns) | top-route-11 on partition-route-26's final views, RTL of 568a399 |
 | partition setup WNS at SS, placed (trial bound) | -0.059 ns | -0.042 | partition-route-19 (placement of route-18), e92d54f |
@@ -132,7 +132,7 @@ Closed:
   (`runs/partition_clock_gates.rst`). The route stage saves its database before it
   extracts it, since the extraction drops the router's patches, and the
   final stage stops on a DEF without them (`runs/route_patches.rst`).
-- CI within its 20-minute aim (1,094 s in a dry run on 568a399), since the
+- CI within its 20-minute aim (1,050 s in a dry run on 8ae3d96), since the
   partition's channel procedures count each pin's channel once a call
   (`runs/partition_lift_speed.rst`).
 - The top's placed timing inside the trial bound in a full run (top-route-8:
@@ -264,20 +264,12 @@ against 54% plus or minus two points); `partition-check` lets that one failing i
 `signoff/pending` keeps its `partition_utilization` row, and says so. `make ci` runs three strands side by side (the
 partition's flow with the top's early run at 6 threads, and each level's
 bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
-dry run of `.ci/run` on a fresh clone of 568a399, with an empty HOME and
-only the tool paths in its environment, passed in 1,094 s (18.2 minutes)
-at a lower priority beside the partition's flow, inside the 20-minute aim
-(1,111 s on 83e7d46 beside the partition's detailed route, 1,102 s on
-6df7d9c beside top sign-off runs). A dry run on b9a7e52, with the
-floorplan's reset fixes, passed in 1,395 s at the lowest priority beside
-the partition's post-route ECO stage. Dry runs on 15cabde (the channel
-mouths kept free of cells) and fbdedf0 (with the metal gap check's bad case)
-passed in 1,204 s and 967 s beside the partition's detailed route. A dry run on 87a1197 had failed on the
-design check's `rtl/tool_switches` item (an `` `ifdef SYNTHESIS `` in a
-trial fix, since reverted). In the ebd3bd3 run the partition's placement stages
-took 47 s and 181 s (753 s and 411 s before the channel procedures counted
-each pin's channel once a call, `runs/partition_lift_speed.rst`); the
-top's mutant run (14 minutes) sets the time.
+dry run of `.ci/run` on a fresh clone of 8ae3d96, with an empty HOME and
+only the tool paths in its environment, passed in 1,050 s (17.5 minutes)
+at the lowest priority beside the top's detailed route, inside the
+20-minute aim. There the partition's global and detailed placement took
+167 s and 250 s (`runs/partition_lift_speed.rst`), and the top's mutant
+check, 1,045 s, set the time.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 partition and then on the top, and then the own checks (`signoff-checks`).
