@@ -15,7 +15,9 @@ per session. The first stages ran beside partition-signoff-10 and its
 follow-up runs.
 
 Stage times: synthesis 16 s, floorplan 21 s, grid 457 s, global placement
-303 s, detailed placement 547 s, tree 777 s, global route 1,647 s.
+303 s, detailed placement 547 s, tree 777 s, global route 1,647 s,
+detailed route 4,464 s (five passes: 11,569, 1,554, 821, 29 and 7
+markers). The make then went on into the ECO stage.
 
 Results
 -------
@@ -51,10 +53,31 @@ Setup at SS and hold at FF as the flow's own reports give them.
      - -5.07
      - +0.001
      - no overflow (top-route-10: -0.115 ns, TNS -5.78 ns)
+   * - detailed route, extracted
+     - -0.262
+     - -34.66
+     - -0.032
+     - 7 router markers (top-route-10: -0.220 ns, TNS -34.0 ns, hold
+       -0.043 ns, 5 markers)
+
+The route stage's 7 markers (``8_drt_drc.rpt``): four at the partitions'
+pin row under the spine's supply strap ends, as on top-route-10 (a short
+and an end-of-line keep-out on M5 at x = 1,404.3 um, y = 277.66 um,
+metal spacing on M5 at x = 886.0 um and on M6 at x = 2,046.9 um, all at
+y = 277.6 um), and metal spacing on M3 at x = 815.7 um, y = 284.55 um
+(with its end-of-line keep-out) and at x = 1,355.9 um, y = 279.4 um. The
+ECO stage cuts those strap ends back before it routes every signal net
+again.
+
+.. image:: img/top_route_11_drt.png
+
+The routed top (``8_drt.odb``, no fill) drawn by ``scripts/layout_image.py``:
+the eight partitions dark blue under the spine band, the west and east
+zones at the ends, pins red.
 
 Not run
 -------
 
-The detailed route started at the end of the global route; its figures,
-the ECO, swap and final stages, the GDS, the gap check on it and the top's
-sign-off are not in this record.
+The ECO stage was running at the end of the session and is not in this
+record; the swap and final stages, the GDS, ``make top-gaps`` on it and
+the top's sign-off have not run.

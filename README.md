@@ -61,9 +61,12 @@ RTL before 568a399 and of partition-route-23, and its sign-off
 (top-signoff-8, parts of the checks, no DRC deck) fails its port buffers
 and port-register skew on the reset gates that 568a399 replaced. The top
 on the current RTL and partition-route-26's views, top-route-11
-(`runs/top_route_11.rst`), has run through its global route: -0.093 ns
-at SS with no overflow, hold +0.001 ns at FF. Its detailed route, ECO,
-swaps, final stage, gap check and sign-off have not run to the end.
+(`runs/top_route_11.rst`), has run through its detailed route: -0.093 ns
+at SS with no overflow on the global route, -0.262 ns (TNS -34.7 ns) and
+hold -0.032 ns extracted from the route, with 7 router markers, four of
+them at the partitions' pin row, where the ECO stage cuts the spine's
+strap ends back. Its ECO, swap and final stages, GDS, gap check and
+sign-off have not run to the end.
 
 ## Targets and results
 
@@ -185,8 +188,8 @@ Open, listed in `signoff/pending` with their figures:
   specification's 54%.
 - The top is not laid out on the current RTL or on partition-route-26.
   Top-route-11 (`runs/top_route_11.rst`), on 568a399's RTL and
-  partition-route-26's views, has run through its global route (-0.093 ns
-  at SS, no overflow); its detailed route, ECO, swap and final stages,
+  partition-route-26's views, has run through its detailed route
+  (-0.262 ns at SS extracted, 7 router markers); its ECO, swap and final stages,
   its gap check (`make top-gaps`), its DRC deck and its whole sign-off
   have not run to the end. `flow/patches/reset_gate_patch.tcl` stays
   outside the build and CI: the ECO stage of 568a399 called it to give a
