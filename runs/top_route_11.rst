@@ -75,9 +75,21 @@ The routed top (``8_drt.odb``, no fill) drawn by ``scripts/layout_image.py``:
 the eight partitions dark blue under the spine band, the west and east
 zones at the ends, pins red.
 
+ECO, swaps and final stage
+--------------------------
+
+The same make went on without a stop: the ECO stage read -0.242 ns at SS
+(TNS -52.99 ns) after 4,761 s, hold 0.000 ns, and left 4 router markers after its
+reroute; the swap stage turned 4,770 cells to faster flavours for setup and
+11 for slew in 712 s and reads +0.005 ns (TNS 0) in the flow's own report, with 91
+slew misses; the final stage (1,001 s) wrote the database, DEF and SPEF, and
+the make streamed both levels' GDS (the top's with 185 cells) and wrote the
+top's LEF and SS, TT and FF Liberty (960 timing groups each). The ECO's 4
+markers were not read before the end of the session.
+
 Not run
 -------
 
-The ECO stage was running at the end of the session and is not in this
-record; the swap and final stages, the GDS, ``make top-gaps`` on it and
-the top's sign-off have not run.
+``make top-gaps`` on the top's GDS, the top's whole sign-off (the DRC deck
+included) and flat timing have not run on this layout; the top's pending
+rows of top-route-10 stay until they have.

@@ -65,8 +65,10 @@ on the current RTL and partition-route-26's views, top-route-11
 at SS with no overflow on the global route, -0.262 ns (TNS -34.7 ns) and
 hold -0.032 ns extracted from the route, with 7 router markers, four of
 them at the partitions' pin row, where the ECO stage cuts the spine's
-strap ends back. Its ECO, swap and final stages, GDS, gap check and
-sign-off have not run to the end.
+strap ends back. The same run then went to GDS: the ECO stage left 4
+router markers at -0.242 ns, and the swap stage (4,770 cells) reads
++0.005 ns in the flow's own report, with 91 slew misses. Its gap check,
+DRC deck and whole sign-off have not run.
 
 ## Targets and results
 
@@ -189,7 +191,8 @@ Open, listed in `signoff/pending` with their figures:
 - The top is not laid out on the current RTL or on partition-route-26.
   Top-route-11 (`runs/top_route_11.rst`), on 568a399's RTL and
   partition-route-26's views, has run through its detailed route
-  (-0.262 ns at SS extracted, 7 router markers); its ECO, swap and final stages,
+  (-0.262 ns at SS extracted, 7 router markers) and on to GDS (ECO 4
+  router markers, +0.005 ns after 4,770 swaps in the flow's report);
   its gap check (`make top-gaps`), its DRC deck and its whole sign-off
   have not run to the end. `flow/patches/reset_gate_patch.tcl` stays
   outside the build and CI: the ECO stage of 568a399 called it to give a
