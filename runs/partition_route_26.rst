@@ -371,11 +371,36 @@ scan-sim partition-check`` with ``build/wcb_partition/9_final.odb``):
 
 Partition-signoff-10b read ir as OPEN under its new row (1,850 s).
 
+Partition-signoff-11: the whole run on the GDS that the top places
+---------------------------------------------------------------------
+
+The make of top-route-11's GDS streamed the partition's ``9_final.gds``
+again from the same ``9_final.def`` (its rule follows the database's date).
+The new file differs from the one that partition-signoff-10 read in 1,024
+bytes, all in the stream's date fields (``cmp -l`` against a copy of the
+first stream kept in another build folder), but sign-off's level check
+knows a partition run by the GDS's digest. So the whole run went again on
+the file that the top's GDS merges:
+``signoff run signoff/wcb_partition.toml -j 11 --record --out
+build/signoff/partition_signoff_11``, from the working tree of aa6aa8b,
+about 2,600 s beside ``make top-gaps``.
+
+Verdict: SIGNOFF OPEN, 24 checks pass, and ir, slack and electrical are open
+under their rows with the figures of partition-signoff-10, to the last
+digit: setup -0.052 ns in func at SS (the ``scan_out[4]`` output budget),
+hold -0.055, -0.037 and -0.029 ns at SS, TT and FF in both modes, four slew
+pins at SS up to 0.3905 ns, VSS drop 1.0127% at ``channel_split_1097``
+(90.639, 272.7). The drc deck (140 of 700 windows), lvs, routing, gatesim
+(24 of 24), mutants and the rest pass; 64.099 mW. The record that it wrote
+to ``signoff.csv`` equals partition-signoff-10's.
+
+``make partition-gaps`` on the same file with no gap row
+(``GAPS_BUILD=build/gaps_part26b``): see the run table.
+
 Not run
 -------
 
 Route-25 stopped after its route stage, since its flow is the one before
 the change, so no final GDS of the flow before the mend was measured: the
 gap check's failing case on a real layout is route-25's routed database.
-The top has not yet been laid out on route-26's views to the end
-(top-route-11, ``top_route_11.rst``).
+The top on route-26's views is top-route-11 (``top_route_11.rst``).
