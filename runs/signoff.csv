@@ -2,17 +2,17 @@ name,figure,value
 beckum_wcb,bench_drain_gbyte_s,27.2
 beckum_wcb,bench_drain_latency_cycles,9
 beckum_wcb,bench_ingress_gbyte_s,27.127
-beckum_wcb,cell_area_um2,6121.35
+beckum_wcb,cell_area_um2,6181.19
 beckum_wcb,core_area_um2,679371
 beckum_wcb,die_area_um2,681730
 beckum_wcb,excepted_endpoints,0
 beckum_wcb,exceptions,2
-beckum_wcb,hold_slack_ns,-0.014893
+beckum_wcb,hold_slack_ns,6.8e-05
 beckum_wcb,period_ns,1.176
-beckum_wcb,setup_slack_ns,-0.022552
-beckum_wcb,synth_cells,26917
+beckum_wcb,setup_slack_ns,0.005021
+beckum_wcb,synth_cells,26647
 beckum_wcb,timed_endpoints,32464
-beckum_wcb,wire_length_um,1.90652e+06
+beckum_wcb,wire_length_um,1.90129e+06
 wcb_partition,bench_drain_gbyte_s,27.2
 wcb_partition,bench_drain_latency_cycles,9
 wcb_partition,bench_ingress_gbyte_s,27.127

@@ -85,11 +85,156 @@ reroute; the swap stage turned 4,770 cells to faster flavours for setup and
 slew misses; the final stage (1,001 s) wrote the database, DEF and SPEF, and
 the make streamed both levels' GDS (the top's with 185 cells) and wrote the
 top's LEF and SS, TT and FF Liberty (960 timing groups each). The ECO's 4
-markers were not read before the end of the session.
+markers are read below.
+
+The ECO stage's markers
+-----------------------
+
+``8_eco_drc.rpt`` (five passes: 11,858, 1,491, 848, 33 and 4 markers): two
+shorts to VDD on M3, ``scan_enable_l0_166_net`` at x = 815.85 um,
+y = 283.2 um and ``scan_enable_l0_202_net`` at x = 859.05 um, y = 282.7 um,
+and two M3 spacing markers, ``merged_in[330]`` against VSS at
+x = 1,679.75 um, y = 279.7 um, and ``clknet_0_clk_tap_regs_12`` at
+x = 1,609.69 um, y = 283.1 um. All four lie a few microns above the
+partitions' pin row; none is on the M5 and M6 strap ends of the route
+stage. The swap and final stages route nothing, so the final GDS keeps
+them.
+
+Metal gaps (``make top-gaps``)
+------------------------------
+
+``make top-gaps GAPS_BUILD=build/gaps_top11 CHECK_THREADS=4`` on the final
+GDS with no ``top_metal_gaps`` row: FAIL, 89 gaps under the floor,
+measured in 2,151 s.
+
+::
+
+    layer  floor nm      gaps
+    M3           18         2
+    M5           24        87
+    (M1, M2, M4, M6 to M9: 0)
+
+The 2 on M3 are one place, 15 nm, at x = 1,679.75 um, y = 279.72 um, the
+router's spacing marker between ``merged_in[330]`` and VSS. The 87 on M5
+are all 9 nm, at y = 277.10 um, in every partition copy (43 in partition
+0, 14 in partition 1, 3 to 7 in each other). Read in the GDS at
+x = 135.32 um (partition 0's ``ing_data[197]``): the partition's GDS draws
+its boundary pin rectangle (0.5 um tall) only on M5.PIN (50/251, the pin
+purpose of the platform's layer map); its own M5 wire covers the lowest
+40 nm of that rectangle, up to y = 277.100 um; the top's router lands its
+V5 via on the rectangle with the via's M5 pad starting at y = 277.109 um.
+In drawn metal the two pieces of one net stand 9 nm apart. A stream that
+draws the partitions' pins as metal, or a top route that lands on the
+partition's wire end, needs new GDS of both levels; the miss is listed as
+``top_metal_gaps``.
+
+Sign-off (top-signoff-9)
+------------------------
+
+``signoff run signoff/beckum_wcb.toml -j 14 --record --out
+build/signoff/top_signoff_9``: the whole run, the DRC deck included, on
+the final GDS and database, from the working tree of 88dcca7 (the rows of
+the port gates, the ``rst_n`` hold and the old deck row taken out first;
+rows for the ECO's markers added from the router's report); started after
+partition-signoff-11 so that the levels check reads a run on the same
+partition GDS. About 6,200 s; the deck's 1,402 windows of 7,008 ran at 14
+jobs.
+
+Verdict: SIGNOFF FAIL, 20 checks pass; clocks failed (no row then); equiv,
+rtl, routing, power, ir, lvs, electrical and levels open under their rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-signoff-9 (top-route-11)
+     - top-signoff-8 (top-route-10)
+   * - drc (deck, 1,402 of 7,008 windows)
+     - pass: 3 of 3 items; 389,486 markers in 16 rules that stock blocks
+       break too, not judged
+     - not run
+   * - routing
+     - 2 shorts to VDD and 3 rule markers on M3 (the ECO's markers; the
+       spacing marker on ``clknet_0_clk_tap_regs_12`` is not among them)
+     - no marker
+   * - lvs
+     - 1 short: VDD to ``scan_enable_l0_166_net`` to
+       ``scan_enable_l0_202_net``
+     - no short
+   * - slack
+     - pass, 30 of 30: setup +0.0050 ns at SS, hold +0.00007 ns (the
+       run's figures ``setup_slack_ns``, ``hold_slack_ns``)
+     - +0.0052 ns; hold -0.0051 ns at FF on ``rst_n``
+   * - electrical
+     - port buffers pass; 91 slew pins at SS in both modes, worst
+       ``u_arbiter.fifo_entry[1][195]_reg/SI`` 0.4125 ns; TT and FF pass
+     - ``in_ready`` and ``out_valid`` with no buffer; 106 slew pins
+   * - clocks
+     - port skew 0.0614 ns at SS against 0.0588 ns, 81 of 948 port
+       registers over, worst ``u_router.head_data[201]_reg`` at 1.051 ns
+       against a mean of 1.112 ns; TT 0.045 ns and FF 0.036 ns pass; clock
+       slew 37.2 ps at TT
+     - 0.096 ns at SS, 0.067 ns at TT
+   * - equiv, rtl
+     - the 41 partition ``scan_in`` pins (``tool:`` rows)
+     - the same
+   * - power, ir
+     - stop on the locked macro powers (rows)
+     - the same
+   * - levels
+     - partition-signoff-11 says OPEN (row)
+     - partition-signoff-8 OPEN
+   * - gatesim, mutants, bench, coverage, crossings, grid, placement,
+       macros, parasitics, corners, exceptions, constrained, sdc, size,
+       structure, design, lock, goals
+     - pass (gatesim 24 of 24)
+     - parts not run
+
+The three port registers sit near the mean at SS: ``in_ready_reg`` at
+1.088 ns, ``drain_ready_reg`` and ``out_valid_reg`` at 1.136 ns, read from
+the run's own timing tables (``timing/func/SS/sta.tsv``, sink rows). The
+spread that fails comes from other port registers, the worst of them in
+the ingress router; its cause was not traced. A row with these figures was
+written and the clocks check run again alone (top-signoff-9b, see the run
+table).
+
+The run's figures went to ``signoff.csv`` (``--record``).
+
+The deck's windows over the gaps: reading each cut window's extent (the
+window and its 0.6 um margin, from its M2 and M3 shapes), 88 of the 89
+gaps of ``make top-gaps`` lie in the cuts of 42 windows, the M3 gap in
+window 47 among them. The deck's markers at the M3 gap are only
+V2.M3.AUX.2 and V4.M5.AUX.2, rules that stock blocks break, and it has no
+M5 marker at y = 277.1 um; so its pass says nothing of these gaps
+(``tool:`` row ``metal_gaps_drc_deck``).
+
+Flat timing (flat-7)
+--------------------
+
+``make -j 4 flat-timing check-port-budgets CHECKS_BUILD=build/checks_flat7
+CHECK_THREADS=2`` with top-signoff-9's netlist and SPEF and
+partition-signoff-11's in all eight placements; about ten minutes, 1,375
+unannotated drivers.
+
+::
+
+    FAIL flat timing func SS: setup WNS -41.9 ps TNS -978.9 ps, hold WNS 13.5 ps TNS 0.0 ps
+    FAIL flat timing func FF: setup WNS 224.8 ps TNS 0.0 ps, hold WNS -6.2 ps TNS -52.3 ps
+    PASS flat timing shift SS: setup WNS 5274.1 ps TNS 0.0 ps, hold WNS 13.5 ps TNS 0.0 ps
+    FAIL flat timing shift FF: setup WNS 5614.3 ps TNS 0.0 ps, hold WNS -2.5 ps TNS -3.0 ps
+    FAIL port budgets: 1232 of 5144 pins
+
+Setup at SS misses only at partition boundaries: into partition 0 through
+``cfg_inject[1]`` (-41.9 ps), into partition 1 through ``rst_n``
+(-23.5 ps), out of partition 0 through ``egr_desc[5]`` (-15.0 ps) and into
+partition 3 through ``ing_data_valid`` (-12.2 ps). Hold at FF misses by
+6.2 ps inside partition 3 (``g_row[6].u_row.check_q[28]_reg`` into
+``g_row[7].u_row.check_q[28]_reg``) and by 2.5 ps into partition 6 through
+``ing_desc[42]``. Flat-6 on top-route-10 with partition-route-23 read
+-0.018 ns and met hold; the cause of the change was not traced.
 
 Not run
 -------
 
-``make top-gaps`` on the top's GDS, the top's whole sign-off (the DRC deck
-included) and flat timing have not run on this layout; the top's pending
-rows of top-route-10 stay until they have.
+The top's shift simulation (``make scan-sim-top``) on the final databases
+was not run on this layout.

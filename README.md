@@ -21,23 +21,24 @@ and the rest of the logic spreads over the band; the strips left empty
 above each channel's mouth are the placement blockages that keep the
 mouths free of cells.
 
-![The routed top](runs/img/top_routed.png)
+![The routed top](runs/img/top_route_11_drt.png)
 
-The top after its post-route ECO and swaps (run top-route-10, on the RTL
-before 568a399, drawn from its `8_vt` database without fill by
-`scripts/layout_image.py`): the eight partitions dark blue under the spine
-band, the west zone with the ingress router and configuration registers,
-the east zone with the drain arbiter and egress FIFO, pins red.
+The top after its detailed route (run top-route-11, RTL of 568a399 on
+partition-route-26's views), drawn from its `8_drt` database without fill
+by `scripts/layout_image.py`: the eight partitions dark blue under the
+spine band, the west zone with the ingress router and configuration
+registers, the east zone with the drain arbiter and egress FIFO, pins red.
 
 The design is **not signed off**.
 
 **Partition.** Its final GDS is partition-route-26 (flow of 15cabde, which
 keeps the channel mouths in the north band free of cells, on the netlist
 synthesized from the current RTL; `runs/partition_route_26.rst`). Its whole
-sign-off run, partition-signoff-10, ends SIGNOFF FAIL: 24 checks pass, among
-them the DRC deck, LVS (no short, no open), routing (no marker), gate-level
-simulation (24 of 24) and setup at every corner (+0.005 ns at SS); it fails
-on four items, each now under a pending row with this layout's figures:
+sign-off run on the GDS that the top merges, partition-signoff-11, ends
+SIGNOFF OPEN: 24 checks pass, among them the DRC deck, LVS (no short, no
+open), routing (no marker), gate-level simulation (24 of 24) and setup at
+every corner (+0.005 ns at SS); four items are open under pending rows
+with this layout's figures:
 
 - hold at the input ports, -0.055 ns at SS, -0.037 ns at TT and
   -0.029 ns at FF in both modes;
@@ -47,28 +48,47 @@ on four items, each now under a pending row with this layout's figures:
   0.3905 ns against 0.32 ns);
 - static VSS drop, 1.013% against 1%, in the top row at x = 90 to 92 um.
 
-With those rows, a rerun of ir, slack and electrical reads each OPEN
-(partition-signoff-10b). The deck also passes in a second draw of windows
+The first whole run on this layout, partition-signoff-10, read the same
+figures on a GDS streamed from the same DEF before the top's make streamed
+it again (only the stream's dates differ). The deck also passes in a second draw of windows
 (`--seed 1`), one of which holds the place of the M3 gap found in a final
 GDS of 611599b.
 
 `make partition-gaps` finds no metal gap under the kit's smallest spacing
-on that GDS, over the whole die, with no gap row in `signoff/pending`.
+on that GDS, over the whole die, with no gap row in `signoff/pending`
+(again on the GDS of partition-signoff-11).
 
-**Top.** No top is laid out on the current RTL or on partition-route-26.
-The last complete top, top-route-10 (`runs/top_route_10.rst`), is of the
-RTL before 568a399 and of partition-route-23, and its sign-off
-(top-signoff-8, parts of the checks, no DRC deck) fails its port buffers
-and port-register skew on the reset gates that 568a399 replaced. The top
-on the current RTL and partition-route-26's views, top-route-11
-(`runs/top_route_11.rst`), has run through its detailed route: -0.093 ns
-at SS with no overflow on the global route, -0.262 ns (TNS -34.7 ns) and
-hold -0.032 ns extracted from the route, with 7 router markers, four of
-them at the partitions' pin row, where the ECO stage cuts the spine's
-strap ends back. The same run then went to GDS: the ECO stage left 4
-router markers at -0.242 ns, and the swap stage (4,770 cells) reads
-+0.005 ns in the flow's own report, with 91 slew misses. Its gap check,
-DRC deck and whole sign-off have not run.
+**Top.** Top-route-11 (`runs/top_route_11.rst`) is the top on the current
+RTL (568a399) and partition-route-26's views, laid out to GDS: -0.093 ns at
+SS with no overflow on the global route, -0.262 ns extracted from the
+route, -0.242 ns after the ECO stage, and +0.005 ns after the swap stage's
+4,770 cells. Its whole sign-off run, top-signoff-9 (DRC deck included),
+ends SIGNOFF FAIL: 20 checks pass, among them the DRC deck (1,402 of 7,008
+windows), slack at every corner and mode (setup +0.0050 ns at SS, hold
+met), port buffers and gate-level simulation (24 of 24). The three port
+registers of `in_ready`, `drain_ready` and `out_valid` now pass the port
+buffer check and sit within the port-skew bar. What it misses, each under a
+pending row with its figures:
+
+- clocks: the port registers' clock arrivals spread by 0.0614 ns at SS
+  against 0.0588 ns, 81 of 948 over, worst `u_router.head_data[201]_reg`
+  (TT and FF pass); this failed the whole run, which had no row for it, and
+  is rerun alone under its new row (top-signoff-9b, see the run table);
+- routing and LVS: two M3 shorts of scan enable nets to VDD and one M3
+  spacing marker that the ECO stage's reroute left just above the
+  partitions' pin row;
+- slew over 0.32 ns on 91 pins at SS, most of them scan inputs of the
+  arbiter's registers;
+- `make top-gaps`: 89 metal gaps, 87 of them on M5 at the partitions' pins
+  in all eight copies, where the partition's GDS draws its pin rectangle
+  only on the pin purpose and the top's via pad stands 9 nm above the
+  partition's wire end;
+- the level check (the partition's run is OPEN), the `tool:` rows of
+  equiv and rtl, and power and IR, which stop on the locked macro powers.
+
+Flat timing on these layouts (flat-7) misses setup at SS by 0.042 ns at
+partition boundaries and hold at FF by 0.0062 ns inside partition 3, and
+1,232 of 5,144 partition pins exceed their 200 ps budget.
 
 ## Targets and results
 
@@ -85,15 +105,15 @@ DRC deck and whole sign-off have not run.
 | spine tracks at the worst cut (own bound) | 80% | 41.2% (679 of 1,648) | top-place-14 floorplan, 8107c12 |
 | partition utilization at RTL freeze | 54% | 52.0% routed: the flow sizes for 50% to route, a miss | partition-route-26, 15cabde (split and swap stage reports) |
 | plain channels between partitions | at most 12 um | 8.262 um (FLW-0403, top-place-14); `make check-channels` last run on an earlier placed top | top floorplan log |
-| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 2,546 cells into LVT and 159 into SLVT for setup and 2 drivers for slew (159 SLVT cells against 47,512 synthesized cells, about 0.3%), and top-route-10's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%) | partition-route-26, top-route-10 (swap stage logs) |
+| SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 2,546 cells into LVT and 159 into SLVT for setup and 2 drivers for slew (159 SLVT cells against 47,512 synthesized cells, about 0.3%), and top-route-10's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%); top-route-11's swap stage turned 4,770 cells for setup and 11 for slew (its SLVT count not read here) | partition-route-26, top-route-10, top-route-11 (swap stage logs) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
-| top global and detailed route | no overflow, no marker | no overflow; 5 markers after the route stage, all at y = 277 um at the partitions' pin row under the spine's VSS strap ends, and none after the ECO's reroute, which runs once the ECO stage has cut those straps back; sign-off's routing check no marker, LVS no short | top-route-10, 97f32b4 with the ECO stage of ec83a9c; top-signoff-8 |
+| top global and detailed route | no overflow, no marker | no overflow; 7 markers after the route stage (four at the partitions' pin row), 4 after the ECO stage's reroute, all on M3 a few microns above that row; sign-off's routing check: 2 shorts to VDD and 3 M3 rule markers, LVS 1 short (a miss); `make top-gaps` 89 metal gaps (a miss) | top-route-11, 568a399 with the flow of 02a937d; top-signoff-9; top-gaps-11 |
 | partition global and detailed route | no overflow, no marker | 1 overflowing gcell at global route (x = 162.45 um, y = 217.17 um); 26 router markers after the route stage, none after the ECO stage's reroute and none after the split stage's full reroute; sign-off's routing check no marker, LVS no short and no open, the DRC deck no marker, and `make partition-gaps` no metal gap on the whole die (the flow before 15cabde: 11 overflowing gcells, 248 markers and 47 gaps after the route stage, partition-route-25) | partition-route-26, 15cabde; partition-signoff-10 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.005 ns at SS, +0.053 ns at TT, +0.078 ns at FF; output budget -0.052 ns at SS on `scan_out[4]` in func (a miss); hold -0.055 ns at SS, -0.037 ns at TT, -0.029 ns at FF on the input ports, in both modes (a miss); top (RTL before 568a399): setup +0.0052 ns at SS, +0.163 ns at TT, +0.242 ns at FF; hold -0.0051 ns at FF on one input, rst_n into rst_port_reg, in both modes (partitions timed by their views) | partition-signoff-10 on partition-route-26; top-signoff-8 on top-route-10 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.62% VDD, 1.013% VSS (a miss), fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-10; top-signoff-5 |
-| clock slew at TT | at most 60 ps | passes at both levels: the partition 46.8 ps (the top's lone reset zone registers hang from taps halfway to them) | partition-signoff-10; top-signoff-5 |
-| partition power, workload at TT | none | 64.1 mW | partition-signoff-10 |
-| flat timing across both levels | met | func at SS: setup -0.018 ns (TNS -0.052 ns), only at partition 0's boundary: into it through `egr_credit` -0.018 ns and out of it through `egr_last` -0.004 ns; hold +0.018 ns; func at FF: setup +0.237 ns, hold +0.0004 ns; shift passes at SS and FF; port budgets: 705 of 5,144 pins over 200 ps | flat-6: `make flat-timing` on top-signoff-8's netlist and SPEF (top-route-10) with partition-signoff-8's (partition-route-23), and `make check-port-budgets` |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.005 ns at SS, +0.053 ns at TT, +0.078 ns at FF; output budget -0.052 ns at SS on `scan_out[4]` in func (a miss); hold -0.055 ns at SS, -0.037 ns at TT, -0.029 ns at FF on the input ports, in both modes (a miss); top: slack passes every mode and corner, setup +0.0050 ns at SS, hold +0.00007 ns (partitions timed by their views) | partition-signoff-11 on partition-route-26; top-signoff-9 on top-route-11 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.62% VDD, 1.013% VSS (a miss), fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-10 and -11; top-signoff-9 |
+| clock slew at TT | at most 60 ps | passes at both levels: the partition 46.8 ps, the top 37.2 ps (`g_reset_zone[0].rst_copy_reg`) | partition-signoff-10; top-signoff-9 |
+| partition power, workload at TT | none | 64.1 mW | partition-signoff-10 and -11 |
+| flat timing across both levels | met | func at SS: setup -0.042 ns (TNS -0.979 ns), only at partition boundaries (into partition 0 through `cfg_inject[1]`, into partition 1 through `rst_n`, out of partition 0 through `egr_desc[5]`, into partition 3 through `ing_data_valid`); hold at FF -0.0062 ns inside partition 3 and -0.0025 ns into partition 6 (func and shift); shift passes at SS; port budgets: 1,232 of 5,144 pins over 200 ps | flat-7: `make flat-timing` on top-signoff-9's netlist and SPEF (top-route-11) with partition-signoff-11's (partition-route-26), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
 estimate.
@@ -163,9 +183,8 @@ Closed:
   leave out fill, decap and tap cells.
 - The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
   Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
-  (`doc/integration.rst`, Hand-off views); written from top-route-10's
-  final database and SPEF (960 timing groups in each Liberty view, about
-  90 s a corner).
+  (`doc/integration.rst`, Hand-off views); written from top-route-11's
+  final database and SPEF (960 timing groups in each Liberty view).
 - The top's structure check (the descriptor bits that the interface leaves
   zero or ignored are listed with its reasons) and its RTL comparison of
   every register (the arbiter's page queue is two packed vectors, which
@@ -173,8 +192,8 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's sign-off on its final GDS (partition-signoff-10 on
-  partition-route-26, `runs/partition_route_26.rst`) misses four items:
+- The partition's sign-off on its final GDS (partition-signoff-10 and
+  partition-signoff-11 on partition-route-26, `runs/partition_route_26.rst`) misses four items:
   the input ports miss hold at every corner in both modes (-0.055 ns at
   SS, -0.029 ns at FF), since the hold check takes the mean clock arrival,
   from which the budgets count, early-derated with no common-path credit;
@@ -188,36 +207,29 @@ Open, listed in `signoff/pending` with their figures:
   not traced further (VDD 0.62%).
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
-- The top is not laid out on the current RTL or on partition-route-26.
-  Top-route-11 (`runs/top_route_11.rst`), on 568a399's RTL and
-  partition-route-26's views, has run through its detailed route
-  (-0.262 ns at SS extracted, 7 router markers) and on to GDS (ECO 4
-  router markers, +0.005 ns after 4,770 swaps in the flow's report);
-  its gap check (`make top-gaps`), its DRC deck and its whole sign-off
-  have not run to the end. `flow/patches/reset_gate_patch.tcl` stays
+- The top's sign-off on its final GDS (top-signoff-9 on top-route-11,
+  `runs/top_route_11.rst`): port-register clock skew at SS 0.0614 ns
+  against 0.0588 ns (81 of 948 port registers, worst in the ingress
+  router; the three port registers of 568a399 are within it); two M3
+  shorts of scan enable nets to VDD and one M3 spacing marker left by the
+  ECO stage's reroute (routing and LVS); 91 pins over 0.32 ns of slew at
+  SS, most of them scan inputs of the arbiter's registers; setup met only
+  after 4,770 post-route swaps (the extracted route reads about 170 ps
+  worse than the global route, a cause not traced); the level check, open
+  while the partition's run is. `flow/patches/reset_gate_patch.tcl` stays
   outside the build and CI: the ECO stage of 568a399 called it to give a
   top routed from the RTL before that commit the port registers' form, and
   a top laid out from the current RTL needs no patch.
-- The last complete top, top-route-10 (`runs/top_route_10.rst`), is of the
-  RTL before 568a399 and of partition-route-23. Its sign-off
-  (top-signoff-8, three parts of the checks without the deck, mutants,
-  coverage and faults) passes placement, grid, macros, parasitics,
-  corners, sdc, constrained, exceptions, size, structure, crossings,
-  routing (no marker) and LVS (no short), and leaves open: setup met only
-  after 4,496 post-route swaps (+0.0052 ns at SS; the extracted route reads
-  about 105 ps worse than the global route, a cause not traced); hold at
-  FF -0.0051 ns on `rst_n` into `rst_port_reg`; 106 pins over 0.32 ns of
-  slew at SS, most of them scan inputs of the arbiter's registers;
-  `in_ready` and `out_valid` leaving through gates with no output buffer;
-  and the port registers' clock arrivals spread by 0.096 ns at SS and
-  0.067 ns at TT against 0.0588 ns, the latest `g_reset_zone[3].rst_copy_reg`,
-  which there launches `drain_ready` and `out_valid` through their gates.
-  The RTL of 568a399 takes the zone copies off the port paths, each of the
-  three ports leaving its own register through an inverter, and the ECO
-  stage buffers any output port that other logic drives; both come into a
-  top only with top-route-11.
+- Metal gaps at the top (`make top-gaps` on top-route-11's GDS, row
+  `top_metal_gaps`): 87 gaps of 9 nm on M5 at partition pins in all eight
+  copies, where the partition's GDS draws its pin rectangle only on the pin
+  purpose (M5.PIN) and its own wire covers the rectangle's lowest 40 nm,
+  so the top's via pad, landed higher on the rectangle, stands 9 nm from
+  it in drawn metal; and one M3 place of 15 nm at the router's spacing
+  marker. Mending it needs new GDS of both levels.
 - `tool:` rows, retried in top-signoff-5, again on signoff 1.6d
-  (top-tool-retry) and in top-signoff-8, with the same outcome. The top's
+  (top-tool-retry), in top-signoff-8 and in top-signoff-9, with the same
+  outcome. The top's
   equivalence and RTL checks (every output, register, clock and reset
   proved) fail only on the 41
   partition `scan_in` pins that the top's scan stitch joins to the top's
@@ -233,25 +245,26 @@ Open, listed in `signoff/pending` with their figures:
   line end or via pad and a long edge matches no rule, and it reads only
   some windows of a large die. `make partition-gaps` and `make top-gaps`
   stand in over the whole die (`doc/checks.rst`, Metal gaps); each fails a
-  GDS with gaps unless `signoff/pending` lists them, and neither level has
-  such a row now.
-- Flat timing of both levels (flat-6: top-route-10 with partition-route-23's
-  partitions) misses setup at SS by 0.018 ns, only at partition 0's
-  boundary: into it through `egr_credit` and out of it through `egr_last`
-  (-0.004 ns), where the top's flow, which times the partitions by their
-  views, reads +0.005 ns; hold meets in both modes at both corners. 705 of
-  5,144 partition pins take more than their 200 ps inside the partition
-  (604 in flat-5), the scan inputs up to 443 ps. It has not run on
-  partition-route-26.
+  GDS with gaps unless `signoff/pending` lists them; the top now has such a
+  row (`top_metal_gaps`), the partition none.
+- Flat timing of both levels (flat-7: top-route-11 with partition-route-26's
+  partitions) misses setup at SS by 0.042 ns, only at partition
+  boundaries (into partition 0 through `cfg_inject[1]`, into partition 1
+  through `rst_n`, out of partition 0 through `egr_desc[5]`, into
+  partition 3), where the top's sign-off, which times the partitions by
+  their views, reads +0.005 ns; hold at FF misses by 0.0062 ns inside
+  partition 3 and by 0.0025 ns into partition 6. 1,232 of 5,144 partition
+  pins take more than their 200 ps inside the partition (705 in flat-6),
+  the scan inputs up to 432 ps. The cause of the change from flat-6
+  (-0.018 ns, hold met) was not traced.
 - The top's power and IR checks stop on the locked limits' macro powers
   for the three SRAMs, which at the top stand only inside the partition, so
   the top has no power or IR figure, and the IR sum of both levels has no
   top input (pending rows beckum_wcb:power:run and beckum_wcb:ir:run).
-- The top's drc deck has not finished on a top since top-route-5
-  (top-signoff-4): alone on top-route-8 (top-drc-8) it cut 1,402 windows
-  in about 25 minutes and then checked about 70 in 15 minutes at 4 jobs,
-  about five hours in all, and was stopped for the end of the session. It
-  was not run on top-route-10.
+- The top's DRC deck passed on top-route-11 (top-signoff-9, 1,402 of 7,008
+  windows at 14 jobs, inside a whole run of about 6,200 s); its windows
+  over 88 of the 89 measured gaps report none of them, which the
+  `tool:` row `metal_gaps_drc_deck` now records.
 
 ## Building and testing
 
