@@ -233,8 +233,23 @@ partition 3 through ``ing_data_valid`` (-12.2 ps). Hold at FF misses by
 ``ing_desc[42]``. Flat-6 on top-route-10 with partition-route-23 read
 -0.018 ns and met hold; the cause of the change was not traced.
 
-Not run
--------
+Shift simulation on the final databases
+---------------------------------------
 
-The top's shift simulation (``make scan-sim-top``) on the final databases
-was not run on this layout.
+``TOP_DB=build/beckum_wcb/9_final.odb PARTITION_DB=build/wcb_partition/9_final.odb
+tests/scan/run_top.sh design`` (the command of ``make scan-sim-top``, run
+directly so that make would not weigh the databases' stamps). The first
+try stopped in the compile: Verilator's hierarchical build ran the
+partition's Verilation twice side by side in one folder, and the link
+missed the partition's model (``undefined reference to
+Vwcb_partition::final()``). With the object folder removed, the second
+try passed:
+
+::
+
+    SCAN chain 7 length 12789 (flow 12789), 12925 bits compared, 0 mismatches
+    SCAN PASS: 8 chains, 25714 shift cycles
+    scan design: 257 s
+
+The compile's race was not traced further; it is listed here as a miss of
+the first try.

@@ -178,8 +178,9 @@ Closed:
   On partition-route-26's final database the floorplan check passes every
   item (utilization 52.05%) and the partition's shift run passes (8 chains,
   3,054 shift cycles, 561 s of the run's 900 s time-out); the top's shift
-  run last passed through partition-route-23's and top-route-10's final
-  databases (8 chains, 25,714 shift cycles). The netlists for these runs
+  run passes through partition-route-26's and top-route-11's final
+  databases (8 chains, 25,714 shift cycles; its first try there stopped in
+  Verilator's hierarchical compile, `runs/top_route_11.rst`). The netlists for these runs
   leave out fill, decap and tap cells.
 - The top's hand-off views: `make top-gds` writes its LEF and SS, TT and FF
   Liberty, a corner per session, beside its GDS, netlist, SPEF and SDC
@@ -285,7 +286,8 @@ partition's flow with the top's early run at 6 threads, and each level's
 bench and mutants at 4 jobs), so that 14 of the machine's 15 cores work. A
 dry run of `.ci/run` on a fresh clone of 8ae3d96, with an empty HOME and
 only the tool paths in its environment, passed in 1,050 s (17.5 minutes)
-at the lowest priority beside the top's detailed route, inside the
+at the lowest priority beside the top's detailed route, and on a fresh
+clone of 337f056 in 966 s beside the top's clocks rerun, inside the
 20-minute aim. There the partition's global and detailed placement took
 167 s and 250 s (`runs/partition_lift_speed.rst`), and the top's mutant
 check, 1,045 s, set the time.
