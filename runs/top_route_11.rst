@@ -194,9 +194,10 @@ The three port registers sit near the mean at SS: ``in_ready_reg`` at
 1.088 ns, ``drain_ready_reg`` and ``out_valid_reg`` at 1.136 ns, read from
 the run's own timing tables (``timing/func/SS/sta.tsv``, sink rows). The
 spread that fails comes from other port registers, the worst of them in
-the ingress router; its cause was not traced. A row with these figures was
-written and the clocks check run again alone (top-signoff-9b, see the run
-table).
+the ingress router; its cause was not traced. With a row of these figures written,
+``signoff run signoff/beckum_wcb.toml --only clocks -j 14 --out
+build/signoff/top_signoff_9b`` reads clocks OPEN (1,920 s), the same
+0.061394 ns on 81 of 948 registers.
 
 The run's figures went to ``signoff.csv`` (``--record``).
 

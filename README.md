@@ -72,8 +72,8 @@ pending row with its figures:
 
 - clocks: the port registers' clock arrivals spread by 0.0614 ns at SS
   against 0.0588 ns, 81 of 948 over, worst `u_router.head_data[201]_reg`
-  (TT and FF pass); this failed the whole run, which had no row for it, and
-  is rerun alone under its new row (top-signoff-9b, see the run table);
+  (TT and FF pass); this failed the whole run, which had no row for it; with
+  its row written, the check rerun alone reads OPEN (top-signoff-9b);
 - routing and LVS: two M3 shorts of scan enable nets to VDD and one M3
   spacing marker that the ECO stage's reroute left just above the
   partitions' pin row;
