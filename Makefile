@@ -8,10 +8,11 @@ YOSYS ?= yosys
 PYTHON ?= python3
 SIGNOFF ?= signoff
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-# The partition's layout stages run at 8 threads, as partition-route-23 did;
-# a stage's stamp records the count, so another count lays the partition out
-# again. CI's strand sets 6.
-THREADS := 8
+# The partition's layout stages, its ECO and split reroutes among them, run
+# at THREADS (FLOW_THREADS in the stage's environment); a stage's stamp
+# records the count, so another count lays the partition out again. CI's
+# strand sets 6.
+THREADS := 12
 
 export FLOW_HOME
 
@@ -53,7 +54,7 @@ define openroad_stage
 	@rm -f $@
 	@echo "== $(2)"
 	@start=$$(date +%s); \
-	if ! $(OPENROAD) -no_init -threads $(THREADS) -exit $(1) > $(@D)/logs/$(2).log 2>&1; then \
+	if ! FLOW_THREADS=$(THREADS) $(OPENROAD) -no_init -threads $(THREADS) -exit $(1) > $(@D)/logs/$(2).log 2>&1; then \
 	  tail -n 40 $(@D)/logs/$(2).log; echo "$(2) failed, log in $(@D)/logs/$(2).log"; exit 1; \
 	fi; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt

@@ -70,15 +70,17 @@ set_input_delay -min 0.0 {*}$outside [all_inputs -no_clocks]
 set_output_delay -max $output_budget {*}$outside [all_outputs]
 set_output_delay -min 0.0 {*}$outside [all_outputs]
 
-# The flow gives the scan ports the slack that they have in shift mode, where
-# they arrive or leave 4.0 ns into the 10 ns period: at the functional period
+# The flow gives the scan inputs the slack that they have in shift mode,
+# where they arrive 4.0 ns into the 10 ns period: at the functional period
 # that is a delay of 4000 - (10000 - 1176) = -4824 ps. Repair then builds the
-# enable tree for shift, and the hold buffers that the chain ends need at FF
-# are not held back by the functional budget.
+# enable tree for shift, and the hold buffers that the chain starts need at FF
+# are not held back by the functional budget. Each scan_out pin keeps the
+# functional output budget, the tighter of its two: in functional mode it
+# carries its chain's last register, whose Q must leave the pin 200 ps after
+# the edge.
 if {$mode eq "flow"} {
   set shift_budget [expr {4000.0 - (10000.0 - $period)}]
   set_input_delay -max $shift_budget {*}$outside [get_ports {scan_en scan_in[*]}]
-  set_output_delay -max $shift_budget {*}$outside [get_ports {scan_out[*]}]
 }
 
 # SCAN INPUTS IN FUNCTIONAL MODE

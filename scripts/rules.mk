@@ -52,7 +52,7 @@ CHECK_OPENROAD = $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
 checks: check-utilization check-channels check-slvt check-pin-order check-ir-sum flat-timing check-port-budgets \
 	check-scan-func partition-gaps top-gaps
 checks-bad: check-utilization-bad check-channels-bad check-slvt-bad check-pin-order-bad check-ir-sum-bad \
-	flat-timing-bad check-port-budgets-bad check-scan-func-bad metal-gaps-bad
+	flat-timing-bad check-port-budgets-bad check-scan-func-bad metal-gaps-bad router-markers-bad
 
 # PLACED INPUTS
 check-inputs-placed:
@@ -360,3 +360,28 @@ metal-gaps-bad:
 	fi
 	@grep "^partition-gaps FAIL" $(GAPS_BAD)/missing_listed.out
 	@echo "the metal gap check failed the bad GDS on exactly its two gaps and stopped on missing inputs, as it must"
+
+# ROUTER MARKER GATE
+# The final stages' gate (flow/lib/markers.tcl) must pass a report without
+# markers and stop on a report with one marker and on a missing report.
+MARKERS_BAD := build/verify/router_markers
+MARKER_GATE = $(OPENROAD) -no_init -threads 1 -exit tests/cases/router_markers_gate.tcl
+
+.PHONY: router-markers-bad
+router-markers-bad:
+	@mkdir -p $(MARKERS_BAD)
+	@: > $(MARKERS_BAD)/clean.rpt
+	@MARKER_REPORT=$(MARKERS_BAD)/clean.rpt $(MARKER_GATE) > $(MARKERS_BAD)/clean.log 2>&1 && \
+	  grep -q "FLW-0910" $(MARKERS_BAD)/clean.log || \
+	  { cat $(MARKERS_BAD)/clean.log; echo "the router marker gate stopped on a report without markers"; exit 1; }
+	@if MARKER_REPORT=tests/cases/router_markers_bad.rpt $(MARKER_GATE) > $(MARKERS_BAD)/bad.log 2>&1; then \
+	  echo "the router marker gate passed a report with a marker"; exit 1; \
+	fi
+	@grep -q "FLW-0908.* left 1 router markers" $(MARKERS_BAD)/bad.log || \
+	  { cat $(MARKERS_BAD)/bad.log; echo "the router marker gate stopped for another reason"; exit 1; }
+	@if MARKER_REPORT=$(MARKERS_BAD)/missing.rpt $(MARKER_GATE) > $(MARKERS_BAD)/missing.log 2>&1; then \
+	  echo "the router marker gate passed a missing report"; exit 1; \
+	fi
+	@grep -q "FLW-0909" $(MARKERS_BAD)/missing.log || \
+	  { cat $(MARKERS_BAD)/missing.log; echo "the missing report stopped the gate for another reason"; exit 1; }
+	@echo "the router marker gate passed the clean report and stopped on a marker and a missing report, as it must"

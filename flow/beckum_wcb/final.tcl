@@ -2,11 +2,17 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
+source flow/lib/markers.tcl
 add_partition_views
 
 # The post-route ECO swapped cells to LVT and SLVT.
 lappend vts L SL
 open_stage 8_vt 1
+
+# ROUTER MARKERS
+# The ECO stage's reroute is the level's last detailed route; the stages
+# after it only swap cells of one footprint and add fill.
+gate_router_markers $build_dir/reports/8_eco_drc.rpt ECO
 
 # FILL
 # Fill of each flavour, since the filler next to a cell must match its

@@ -179,7 +179,7 @@ $(TOP)/8_vt.odb: $(TOP)/stamps/8_vt
 	$(call top_stage,$(TOP_FLOW)/vt_swap.tcl,8_vt)
 	@cat $(TOP)/reports/8_vt.summary $(TOP)/reports/8_vt_func.summary
 
-$(TOP)/stamps/9_final: $(TOP)/8_vt.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/lib/extract.tcl FORCE
+$(TOP)/stamps/9_final: $(TOP)/8_vt.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/lib/extract.tcl flow/lib/markers.tcl FORCE
 	$(top_stamp)
 
 $(TOP)/9_final.odb: $(TOP)/stamps/9_final

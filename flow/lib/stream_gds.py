@@ -35,6 +35,28 @@ for cell in layout.each_cell():
 for gds in args.gds:
     layout.read(gds)
 
+# PINS AS METAL
+# The DEF reader draws a pin's shape on the pin purpose only (datatype 251,
+# such as M5.PIN 50/251), and the design's own wire may cover only part of
+# it. The level above lands its wire anywhere on the pin's shape, as the
+# abstract allows, so each pin shape is drawn on its metal layer's drawing
+# purpose (datatype 0) too: the pin is then metal wherever the level above
+# may meet it.
+METALS = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+PIN_DATATYPE = 251
+top_cell = layout.cell(top_index)
+drawn_pins = 0
+for pin_index in layout.layer_indexes():
+    info = layout.get_info(pin_index)
+    if info.datatype != PIN_DATATYPE or info.layer not in METALS:
+        continue
+    metal_index = layout.layer(info.layer, 0)
+    for shape in top_cell.shapes(pin_index).each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            top_cell.shapes(metal_index).insert(shape)
+            drawn_pins += 1
+print(f"{drawn_pins} pin shapes drawn on their metal layers")
+
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(args.top).copy_tree(layout.cell(args.top))

@@ -61,13 +61,13 @@ repair_timing -hold -hold_margin 8.0
 utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
 
 # PLACE AND ROUTE THE CHANGES
-# The detailed route runs at 8 threads. It gets twelve passes,
+# The detailed route runs at the stage's thread count. It gets twelve passes,
 # not the route stage's six: on partition-route-19 the last passes still cut
 # the markers by a third each (1,762, 891, 612), nearly all of them in the
 # crowded spot over the first channel's mouth, and a pass over a few hundred
 # markers reworks only their neighbourhood.
 set changed [eco_legalize $placed]
-set violations [eco_reroute $changed 8 12 $build_dir/reports/8_eco_drc.rpt -congestion_iterations 5 -allow_congestion]
+set violations [eco_reroute $changed $threads 12 $build_dir/reports/8_eco_drc.rpt -congestion_iterations 5 -allow_congestion]
 
 # GATES
 if {$violations} {

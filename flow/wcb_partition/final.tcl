@@ -3,8 +3,14 @@ source [file join [file dirname [info script]] routed.tcl]
 source flow/lib/design.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
+source flow/lib/markers.tcl
 
 open_stage 8_vt 1
+
+# ROUTER MARKERS
+# The split stage's reroute is the level's last detailed route; the stages
+# after it only swap cells of one footprint and add fill.
+gate_router_markers $build_dir/reports/8_split_drc.rpt split
 
 # FILL
 # The channel mouths' placement blockages go first, so that every row is

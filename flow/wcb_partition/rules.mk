@@ -121,7 +121,7 @@ $(PARTITION)/8_vt.odb: $(PARTITION)/stamps/8_vt
 	@cat $(@D)/reports/8_vt.summary
 
 $(PARTITION)/stamps/9_final: $(PARTITION)/8_vt.odb $(PARTITION_COMMON) $(PARTITION_FLOW)/final.tcl \
-		$(PARTITION_FLOW)/routed.tcl flow/lib/extract.tcl FORCE
+		$(PARTITION_FLOW)/routed.tcl flow/lib/extract.tcl flow/lib/markers.tcl FORCE
 	$(content_stamp)
 
 $(PARTITION)/9_final.odb: $(PARTITION)/stamps/9_final
@@ -212,7 +212,7 @@ partition-check-bad: $(PARTITION)/5_dpl.odb
 partition-early: $(PARTITION_DB)
 	$(SIGNOFF) run signoff/wcb_partition.toml --early $(PARTITION_DB) --out build/signoff/early_partition
 
-ci-partition: partition-place partition-check partition-check-bad partition-early metal-gaps-bad
+ci-partition: partition-place partition-check partition-check-bad partition-early metal-gaps-bad router-markers-bad
 ci-strands: ci-partition
 
 partition-clean:

@@ -8,7 +8,9 @@ set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46}
 set synth_blackboxes {}
 set vts {R}
 set clock_period_ps 1176
-set threads 6
+# The make passes its THREADS setting, which the stage stamps record; a
+# session started by hand runs at 6.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set corners {ss ff}
 
 # FLOORPLAN

@@ -40,7 +40,7 @@ set changed [eco_legalize $placed]
 # the changed nets over the kept wires stopped in each of three starts of
 # partition-route-22 with DRT-1231, a register's scan pin left without an
 # access point by its neighbours' wires (runs/partition_route_22.rst).
-set violations [eco_reroute $changed 8 12 $build_dir/reports/8_split_drc.rpt -congestion_iterations 5 -allow_congestion]
+set violations [eco_reroute $changed $threads 12 $build_dir/reports/8_split_drc.rpt -congestion_iterations 5 -allow_congestion]
 
 # GATES
 if {$violations} {
