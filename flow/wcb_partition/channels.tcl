@@ -182,6 +182,44 @@ proc band_move {inst x y} {
   return $y
 }
 
+# Moves a cell into the band over a channel, from west to east (the cell's
+# left edge within them): to the lowest row of 5 um bins from y up in which
+# one has room, and within the row to the bin nearest the channel's middle.
+# A channel's branch buffers all went to the one bin column at the middle,
+# and as its bins filled they climbed to the top row: partition-route-26 had
+# 105 of them packed at x = 85 to 97 um, y = 268 to 277 um, above the
+# second channel, where the partition's static VSS drop peaked (1.013%).
+# Returns the new y.
+proc band_move_over {inst west east y} {
+  global band_area band_fill band_bin channel_block
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set area [expr {double($width) * [$master getHeight]}]
+  set middle [expr {($west + $east - $width) / 2}]
+  set columns {}
+  for {set i [expr {$west / $band_bin}]} {$i <= ($east - $width) / $band_bin} {incr i} {
+    lappend columns [list $i [expr {abs($i * $band_bin + $band_bin / 2 - $middle)}]]
+  }
+  set columns [lmap column [lsort -integer -index 1 $columns] {lindex $column 0}]
+  set first [expr {$y / $band_bin}]
+  set last [expr {([[$channel_block getCoreArea] yMax] - $band_bin) / $band_bin}]
+  for {set j $first} {$j <= $last} {incr j} {
+    foreach i $columns {
+      set used [expr {[info exists band_area($i,$j)] ? $band_area($i,$j) : 0.0}]
+      if {$used + $area <= $band_fill * [band_free_area $i $j]} {
+        set x [expr {min(max($i * $band_bin + ($band_bin - $width) / 2, $west), $east - $width)}]
+        if {$j != $first} {
+          set y [expr {$j * $band_bin + $band_bin / 2}]
+        }
+        set band_area($i,$j) [expr {$used + $area}]
+        $inst setLocation $x $y
+        return $y
+      }
+    }
+  }
+  return [band_move $inst $middle $y]
+}
+
 # Channel of a point below the top of the columns, or "" for the band. The
 # check macros stand at the back of their columns, so a channel widens at
 # its foot, and every free site below the top of the columns is nearer the
@@ -544,7 +582,7 @@ proc lift_stray_cells {} {
 # buffering of the write data drove rows 3 to 7 from one buffer, and its tree
 # ran across the columns at the height of the macro pins (partition-route-2).
 # Such a net gets a buffer for each channel that it reaches, in the band
-# above the channel's middle, which drives that channel's loads; loads in
+# over the channel (band_move_over), which drives that channel's loads; loads in
 # the driver's own channel and in the band stay on the net. Returns the
 # number of buffers added.
 proc split_channel_nets {master_name} {
@@ -584,8 +622,7 @@ proc split_channel_nets {master_name} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
-      set middle [expr {($channel_west($channel) + $channel_east($channel) - [$master getWidth]) / 2}]
-      band_move $buffer $middle $band_y
+      band_move_over $buffer $channel_west($channel) $channel_east($channel) $band_y
       $buffer setPlacementStatus PLACED
       incr added
     }
