@@ -286,3 +286,76 @@ proc split_long_routes {report step_um buffer_cell prefix} {
   utl::info FLW 842 "[llength $buffers] buffers on the nets of [dict size $plans] planned; $unplanned nets without a path to their load"
   return $buffers
 }
+
+# SPLITS OF NETS IN SHORTS
+# A net that the previous reroute left in a short keeps its guides through
+# an incremental global route, and the reroute on those guides can end in
+# the same short: on partition-route-27 the ECO stage's reroute and then the
+# split stage's both left net1891 shorted on M4 to a data macro and its
+# supply pin, where the net climbs from its channel onto an M5 track over
+# the macro's edge just below the column top. Each such net gets one buffer
+# at the middle of its routed path to its farthest load, so that the global
+# router plans both halves afresh. Returns the new buffers.
+proc split_marker_nets {report buffer_cell prefix} {
+  set block [ord::get_db_block]
+  if {![file readable $report]} {
+    utl::error FLW 848 "router report $report is missing"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set short 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      set short [expr {[string trim $type] eq "Short"}]
+    } elseif {$short && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set name [string map {\\[ [ \\] ]} $name]
+          if {$name ni $names} {
+            lappend names $name
+          }
+        }
+      }
+    }
+  }
+  set buffers {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    # The farthest load along the routed wire.
+    set target {}
+    set farthest -1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set plan [plan_route_split $net $iterm [expr {1 << 40}]]
+      if {[llength $plan] && [lindex $plan 1] > $farthest} {
+        set farthest [lindex $plan 1]
+        set target $iterm
+      }
+    }
+    if {$target eq ""} {
+      utl::warn FLW 849 "no routed path found on $name; not split"
+      continue
+    }
+    set plan [plan_route_split $net $target [expr {$farthest / 2 + 1}]]
+    lassign $plan total length splits
+    if {![llength $splits]} continue
+    lassign [lindex $splits 0] x y behind
+    set index [llength $buffers]
+    set pins [lmap load $behind { sta_pin $load }]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
+    set buffer [[[[lindex $behind 0] getNet] getFirstOutput] getInst]
+    if {![string match ${prefix}_* [$buffer getName]]} {
+      utl::error FLW 847 "the loads behind the split of $name are not on a new buffer"
+    }
+    lappend buffers $buffer
+    utl::info FLW 846 [format "split %s, left in a short, at the middle of its %.0f um path to %s (%.1f, %.1f)" \
+      $name [ord::dbu_to_microns $length] [[$target getInst] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  utl::info FLW 845 "[llength $buffers] buffers on the [llength $names] nets in shorts of $report"
+  return $buffers
+}

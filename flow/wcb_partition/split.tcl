@@ -32,6 +32,7 @@ set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.10
 set placed [eco_begin]
 set buffers [split_long_routes $build_dir/reports/8_split_slew_before.rpt $split_step_um $split_buffer route_split]
+lappend buffers {*}[split_marker_nets $build_dir/reports/8_eco_drc.rpt $split_buffer short_split]
 
 set changed [eco_legalize $placed]
 
