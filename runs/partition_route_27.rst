@@ -146,3 +146,88 @@ incremental global route plans both halves afresh rather than keeping the
 guides that led the net into the short. On this layout it split
 ``net1891`` at x = 78.3 um, y = 214.7 um (its path is 89 um to
 ``_36463_``); the make went on from the split stage.
+
+The second split stage took 2,576 s: 67 buffers (the 66 of the first try
+and the one on ``net1891``), reroute of the whole design in nine passes
+(27,784, 5,997, 4,583, 269, 37, 10, 10, 1 and 0 markers), -0.109 ns
+(TNS -28.3 ns) and 17 slew misses extracted. The swap stage (464 s)
+turned 2,855 cells to LVT and 24 to SLVT for setup and 12 drivers for
+slew: +0.005 ns (TNS 0), hold -0.063 ns (the input ports), 10 pins over the
+slew limit in the flow's own report. The final stage (295 s) passed its
+gate (FLW-910, no router marker), wrote 91,220 router patches into the DEF
+and reads +0.005 ns extracted. ``make build/wcb_partition/9_final.gds``
+drew 737 pin shapes on their metal layers.
+
+.. image:: img/partition_route_27_vt.png
+
+The partition after its swaps (``8_vt.odb``, no fill), drawn by
+``scripts/layout_image.py``: macros dark blue, standard cells shaded by
+density, pins red along the north edge.
+
+Sign-off of partition-route-27 (partition-signoff-12)
+-----------------------------------------------------
+
+``signoff run signoff/wcb_partition.toml -j 14 --record --out
+build/signoff/partition_signoff_12`` on route-27's ``9_final.odb`` and
+``9_final.gds``, from the working tree of 0143a78 with the pending rows of
+partition-route-26 (about 2,300 s). Beside it, ``signoff run ... --only
+ir,slack -j 4 --out build/signoff/partition_signoff_12b`` from a copy of the
+same tree whose ``signoff/pending`` lacked the rows
+``wcb_partition:ir:drop/VSS`` and ``wcb_partition:slack:output_setup/func/SS``,
+and ``make partition-gaps GAPS_BUILD=build/gaps_part27 CHECK_THREADS=1``
+with no gap row.
+
+Verdict of the whole run: SIGNOFF FAIL, 24 checks pass; ir and slack failed
+only on those two rows, under which nothing failed any more ("remove the
+row"), and electrical is open. Partition-signoff-12b, without the two rows:
+ir PASS, slack OPEN. The two rows are removed; with the rows as they now
+stand, slack and electrical are the level's open checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition-signoff-12 and -12b (partition-route-27)
+     - partition-signoff-11 (partition-route-26)
+   * - routing
+     - pass
+     - pass
+   * - lvs
+     - pass (7 of 7)
+     - pass
+   * - drc (deck)
+     - pass (3 of 3)
+     - pass
+   * - metal gaps, whole die (``make partition-gaps``)
+     - 0, PASS with no gap row
+     - 0, PASS
+   * - setup
+     - +0.0077 ns (the run's figure ``setup_slack_ns``); the ``scan_out``
+       output budgets met at every corner
+     - +0.005 ns; output budget -0.052 ns at SS on ``scan_out[4]``
+   * - hold, both modes
+     - -0.060 ns at SS, -0.041 ns at TT, -0.034 ns at FF, the input ports
+       (316 endpoints, ``ing_data[6]`` into ``data_q[6]_reg``)
+     - -0.055, -0.037 and -0.029 ns
+   * - slew at SS
+     - 10 pins: the directory tables' four clock gate outputs (up to
+       0.3977 ns) and six row data register inputs (0.322 to 0.339 ns)
+     - 4 pins (up to 0.3905 ns)
+   * - static IR drop
+     - VSS 0.72% (5.03 mV), VDD 0.49%: pass
+     - VSS 1.013%, VDD 0.62%
+   * - power (workload, TT)
+     - 63.675 mW
+     - 64.1 mW
+   * - gate-level simulation
+     - 24 of 24
+     - 24 of 24
+
+The checks lock, size, structure, design, equiv, bench, placement,
+coverage, crossings, rtl, mutants, grid, parasitics, corners, clocks, sdc,
+constrained, exceptions, macros and power pass as well. The run's figures
+went to ``signoff.csv`` (``--record``).
+
+Not run here: the floorplan check and the shift simulation on this final
+database, the top on this partition (layout, sign-off, ``make top-gaps``,
+flat timing and port budgets).

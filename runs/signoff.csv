@@ -16,15 +16,15 @@ beckum_wcb,wire_length_um,1.90129e+06
 wcb_partition,bench_drain_gbyte_s,27.2
 wcb_partition,bench_drain_latency_cycles,9
 wcb_partition,bench_ingress_gbyte_s,27.127
-wcb_partition,cell_area_um2,8970.8
+wcb_partition,cell_area_um2,8952.82
 wcb_partition,core_area_um2,66657.4
 wcb_partition,die_area_um2,67779.6
 wcb_partition,excepted_endpoints,8
 wcb_partition,exceptions,3
-wcb_partition,hold_slack_ns,-0.054975
+wcb_partition,hold_slack_ns,-0.059733
 wcb_partition,period_ns,1.176
-wcb_partition,power_mw,64.0993
-wcb_partition,setup_slack_ns,-0.052052
+wcb_partition,power_mw,63.675
+wcb_partition,setup_slack_ns,0.007743
 wcb_partition,synth_cells,47512
 wcb_partition,timed_endpoints,53806
-wcb_partition,wire_length_um,940757
+wcb_partition,wire_length_um,917439

@@ -9,17 +9,15 @@ partition, `wcb_partition`, which holds a two-table cuckoo directory, sixteen
 sector slots in eight slot rows and a page assembler with SEC-DED check bits
 (26 SRAM macros per partition, 208 in all).
 
-![The routed partition](runs/img/partition_routed.png)
+![The routed partition](runs/img/partition_route_27_vt.png)
 
 The partition after its post-route ECO, split and swaps (run
-partition-route-26, flow of 15cabde), drawn from its `8_vt` database
+partition-route-27, flow of 0143a78), drawn from its `8_vt` database
 without fill by `scripts/layout_image.py`: macros dark blue, standard cells
 shaded by density, signal pins red on the north edge. The row registers
 stand beside their macros' pins in the four channels, the directory tables
 at the west end of the north band, the output registers under their pins,
-and the rest of the logic spreads over the band; the strips left empty
-above each channel's mouth are the placement blockages that keep the
-mouths free of cells.
+and the rest of the logic spreads over the band.
 
 ![The routed top](runs/img/top_route_11_drt.png)
 
@@ -31,35 +29,40 @@ registers, the east zone with the drain arbiter and egress FIFO, pins red.
 
 The design is **not signed off**.
 
-**Partition.** Its final GDS is partition-route-26 (flow of 15cabde, which
-keeps the channel mouths in the north band free of cells, on the netlist
-synthesized from the current RTL; `runs/partition_route_26.rst`). Its whole
-sign-off run on the GDS that the top merges, partition-signoff-11, ends
-SIGNOFF OPEN: 24 checks pass, among them the DRC deck, LVS (no short, no
-open), routing (no marker), gate-level simulation (24 of 24) and setup at
-every corner (+0.005 ns at SS); four items are open under pending rows
-with this layout's figures:
+**Layouts.** The flow changed at 52b590b, 66ce2fe and 0143a78: the GDS
+stream draws every pin shape on its metal layer as well as on the pin
+purpose; each level's final stage stops while its last reroute has left a
+router marker (`make router-markers-bad`); the top's ECO reroute has twelve
+passes; `scan_out` keeps its functional output budget in the partition
+flow; a channel's branch buffers spread over the band across the channel's
+width; and the split stage buffers nets that the ECO reroute left in a
+short. The partition has been laid out on this flow (partition-route-27);
+the top has not, so the top's figures below are those of top-route-11, laid
+out on the flow of 02a937d over partition-route-26 (flow of 15cabde). The
+databases of those two older layouts are not kept on the build machine.
 
-- hold at the input ports, -0.055 ns at SS, -0.037 ns at TT and
-  -0.029 ns at FF in both modes;
-- the functional output budget of three `scan_out` ports at SS,
-  -0.052 ns on `scan_out[4]`;
-- slew at SS on the directory tables' four clock gate outputs (up to
-  0.3905 ns against 0.32 ns);
-- static VSS drop, 1.013% against 1%, in the top row at x = 90 to 92 um.
+**Partition.** Its final GDS is partition-route-27 (flow of 0143a78,
+`runs/partition_route_27.rst`). Its whole sign-off run, partition-signoff-12,
+passes 24 checks, among them the DRC deck, LVS, routing (no marker) and
+gate-level simulation (24 of 24). It failed ir and slack only on two
+pending rows under which nothing failed any more. Those rows are removed,
+and a run of ir and slack without them (partition-signoff-12b) reads ir
+PASS (VSS 0.72%, VDD 0.49%) and slack OPEN. Setup meets at every corner
+(+0.0077 ns), the `scan_out` output budgets included. Two items are open
+under pending rows with this layout's figures:
 
-The first whole run on this layout, partition-signoff-10, read the same
-figures on a GDS streamed from the same DEF before the top's make streamed
-it again (only the stream's dates differ). The deck also passes in a second draw of windows
-(`--seed 1`), one of which holds the place of the M3 gap found in a final
-GDS of 611599b.
+- hold at the input ports: -0.060 ns at SS, -0.041 ns at TT and -0.034 ns
+  at FF, in both modes;
+- slew at SS on 10 pins: the directory tables' four clock gate outputs (up
+  to 0.3977 ns against 0.32 ns) and six row data register inputs (0.322 to
+  0.339 ns).
 
-`make partition-gaps` finds no metal gap under the kit's smallest spacing
-on that GDS, over the whole die, with no gap row in `signoff/pending`
-(again on the GDS of partition-signoff-11).
+`make partition-gaps` finds no metal gap on this GDS, with no gap row in
+`signoff/pending`. Neither the floorplan check nor the shift simulation
+has run on this final database.
 
 **Top.** Top-route-11 (`runs/top_route_11.rst`) is the top on the current
-RTL (568a399) and partition-route-26's views, laid out to GDS: -0.093 ns at
+RTL (568a399) and partition-route-26's views, on the flow before 52b590b, laid out to GDS: -0.093 ns at
 SS with no overflow on the global route, -0.262 ns extracted from the
 route, -0.242 ns after the ECO stage, and +0.005 ns after the swap stage's
 4,770 cells. Its whole sign-off run, top-signoff-9 (DRC deck included),
@@ -108,11 +111,11 @@ partition boundaries and hold at FF by 0.0062 ns inside partition 3, and
 | SLVT share of cells | at most 28% | 0% of the synthesized cells; the partition's post-route swaps turned 2,546 cells into LVT and 159 into SLVT for setup and 2 drivers for slew (159 SLVT cells against 47,512 synthesized cells, about 0.3%), and top-route-10's turned 4,476 of its 56,646 cells into LVT and 20 into SLVT (about 0.04%); top-route-11's swap stage turned 4,770 cells for setup and 11 for slew (its SLVT count not read here) | partition-route-26, top-route-10, top-route-11 (swap stage logs) |
 | one pin order for all eight placements | one order | 646 pins, all eight R0 | `make check-pin-order` |
 | top global and detailed route | no overflow, no marker | no overflow; 7 markers after the route stage (four at the partitions' pin row), 4 after the ECO stage's reroute, all on M3 a few microns above that row; sign-off's routing check: 2 shorts to VDD and 3 M3 rule markers, LVS 1 short (a miss); `make top-gaps` 89 metal gaps (a miss) | top-route-11, 568a399 with the flow of 02a937d; top-signoff-9; top-gaps-11 |
-| partition global and detailed route | no overflow, no marker | 1 overflowing gcell at global route (x = 162.45 um, y = 217.17 um); 26 router markers after the route stage, none after the ECO stage's reroute and none after the split stage's full reroute; sign-off's routing check no marker, LVS no short and no open, the DRC deck no marker, and `make partition-gaps` no metal gap on the whole die (the flow before 15cabde: 11 overflowing gcells, 248 markers and 47 gaps after the route stage, partition-route-25) | partition-route-26, 15cabde; partition-signoff-10 |
-| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.005 ns at SS, +0.053 ns at TT, +0.078 ns at FF; output budget -0.052 ns at SS on `scan_out[4]` in func (a miss); hold -0.055 ns at SS, -0.037 ns at TT, -0.029 ns at FF on the input ports, in both modes (a miss); top: slack passes every mode and corner, setup +0.0050 ns at SS, hold +0.00007 ns (partitions timed by their views) | partition-signoff-11 on partition-route-26; top-signoff-9 on top-route-11 |
-| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.62% VDD, 1.013% VSS (a miss), fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-10 and -11; top-signoff-9 |
+| partition global and detailed route | no overflow, no marker | 1 overflowing gcell at global route (x = 135.66 um, y = 221.73 um); 22 router markers after the route stage, 2 after the ECO stage's reroute (one short of `net1891` to a data macro), none after the split stage's reroute; sign-off's routing check no marker, LVS no short and no open, the DRC deck no marker, and `make partition-gaps` no metal gap on the whole die | partition-route-27, 0143a78; partition-signoff-12 |
+| setup and hold at SS and FF with OCV, routed | slack at least 0 | partition: setup +0.0077 ns, the `scan_out` output budgets met; hold -0.060 ns at SS, -0.041 ns at TT, -0.034 ns at FF on the input ports, in both modes (a miss); top: slack passes every mode and corner, setup +0.0050 ns at SS, hold +0.00007 ns (partitions timed by their views) | partition-signoff-12 on partition-route-27; top-signoff-9 on top-route-11 |
+| static IR drop (top 2.0%, partition 1.0%) | per level | partition 0.49% VDD, 0.72% VSS, fed at the top's M8 landing points every 12.5 um; top: no figure, the check stops on the locked SRAM macro powers | partition-signoff-12b; top-signoff-9 |
 | clock slew at TT | at most 60 ps | passes at both levels: the partition 46.8 ps, the top 37.2 ps (`g_reset_zone[0].rst_copy_reg`) | partition-signoff-10; top-signoff-9 |
-| partition power, workload at TT | none | 64.1 mW | partition-signoff-10 and -11 |
+| partition power, workload at TT | none | 63.675 mW | partition-signoff-12 |
 | flat timing across both levels | met | func at SS: setup -0.042 ns (TNS -0.979 ns), only at partition boundaries (into partition 0 through `cfg_inject[1]`, into partition 1 through `rst_n`, out of partition 0 through `egr_desc[5]`, into partition 3 through `ing_data_valid`); hold at FF -0.0062 ns inside partition 3 and -0.0025 ns into partition 6 (func and shift); shift passes at SS; port budgets: 1,232 of 5,144 pins over 200 ps | flat-7: `make flat-timing` on top-signoff-9's netlist and SPEF (top-route-11) with partition-signoff-11's (partition-route-26), and `make check-port-budgets` |
 
 Every figure that rests on the fakeram macros' typical-only views is an
@@ -193,19 +196,14 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
-- The partition's sign-off on its final GDS (partition-signoff-10 and
-  partition-signoff-11 on partition-route-26, `runs/partition_route_26.rst`) misses four items:
-  the input ports miss hold at every corner in both modes (-0.055 ns at
-  SS, -0.029 ns at FF), since the hold check takes the mean clock arrival,
+- The partition's sign-off on its final GDS (partition-signoff-12 and -12b
+  on partition-route-27, `runs/partition_route_27.rst`) misses two items:
+  the input ports miss hold at every corner in both modes (-0.060 ns at
+  SS, -0.034 ns at FF), since the hold check takes the mean clock arrival,
   from which the budgets count, early-derated with no common-path credit;
-  `scan_out[4]`, `[7]` and `[6]` miss their functional output budget at SS
-  (-0.052, -0.012 and -0.003 ns), since the flow's own constraints give
-  `scan_out` the shift budget in every stage, so neither repair nor the
-  swap stage saw these paths; 4 pins exceed 0.32 ns of slew at SS, the
-  directory tables' four clock gate outputs (up to 0.3905 ns; TT and FF
-  pass); and VSS drops 1.013% against 1% (7.09 mV) in the top row at
-  x = 90 to 92 um, among channel split buffers in a dense spot, a cause
-  not traced further (VDD 0.62%).
+  and 10 pins exceed 0.32 ns of slew at SS, the directory tables' four
+  clock gate outputs (up to 0.3977 ns) and six row data register inputs
+  (up to 0.339 ns); TT and FF pass.
 - The partition is sized for 50% utilization to route, below the
   specification's 54%.
 - The top's sign-off on its final GDS (top-signoff-9 on top-route-11,
@@ -227,7 +225,8 @@ Open, listed in `signoff/pending` with their figures:
   purpose (M5.PIN) and its own wire covers the rectangle's lowest 40 nm,
   so the top's via pad, landed higher on the rectangle, stands 9 nm from
   it in drawn metal; and one M3 place of 15 nm at the router's spacing
-  marker. Mending it needs new GDS of both levels.
+  marker. The stream now draws pin shapes as metal, and partition-route-27's
+  GDS has them; the top's GDS on it has not been made.
 - `tool:` rows, retried in top-signoff-5, again on signoff 1.6d
   (top-tool-retry), in top-signoff-8 and in top-signoff-9, with the same
   outcome. The top's
