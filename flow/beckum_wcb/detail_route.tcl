@@ -5,10 +5,8 @@ source flow/lib/extract.tcl
 add_partition_views
 
 open_stage 7_grt 1
-# The detailed route runs at 8 threads, the other stages at 4; each count is
-# fixed, so that a run repeats.
-set route_threads 8
-set_thread_count $route_threads
+# The detailed route runs at the stage's thread count (setup.tcl).
+set_thread_count $threads
 
 # DETAILED ROUTE
 # The first pass over the top took about 40 minutes at 4 threads beside the

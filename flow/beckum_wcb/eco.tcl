@@ -185,11 +185,11 @@ insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins rst_port_reg
 utl::info FLW 817 "after the edits, on the route's parasitics and estimates for new wires: [slack_summary]"
 
 # PLACE AND ROUTE THE CHANGES
-# The detailed route runs at 8 threads and gets twelve passes, as the
+# The detailed route runs at the stage's thread count and gets twelve passes, as the
 # partition's reroutes do: five passes left 4 markers on top-route-11 (11,858,
 # 1,491, 848, 33 and 4), and the final stage writes no database over a marker.
 set changed [eco_legalize $placed]
-set violations [eco_reroute $changed 8 12 $build_dir/reports/8_eco_drc.rpt -congestion_iterations 50 -resistance_aware]
+set violations [eco_reroute $changed $threads 12 $build_dir/reports/8_eco_drc.rpt -congestion_iterations 50 -resistance_aware]
 
 # GATES
 if {$violations} {

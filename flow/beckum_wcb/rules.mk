@@ -1,7 +1,8 @@
 TOP := build/beckum_wcb
 TOP_FLOW := flow/beckum_wcb
 TOP_RTL := $(call design_files,designs/beckum_wcb.json)
-TOP_THREADS := 8
+# The top's stages run at the make's THREADS, as the partition's do.
+TOP_THREADS := $(THREADS)
 PARTITION_VIEWS := build/wcb_partition/views
 TOP_VIEWS := $(PARTITION_VIEWS)/wcb_partition.lef $(PARTITION_VIEWS)/wcb_partition_SS.lib \
 	$(PARTITION_VIEWS)/wcb_partition_FF.lib $(PARTITION_VIEWS)/wcb_partition_TT.lib
@@ -54,7 +55,7 @@ define top_stage
 	@rm -f $@
 	@echo "== top $(2)"
 	@start=$$(date +%s); \
-	if ! $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(1) > $(TOP)/logs/$(2).log 2>&1; then \
+	if ! FLOW_THREADS=$(TOP_THREADS) $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(1) > $(TOP)/logs/$(2).log 2>&1; then \
 	  rm -f $@; tail -n 40 $(TOP)/logs/$(2).log; echo "$(2) failed, log in $(TOP)/logs/$(2).log"; exit 1; \
 	fi; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP)/logs/times.txt

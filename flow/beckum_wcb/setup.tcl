@@ -10,7 +10,10 @@ set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46}
 set synth_blackboxes {wcb_partition}
 set vts {R}
 set clock_period_ps 1176
-set threads 4
+# Every stage, its detailed routes included, runs at the make's TOP_THREADS
+# (FLOW_THREADS in the stage's environment); the count is in each stage's
+# stamp, so that a run repeats.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set corners {ss ff}
 
 # PARTITION VIEWS
