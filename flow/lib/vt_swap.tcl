@@ -206,3 +206,113 @@ proc swap_slew_drivers {vt hold_guard_ps rounds report {from R}} {
   }
   return [dict size $swapped]
 }
+
+# CLOCK GATES OVER THE SLEW LIMIT
+# The swaps above leave clock gates alone, since a faster gate moves the
+# clock arrivals of everything behind it. A clock gate whose output pin is
+# over the slew limit goes to its twin of flavour vt one gate at a time, and
+# goes back unless the registers and memories behind it keep their setup and
+# hold slack (at least the margin and the guard, or what they had before, to
+# within 1 ps, since the sharper clock edge moves the memory's own setup and
+# hold requirements by fractions of a ps), and the design's worst setup and
+# hold slack get no worse. A swap moves no wire.
+
+# The sequential cells and memories that a clock gate's output reaches,
+# through clock buffers and inverters, as timing instances.
+proc gated_sinks {gate} {
+  set sinks {}
+  set outputs [get_pins -of_objects $gate -filter "direction == output"]
+  while {[llength $outputs]} {
+    set outputs [lassign $outputs output]
+    if {$output eq "NULL"} continue
+    foreach net [get_nets -quiet -of_objects $output] {
+      if {$net eq "NULL"} continue
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [$load instance]
+        if {$inst eq "NULL"} continue
+        if {[regexp {^(BUF|INV|CKINV)} [get_property $inst ref_name]]} {
+          lappend outputs {*}[get_pins -of_objects $inst -filter "direction == output"]
+          continue
+        }
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# The worst setup and hold slack, in ps, on the data pins of the given
+# instances (paths that these pins end or start).
+proc sink_slacks {sinks} {
+  set setup INF
+  set hold INF
+  foreach inst $sinks {
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[get_property $pin is_clock]} continue
+      foreach {property name} {slack_max setup slack_min hold} {
+        set slack [get_property $pin $property]
+        if {$slack eq "INF" || $slack eq ""} continue
+        if {[set $name] eq "INF" || $slack < [set $name]} {
+          set $name $slack
+        }
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc slack_floor {before floor} {
+  if {$before eq "INF"} {
+    return [expr {$floor - 1.0}]
+  }
+  return [expr {min($before, $floor) - 1.0}]
+}
+
+# Swaps the clock gates that drive a pin over its slew limit from flavour
+# from to flavour vt under those guards. Returns the number of gates that
+# stay swapped.
+proc swap_clock_gate_slew {vt setup_margin_ps hold_guard_ps report {from R}} {
+  set gates [dict create]
+  foreach name [slew_violator_pins $report] {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$driver instance]
+      if {![regexp "^(ICG.*)_${from}\$" [get_property $inst ref_name] -> stem]} continue
+      set twin [get_lib_cells -quiet */${stem}_$vt]
+      set original [get_lib_cells -quiet */${stem}_$from]
+      if {![llength $twin] || ![llength $original]} continue
+      dict set gates [get_full_name $inst] [list $inst [lindex $twin 0] [lindex $original 0]]
+    }
+  }
+  set kept 0
+  dict for {name entry} $gates {
+    lassign $entry inst twin original
+    set sinks [gated_sinks $inst]
+    lassign [sink_slacks $sinks] setup_before hold_before
+    set wns_before [sta::worst_slack_cmd max]
+    set whs_before [sta::worst_slack_cmd min]
+    replace_cell $inst $twin
+    restore_parasitics
+    lassign [sink_slacks $sinks] setup_after hold_after
+    set wns_after [sta::worst_slack_cmd max]
+    set whs_after [sta::worst_slack_cmd min]
+    set fits [expr {($setup_after eq "INF" || $setup_after >= [slack_floor $setup_before $setup_margin_ps]) &&
+                    ($hold_after eq "INF" || $hold_after >= [slack_floor $hold_before $hold_guard_ps]) &&
+                    $wns_after >= $wns_before - 1e-13 && $whs_after >= $whs_before - 1e-13}]
+    set figures "[llength $sinks] sinks, setup $setup_before to $setup_after ps, hold $hold_before to $hold_after ps"
+    if {$fits} {
+      incr kept
+      utl::info FLW 824 "clock gate $name to $vt: $figures"
+    } else {
+      replace_cell $inst $original
+      restore_parasitics
+      utl::info FLW 825 "clock gate $name back to $from: $figures, design setup [format %.1f [expr {$wns_after * 1e12}]] ps, hold [format %.1f [expr {$whs_after * 1e12}]] ps"
+    }
+  }
+  utl::info FLW 827 "$kept of [dict size $gates] clock gates over the slew limit swapped to $vt; [llength [slew_violator_pins $report]] pins over the slew limit; [slack_summary]"
+  return $kept
+}

@@ -42,6 +42,16 @@ set slew_swapped [swap_slew_drivers L $eco_hold_guard 4 $slew_report]
 incr slew_swapped [swap_slew_drivers SL $eco_hold_guard 4 $slew_report L]
 incr swapped $slew_swapped
 
+# The directory tables' clock gates drive their memories' clock pins alone,
+# and their outputs stood at up to 0.3977 ns at SS in partition-signoff-12
+# (ICGx1 into about 28 fF, a slew that its LVT twin brings to about 0.32 ns
+# and its SLVT twin to about 0.28 ns by the SS tables); they go to LVT, and
+# those still over the limit to SLVT, one gate at a time under the guards of
+# swap_clock_gate_slew.
+set gate_swapped [swap_clock_gate_slew L $eco_setup_margin $eco_hold_guard $slew_report]
+incr gate_swapped [swap_clock_gate_slew SL $eco_setup_margin $eco_hold_guard $slew_report L]
+incr swapped $gate_swapped
+
 # GATES
 global_connect
 check_supplies
@@ -49,6 +59,7 @@ report_stage 8_vt
 set handle [open $build_dir/reports/8_vt.summary a]
 puts $handle "swapped_cells $swapped"
 puts $handle "slew_swapped_cells $slew_swapped"
+puts $handle "clock_gate_swapped_cells $gate_swapped"
 puts $handle "slew_violations [llength [slew_violator_pins $slew_report]]"
 close $handle
 save_stage 8_vt
