@@ -9,10 +9,10 @@ partition, `wcb_partition`, which holds a two-table cuckoo directory, sixteen
 sector slots in eight slot rows and a page assembler with SEC-DED check bits
 (26 SRAM macros per partition, 208 in all).
 
-![The routed partition](runs/img/partition_route_27_vt.png)
+![The routed partition](runs/img/partition_route_28_vt.png)
 
 The partition after its post-route ECO, split and swaps (run
-partition-route-27, flow of 0143a78), drawn from its `8_vt` database
+partition-route-28, flow of fbd0e90), drawn from its `8_vt` database
 without fill by `scripts/layout_image.py`: macros dark blue, standard cells
 shaded by density, signal pins red on the north edge. The row registers
 stand beside their macros' pins in the four channels, the directory tables
@@ -36,10 +36,16 @@ router marker (`make router-markers-bad`); the top's ECO reroute has twelve
 passes; `scan_out` keeps its functional output budget in the partition
 flow; a channel's branch buffers spread over the band across the channel's
 width; and the split stage buffers nets that the ECO reroute left in a
-short. The partition has been laid out on this flow (partition-route-27);
-the top has not, so the top's figures below are those of top-route-11, laid
-out on the flow of 02a937d over partition-route-26 (flow of 15cabde). The
-databases of those two older layouts are not kept on the build machine.
+short. At fbd0e90 the partition's swap stage also takes a clock gate whose
+output is over the slew limit to a faster twin under setup and hold guards,
+and at 77fd30c the top's stages run at the make's THREADS (12). The last
+partition layout signed off is partition-route-27 (flow of 0143a78); its
+databases are no longer on the build machine. The partition has been laid
+out again on the flow of fbd0e90 as partition-route-28
+(`runs/partition_route_28.rst`), which has not had a sign-off run. The top
+has not been laid out on this flow, so the top's figures below are those of
+top-route-11, laid out on the flow of 02a937d over partition-route-26 (flow
+of 15cabde), whose databases are not kept either.
 
 **Partition.** Its final GDS is partition-route-27 (flow of 0143a78,
 `runs/partition_route_27.rst`). Its whole sign-off run, partition-signoff-12,
@@ -60,6 +66,16 @@ under pending rows with this layout's figures:
 `make partition-gaps` finds no metal gap on this GDS, with no gap row in
 `signoff/pending`. Neither the floorplan check nor the shift simulation
 has run on this final database.
+
+Partition-route-28, the partition laid out again on the flow of fbd0e90
+(`runs/partition_route_28.rst`), reached its final database and GDS with
+no router marker after its last reroute; its swap stage took the directory
+tables' four clock gates to LVT, and the flow's own report then lists one
+pin over the slew limit (0.324 ns) and setup -0.003 ns at SS. It has had
+no sign-off run, so the pending rows keep partition-route-27's figures.
+On its final database the shift simulation passes (8 chains, 3,054
+shift cycles) and every item of the floorplan check passes (utilization
+52.00%), and `make partition-gaps` finds no metal gap on its GDS.
 
 **Top.** Top-route-11 (`runs/top_route_11.rst`) is the top on the current
 RTL (568a399) and partition-route-26's views, on the flow before 52b590b, laid out to GDS: -0.093 ns at
@@ -196,6 +212,8 @@ Closed:
 
 Open, listed in `signoff/pending` with their figures:
 
+- Partition-route-28 (`runs/partition_route_28.rst`) has had no sign-off
+  run; the top has not been laid out over it.
 - The partition's sign-off on its final GDS (partition-signoff-12 and -12b
   on partition-route-27, `runs/partition_route_27.rst`) misses two items:
   the input ports miss hold at every corner in both modes (-0.060 ns at
