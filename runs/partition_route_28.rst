@@ -1,5 +1,5 @@
 Partition-route-28: the partition laid out again, with the swap stage's clock gate mend
-======================================================================================
+=======================================================================================
 
 Why
 ---
